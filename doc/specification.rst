@@ -1,0 +1,418 @@
+Coriander-HJE specification
+===========================
+
+Coriander-HJE joins a build relation of at most 16,384 tuples with a probe relation of any length. A
+tuple is a 32-bit key and a 32-bit row ID. The build relation is held in a concise hash table: an
+occupancy bitmap with prefix counts, a dense array of tuples indexed by rank, and a small chained
+overflow table. Tuples arrive from the east as 512-bit AXI4-Stream beats of eight tuples, and every
+match leaves to the north as one 64-bit result in 512-bit beats. The engine runs at 1.4 GHz in ASAP7 and
+is built as two hardened partition types, the dispatch and the slice, under the top level, the engine.
+Ports and registers are given in the interface guide (Coriander-HJE interface).
+
+Join procedure
+--------------
+
+You start a job by writing ``START``. The sequencer then runs five phases in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - input
+     - what happens
+   * - clear
+     - none
+     - Every bitmap word is written to zero and every dense entry to the empty marker (row ID
+       0xFFFF_FFFF, key 0). The overflow table's bucket heads are cleared. 256 cycles; no beat is taken.
+   * - mark
+     - build stream, first pass
+     - Each tuple sets the first free bit of its window. A tuple that finds no free bit, or whose
+       sub-bank already holds 2,048 keys, is inserted into the overflow table and sets the spill flag of
+       its home slot pair.
+   * - sweep
+     - none
+     - Each bitmap word gets the number of set bits in all lower words of its sub-bank, its prefix
+       count. 128 reads and 4 cycles of pipeline. Bits and spill flags are kept.
+   * - place
+     - build stream, second pass
+     - You send the same tuples in the same order. Each tuple is written to the first empty candidate
+       of its window. A tuple with no empty candidate went to the overflow table in the mark pass and is
+       skipped.
+   * - probe
+     - probe stream
+     - Each tuple reads its candidates and gives one result for every candidate with an equal key. A
+       probe whose home slot pair has its spill flag set is also looked up in the overflow table.
+
+Each stream phase ends with the beat that carries ``tlast``. ``s_axis_tready`` then stays low until
+every tuple of the phase has retired, and only then does the next phase begin. The sequencer keeps an
+in-flight count for this. It adds the tuples that the east input stage takes, adds one for each probe
+that a slice also sends to the overflow table, and subtracts one for each branch that retires. A
+tuple's slice branch retires once the slice has written its bitmap word (mark), written or skipped its
+dense entry (place), or handed its last result to the packer (probe). A mark tuple that spills is not
+retired by the slice; the overflow table retires it once it is inserted or dropped. A probe that is
+also sent to the overflow table is counted again when the slice sends it, two cycles before its slice
+branch can retire, and the overflow table retires that branch once its last result has been handed to
+the packer. The count therefore cannot reach zero while any result of the stream is still on its way.
+
+After a probe stream's last results are sent, the engine enters the ready phase. The table stays
+valid, and ``PROBE`` starts another probe stream without a rebuild. ``s_axis_tready`` stays low in the
+ready phase, so beats of a next job are never taken as probes.
+
+The place pass repeats the mark pass exactly only if each sub-bank sees the build tuples in the same
+order in both passes. The dispatch therefore delivers tuples to each sub-bank in stream order (beat
+order, then lane order) whatever the stalls, and the salt is latched at ``START``. A tuple with no free
+bit in the mark pass finds all its window's candidates filled in the place pass, and a tuple refused
+for a full sub-bank finds no candidate that a later tuple could fill, so both are skipped there.
+
+Hashing
+-------
+
+With ``S`` = 4 x ``SUB_BANKS`` = 8 sub-banks and h = (key x salt) mod 2^32, where bit 0 of the salt is
+forced to 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits of h
+     - range
+   * - sub-bank (slice = sub-bank / 2, sub-bank in slice = sub-bank mod 2)
+     - [31:29]
+     - 0 to 7
+   * - home slot s
+     - [28:16]
+     - 0 to 8191
+
+The window of home slot s is slots s to min(s + 7, 8191); windows do not wrap, so the set slots of a
+window always have consecutive ranks. Slot s is bit s mod 32 of bitmap word s / 32, and its home slot
+pair is s / 2.
+
+Bitmap word
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:0]
+     - occupancy, bit i for slot 32w + i
+   * - [47:32]
+     - prefix count: set bits in words 0 to w - 1 of the sub-bank (at most 2,048)
+   * - [63:48]
+     - spill flags, bit j for home slot pair 16w + j
+
+The rank of a set slot is its word's prefix count plus the set bits below it in the word. Rank r is
+stored in dense macro r mod 8 at address r / 8, as {row ID, key} with the key in the low half. A
+window's candidates therefore lie in eight different macros and are read in one cycle. A capacity
+spill leaves no trace in the occupancy bits, so the spill flag is what sends such a key's probes to
+the overflow table. With 16,384 uniform keys about 0.4% of probes read the overflow table.
+
+Units and levels
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - engine
+     - ``hje_engine``
+     - 1
+     - east input stage, sequencer, overflow table, result packer, AXI4-Lite register file, clock divider,
+       clock mux, reset synchronizers
+   * - dispatch
+     - ``hje_dispatch``
+     - 1 (``u_dispatch``)
+     - beat queue, eight multiply-shift lanes, 8 x S crossbar with one queue for each sub-bank
+   * - slice
+     - ``hje_slice``
+     - 4 (``u_slice_0`` to ``u_slice_3``)
+     - ``SUB_BANKS`` sub-banks, each with bitmap, rank, dense and match stages
+
+``SUB_BANKS`` is a parameter of ``hje_slice`` with no override at the top. It is 2, which the first
+synthesis chose (see the runs record). At 1 the engine holds 8,192 dense tuples and takes four probes a
+cycle, and a 16,384-row build overflows.
+
+East input stage
+~~~~~~~~~~~~~~~~
+
+The east beat is registered within reach of the east pins, decoded into eight lane valids, filtered
+(empty lanes, unequal ``tkeep``, the reserved row ID in build passes), counted, registered again and
+sent to the dispatch. The east stage holds one credit for each of the dispatch's four beat slots and
+raises ``s_axis_tready`` (a register) only with two credits in hand, so a beat that arrives in the
+cycle after ready falls always has a slot. In the discard phase beats are taken and dropped.
+
+Dispatch
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle
+     - work
+   * - input register and beat queue
+     - 0 to 1
+     - four beat slots, one credit back to the east stage for each beat taken
+   * - hash 1
+     - 2
+     - key x salt[15:0] and key[15:0] x salt[31:16], low halves
+   * - hash 2
+     - 3
+     - sum to h; sub-bank and home slot; offsets of each lane within its sub-bank
+   * - crossbar
+     - 4
+     - the beat is written into the sub-bank queues, up to eight tuples a queue a cycle, in lane order
+   * - queue read and output register
+     - 5 to 6
+     - one tuple a sub-bank a cycle while the sub-bank has a credit
+
+Each sub-bank queue holds 16 tuples. A beat is written only when every queue has room for all of its
+tuples for that queue, so the beat is never split and order is kept. A queue at the lanes instead of
+at the sub-banks was rejected, because head-of-line blocking caps it near five tuples a cycle. The
+dispatch holds one credit for each slot of a slice's input queue (8) and sends a tuple only with a
+credit in hand, so the slice never overflows however far apart the partitions are placed.
+
+Sub-bank pipeline
+~~~~~~~~~~~~~~~~~
+
+A sub-bank takes one tuple a cycle in mark and probe, and two tuples every four cycles in place. The
+stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - P
+     - port register
+   * - Q
+     - input queue, 8 tuples; its head drives both bitmap read addresses (words w and w + 1)
+   * - B
+     - bitmap data; mark: merge the two most recent writes, find the first free bit of the window, set it
+       or the spill flag, register the word for writing; probe and place: window extract and the first
+       levels of the masked count
+   * - R
+     - finish the count and add the prefix count, giving the rank register, which drives the eight
+       dense addresses (rank / 8, plus 1 for macros below rank mod 8) without another register
+   * - D
+     - dense data; probe: compare eight keys; place: empty test with the previous tuple's chosen rank
+       treated as filled, then the write register
+   * - M
+     - match queue; one result a cycle
+   * - O
+     - result port register
+
+From P to the result port register a probe takes 6 cycles without contention (7 is the limit). Mark
+reads and writes the bitmap in one pass through B, and a tuple's write lands two cycles after its read
+data, so the next two tuples take the word from the write registers instead of the macro. Place issues
+two tuples into Q's read slots and then leaves two cycles free, so each dense macro is read by two
+tuples and then written by them. The second tuple of a pair reads before the first one's write
+lands, so the first one's chosen rank is forwarded into its empty test.
+
+A probe enters the pipeline only when the match queue (8 entries) has room for every tuple in flight,
+so nothing stalls behind the macros. A probe with several matches leaves one result a cycle. A tuple
+that spills or whose spill flag is set goes to the overflow queue (4 entries), which also holds back
+the issue when full.
+
+Overflow table
+~~~~~~~~~~~~~~
+
+The table is a chained hash table of 256 entries in one 256x128 single-port macro. Word i holds bucket
+head i in [8:0] (index and valid bit) and entry i in [127:64] as key, row ID and the next index with its
+valid bit in [62:54]. The bucket is home slot bits [7:0]. Entries are taken in order from 0, so all 256
+are usable. An insert reads the bucket word and the new entry's word and writes both (4 cycles). A
+lookup reads the bucket head and then one entry every two cycles along the chain, and hands every
+matching entry to the packer as a result. Requests of the eight sub-banks queue in 4-entry queues (one
+credit each back to the slice) and are served round-robin. A mark tuple that finds the table full sets
+``ERROR.OVERFLOW_FULL`` and is counted in ``DROPPED``.
+
+Result packer
+~~~~~~~~~~~~~
+
+Each sub-bank's results land in an 8-entry queue at the packer, which returns one credit to the slice
+for each result it takes. Each cycle the packer takes the head of every queue and the overflow result,
+up to nine, compacts them into a 24-entry buffer and, when eight are there, loads the output register.
+When the stream has ended it sends the rest with ``tlast``. The north output register and a one-beat
+skid buffer sit in the north strip.
+
+Memories
+--------
+
+Every memory is behind a wrapper. The behavioural models of the kit macros are the project's own,
+written from their LEF and Liberty pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - kit macro
+     - size (um)
+     - per sub-bank
+     - total
+     - use
+   * - ``regfile_128x64``
+     - ``fakeregfile_128x64`` (1R1W, ``rclk`` and ``wclk`` on one clock)
+     - 8.36 x 33.6
+     - 2
+     - 16
+     - bitmap words, even and odd
+   * - ``sram_256x64``
+     - ``fakeram_256x64`` (1RW)
+     - 16.72 x 42.0
+     - 8
+     - 64
+     - dense tuples, by rank
+   * - ``sram_256x128``
+     - ``fakeram_256x128`` (1RW)
+     - 16.72 x 84.0
+     -
+     - 1
+     - overflow table
+
+That is 81 macros. Read data is valid in the cycle after the address is sampled. Every macro pin is on
+M4 at the macro's west edge (R0). The fake macros have typical timing only, so their arcs are derated
+by 10%, which leaves about 380 ps after a read at the slow corner.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - port ``clk``
+     - 0.714 ns
+     - everything but the register file
+   * - ``axil_clk``
+     - ``clock_divider``, ``clk`` / 2, through ``clock_mux``
+     - 1.428 ns
+     - AXI4-Lite slave and register file
+   * - ``s_axil_aclk``
+     - generated clock on the output port
+     - 1.428 ns
+     - forwarded copy of ``axil_clk`` for the master
+
+``axil_clk`` is synchronous to ``clk``, so paths between the two are timed and need no synchronizer.
+A command goes from the register file to the core as a one-cycle ``axil_clk`` pulse, which the core
+turns into a one-cycle ``clk`` pulse on its rising edge. Core events that set W1C bits are held for two
+``clk`` cycles, so every event spans exactly one ``axil_clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - ``clk`` period
+   * - func
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - 0.714 ns
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - 5.0 ns
+   * - capture
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - 5.0 ns
+
+In ``test_mode`` the clock mux feeds ``clk`` to the register-file domain, so every flop shifts on one
+clock, and each reset synchronizer passes its raw reset. Each ``scan_out`` is ANDed with ``test_mode``
+before its port, so in func mode it is constant and carries no path. ASAP7's scan flops have no
+asynchronous reset, so every flop but the reset synchronizers' has a synchronous reset or none.
+
+``rst_n`` resets the ``clk`` domain and ``s_axil_aresetn`` the ``axil_clk`` domain. Each is asserted
+asynchronously and released through its own ``reset_sync``. The core reset is then pipelined through
+one register at the top and one at each partition's port as a synchronous reset. The clock divider is
+reset only while both resets are asserted, through a third ``reset_sync``, so a reset of either domain
+alone never stops or shortens an ``axil_clk`` or ``s_axil_aclk`` pulse, and the divider still starts
+from a known state in a four-state simulation.
+
+Clock gating
+~~~~~~~~~~~~
+
+Gating is hierarchical. Each partition has a root gate at its clock pin, and below it each sub-bank,
+the dispatch's hash lanes and crossbar, and each top unit (east stage, overflow table, packer, register
+file) has its own gate. Each gate's enable is a register beside the gate, fed from the unit's inputs a
+cycle ahead, so a unit wakes one cycle before its first valid input reaches its first gated register.
+Port registers and gate enables run on the free clock. Every enable is forced high while its domain's
+reset is asserted, because flops behind a closed gate would never see a synchronous reset. Every gate's
+test enable is ``scan_en``. At idle the root gates close, so the trunk below them stops, not only the
+leaves.
+
+Floorplan
+---------
+
+The data flow sets the floorplan. Tuples enter at the east edge, the dispatch in the middle of the east
+side spreads them to the slices above and below, and the packed results leave north.
+
+.. code-block:: text
+
+    north edge: m_axis pins above slice 0 and slice 1
+    +------------------------------------------------+-------+
+    | north strip: result output registers           |       |
+    +-------------+----+-------------+---------------+ east  |
+    |  slice 0    | ch |  slice 1    |               | region|
+    |  (R0)       |    |  (R0)       |               | (A0   |
+    +-------------+----+-------------+               | only) |
+    | spine: packer, overflow, sequencer | dispatch   | <- s_axis pins
+    +-------------+----+-------------+               |       |
+    |  slice 2    | ch |  slice 3    |               |       |
+    |  (MX)       |    |  (MX)       |               |       |
+    +-------------+----+-------------+---------------+       |
+    | south strip: AXI4-Lite registers, clocking, reset      |
+    +--------------------------------------------------------+
+    south edge: s_axil, clk, rst_n, scan pins
+
+The slice's port edge is its south edge in R0. The upper slices stand in R0 and the lower ones in MX,
+so every slice's ports and clock pin face the spine, and the result bus runs north over the upper
+slices on M6 and M7. Inside a slice the sub-banks stand side by side. Each sub-bank is two columns of
+four dense macros, the west column mirrored (MY), so both columns' pins face a logic channel between
+them, where the compare lanes sit. The two bitmap macros and the rank logic sit at the port end of the
+channel. Channels between blocks at the top are at most 12 um wide.
+
+Revision B0 removes the east 10% of the width for the HBM controller. The A0 floorplan is drawn so that
+B0 is a cut: the partitions, the north and south pins and every top unit but the east input registers
+lie in the west 90%. North and south pins stay in the west 90% of the width.
+
+Utilization is standard-cell area, taps included, over core area less macro area, on the placed
+database before the clock tree. The targets are 62% in the slice and 60% in the dispatch. The
+outlines follow from the first synthesis and are recorded in the runs record.
+
+Power and routing
+-----------------
+
+Partitions route signals on M1 to M5, the engine on M1 to M7. A partition's grid has M1 and M2 rails
+and vertical M5 straps, which are its supply pins, so M6 and M7 stay free for the engine's routing over
+it. The engine's grid is a mesh of M8 and M9 straps with stacked vias down to the partitions' M5 straps
+and its own rails, fed at the bump pitch (50 um). Static IR drop is at most 3% per rail, shared as 2%
+for the engine and 1% within a partition. Macros draw 3 mW per 256x64, 2 mW per 128x64 and 5 mW per
+256x128. In the engine's drop analysis each slice and the dispatch draws its full power (macros at
+those figures plus its standard cells at the workload's activity), spread over its M5 straps.
+
+Timing budget
+-------------
+
+At the slow corner a flop-to-flop path has about 600 ps for logic and wire after clock-to-output,
+setup, 21 ps of uncertainty and 5% OCV. A macro read leaves about 380 ps after the derated 240 ps
+clock-to-output, so a macro output goes through one compare, or one window extract and the first levels
+of a count, before a register. East inputs keep about 400 ps inside the engine and are registered near
+their pins. North outputs keep about 330 ps and leave from registers in the north strip. Every path
+between partitions runs from a flop in one to a flop in the other, through at most about 300 um of wire
+at the top.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, so each path between levels runs from a flop
+to a flop across one boundary. The 714 ps period is split at the boundary. The side outside the
+partition takes 400 ps: clock-to-output of about 50 ps, up to 300 um of buffered wire at about 1 ps/um,
+and the skew allowance between levels. The partition keeps 714 - 400 - 21 = 293 ps for its own input
+buffer, wire to the port register and setup. The same 400 ps is the output delay of a partition output,
+whose register sits next to its pin. Partition inputs are timed with 400 ps of input delay and outputs
+with 400 ps of output delay against ``clk``; the partition's hold budget is 0 ps on both.
