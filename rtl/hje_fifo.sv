@@ -14,6 +14,7 @@ module hje_fifo #(
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   logic [WIDTH-1:0] entries [DEPTH];
   logic [POINTER_BITS-1:0] read_pointer;
@@ -39,7 +40,7 @@ module hje_fifo #(
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + (push ? 1'b1 : 1'b0) - (pop ? 1'b1 : 1'b0);
+      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
