@@ -375,7 +375,7 @@ Every partition port is registered inside the partition. Partition resets are sy
    * - ``in_credit``
      - out
      - 1
-     - one beat slot freed; the engine starts with 4 credits
+     - one beat slot freed; the engine starts with 8 credits
    * - ``out_valid``, ``out_key``, ``out_row``, ``out_slot``
      - out
      - S, 32S, 32S, 13S

@@ -141,9 +141,10 @@ East input stage
 
 The east beat is registered within reach of the east pins, decoded into eight lane valids, filtered
 (empty lanes, unequal ``tkeep``, the reserved row ID in build passes), counted, registered again and
-sent to the dispatch. The east stage holds one credit for each of the dispatch's four beat slots and
-raises ``s_axis_tready`` (a register) only with two credits in hand, so a beat that arrives in the
-cycle after ready falls always has a slot. In the discard phase beats are taken and dropped.
+sent to the dispatch. The east stage holds one credit for each of the dispatch's eight beat slots.
+``s_axis_tready`` is a register, raised for the next cycle only while a credit remains after the
+current cycle's transfer, so every beat taken has a slot. It falls in the cycle after a beat with
+``tlast`` is taken. In the discard phase beats are taken and dropped.
 
 Dispatch
 ~~~~~~~~
@@ -156,7 +157,7 @@ Dispatch
      - work
    * - input register and beat queue
      - 0 to 1
-     - four beat slots, one credit back to the east stage for each beat taken
+     - eight beat slots, one credit back to the east stage for each beat taken
    * - hash 1
      - 2
      - key x salt[15:0] and key[15:0] x salt[31:16], low halves
@@ -190,14 +191,17 @@ stages:
    * - P
      - port register
    * - Q
-     - input queue, 8 tuples; its head drives both bitmap read addresses (words w and w + 1)
+     - input queue, 8 tuples, bypassed while empty; its head (or P) drives both bitmap read addresses
+       (words w and w + 1)
    * - B
      - bitmap data; mark: merge the two most recent writes, find the first free bit of the window, set it
        or the spill flag, register the word for writing; probe and place: window extract and the first
        levels of the masked count
    * - R
-     - finish the count and add the prefix count, giving the rank register, which drives the eight
-       dense addresses (rank / 8, plus 1 for macros below rank mod 8) without another register
+     - finish the count and add the prefix count, giving the rank register
+   * - A
+     - the rank register drives the eight dense addresses (rank / 8, plus 1 for macros below rank
+       mod 8) without another register
    * - D
      - dense data; probe: compare eight keys; place: empty test with the previous tuple's chosen rank
        treated as filled, then the write register
@@ -206,14 +210,16 @@ stages:
    * - O
      - result port register
 
-From P to the result port register a probe takes 6 cycles without contention (7 is the limit). Mark
-reads and writes the bitmap in one pass through B, and a tuple's write lands two cycles after its read
-data, so the next two tuples take the word from the write registers instead of the macro. Place issues
-two tuples into Q's read slots and then leaves two cycles free, so each dense macro is read by two
-tuples and then written by them. The second tuple of a pair reads before the first one's write
-lands, so the first one's chosen rank is forwarded into its empty test.
+A probe that finds the queue empty issues from P, so from P to the result port register it takes 6
+cycles without contention (7 is the limit). An assertion in the slice checks this figure. Mark reads
+and writes the bitmap in one pass through B, and a tuple's write lands two cycles after its read
+data, so the next two tuples take the word from the two write-back registers instead of the macro.
+Place issues tuples in two cycles out of four, so the dense macros are read in two cycles and written
+in the other two (a tuple issued in cycle t reads in t + 3 and writes in t + 5). The second tuple of a
+pair reads before the first one's write lands, so the first one's chosen rank is forwarded into its
+empty test. An assertion checks that the word that every place write replaces is empty.
 
-A probe enters the pipeline only when the match queue (8 entries) has room for every tuple in flight,
+A probe enters the pipeline only when the match queue (6 entries) has room for every tuple in flight,
 so nothing stalls behind the macros. A probe with several matches leaves one result a cycle. A tuple
 that spills or whose spill flag is set goes to the overflow queue (4 entries), which also holds back
 the issue when full.

@@ -28,7 +28,7 @@ package hje_pkg;
   localparam logic [31:0] EMPTY_ROW = 32'hFFFF_FFFF;
 
   // Credit depths across partition boundaries
-  localparam int BEAT_SLOTS = 4;
+  localparam int BEAT_SLOTS = 8;
   localparam int TUPLE_SLOTS = 8;
   localparam int RESULT_SLOTS = 8;
   localparam int OVERFLOW_SLOTS = 4;
