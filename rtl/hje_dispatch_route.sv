@@ -1,0 +1,82 @@
+// Dispatch sub-bank routing stage
+module hje_dispatch_route (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic advance,
+
+  // Beat from the hash lanes
+  input  logic                               product_valid,
+  input  logic [hje_pkg::LANES-1:0]          product_tuple,
+  input  logic [hje_pkg::LANES-1:0][31:0]    product_key,
+  input  logic [hje_pkg::LANES-1:0][31:0]    product_row,
+  input  logic [hje_pkg::LANES-1:0][31:0]    hash,
+
+  // Routed beat
+  output logic                                                  route_valid,
+  output logic [hje_pkg::SUB_BANK_COUNT-1:0][hje_pkg::LANES-1:0] route_lanes,
+  output logic [hje_pkg::SUB_BANK_COUNT-1:0][3:0]                route_count,
+  output logic [hje_pkg::LANES-1:0][2:0]                         route_offset,
+  output logic [hje_pkg::LANES-1:0][31:0]                        route_key,
+  output logic [hje_pkg::LANES-1:0][31:0]                        route_row,
+  output logic [hje_pkg::LANES-1:0][hje_pkg::SLOT_BITS-1:0]      route_slot
+);
+
+  import hje_pkg::*;
+
+  logic [LANES-1:0][SUB_BANK_COUNT-1:0] lane_bank;
+  logic [SUB_BANK_COUNT-1:0][LANES-1:0] bank_lanes;
+  logic [SUB_BANK_COUNT-1:0][3:0]       bank_count;
+  logic [LANES-1:0][2:0]                lane_offset;
+  logic [LANES-1:0][SLOT_BITS-1:0]      lane_slot;
+
+  // Decode sub-bank and home slot
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_bank[lane] = '0;
+      lane_bank[lane][hash[lane][31 -: SUB_BANK_BITS]] = product_valid & product_tuple[lane];
+      lane_slot[lane] = hash[lane][31-SUB_BANK_BITS -: SLOT_BITS];
+    end
+  end
+
+  // Count the tuples of each sub-bank
+  always_comb begin
+    for (int bank = 0; bank < SUB_BANK_COUNT; bank++) begin
+      bank_count[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        bank_lanes[bank][lane] = lane_bank[lane][bank];
+        bank_count[bank] = bank_count[bank] + {3'b0, lane_bank[lane][bank]};
+      end
+    end
+  end
+
+  // Rank each lane among earlier lanes of its sub-bank
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_offset[lane] = '0;
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        lane_offset[lane] = lane_offset[lane] + {2'b0, |(lane_bank[earlier] & lane_bank[lane])};
+      end
+    end
+  end
+
+  // Register the routed beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_valid <= 1'b0;
+    end else if (advance) begin
+      route_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      route_lanes <= bank_lanes;
+      route_count <= bank_count;
+      route_offset <= lane_offset;
+      route_key <= product_key;
+      route_row <= product_row;
+      route_slot <= lane_slot;
+    end
+  end
+
+endmodule
