@@ -71,12 +71,16 @@ module hje_bitmap_stage (
 
   // Bitmap stage registers
   logic [2:0]  bitmap_phase;
+  logic [3:0]  bitmap_newer_match;
+  logic [1:0]  bitmap_older_match;
+  logic        bitmap_older_valid;
   logic [7:0]  bitmap_word;
   logic [63:0] bitmap_window_mask;
   logic [31:0] bitmap_below_mask;
 
   // Mark write-back and forwarding
   logic        forward_1_valid;
+  logic        forward_1_high;
   logic [7:0]  forward_1_word;
   logic [63:0] forward_1_data;
   logic        forward_2_valid;
@@ -134,12 +138,36 @@ module hje_bitmap_stage (
     end
   end
 
+  // Word matches against the two writes still in flight, found a stage early. The tuple ahead
+  // writes word w or w + 1 of its own, so both are compared here and picked once it has chosen.
+  logic [7:0] issue_next_word;
+  logic [7:0] ahead_next_word;
+  logic [3:0] newer_match;
+  logic [1:0] older_match;
+
+  assign issue_next_word = issue_word + 8'd1;
+  assign ahead_next_word = bitmap_word + 8'd1;
+  assign newer_match[0] = (issue_word == bitmap_word);
+  assign newer_match[1] = (issue_word == ahead_next_word);
+  assign newer_match[2] = (issue_next_word == bitmap_word);
+  assign newer_match[3] = (issue_next_word == ahead_next_word);
+  assign older_match[0] = (issue_word == forward_1_word);
+  assign older_match[1] = (issue_next_word == forward_1_word);
+
   // Bitmap stage registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bitmap_valid <= 1'b0;
     end else begin
       bitmap_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      bitmap_newer_match <= newer_match;
+      bitmap_older_match <= older_match;
+      bitmap_older_valid <= forward_1_valid;
     end
   end
 
@@ -167,18 +195,27 @@ module hje_bitmap_stage (
   // Merge the two writes that the read could not see
   logic [63:0] low_word;
   logic [63:0] high_word;
+  logic        low_from_newer;
+  logic        high_from_newer;
+  logic        low_from_older;
+  logic        high_from_older;
+
+  assign low_from_newer = forward_1_valid && (forward_1_high ? bitmap_newer_match[1] : bitmap_newer_match[0]);
+  assign high_from_newer = forward_1_valid && (forward_1_high ? bitmap_newer_match[3] : bitmap_newer_match[2]);
+  assign low_from_older = forward_2_valid && bitmap_older_valid && bitmap_older_match[0];
+  assign high_from_older = forward_2_valid && bitmap_older_valid && bitmap_older_match[1];
 
   always_comb begin
     low_word = low_word_read;
-    if (forward_1_valid && (forward_1_word == bitmap_word)) begin
+    if (low_from_newer) begin
       low_word = forward_1_data;
-    end else if (forward_2_valid && (forward_2_word == bitmap_word)) begin
+    end else if (low_from_older) begin
       low_word = forward_2_data;
     end
     high_word = high_word_read;
-    if (forward_1_valid && (forward_1_word == high_word_index)) begin
+    if (high_from_newer) begin
       high_word = forward_1_data;
-    end else if (forward_2_valid && (forward_2_word == high_word_index)) begin
+    end else if (high_from_older) begin
       high_word = forward_2_data;
     end
   end
@@ -249,6 +286,7 @@ module hje_bitmap_stage (
 
   always_ff @(posedge clk) begin
     if (mark_tuple) begin
+      forward_1_high <= mark_placed && !low_has_first;
       forward_1_word <= mark_word;
       forward_1_data <= mark_data;
     end

@@ -175,7 +175,25 @@ module hje_sub_bank (
   logic [$clog2(OVERFLOW_SLOTS+1)-1:0] overflow_count;
   logic [2:0]             overflow_credits;
 
-  assign overflow_push = mark_spilled || probe_spill_flag;
+  // Register the request first: the spill decision ends the mark update's cycle
+  logic                   overflow_request;
+  logic [TUPLE_WIDTH-1:0] overflow_request_tuple;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow_request <= 1'b0;
+    end else begin
+      overflow_request <= mark_spilled || probe_spill_flag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bitmap_valid) begin
+      overflow_request_tuple <= {bitmap_key, bitmap_row, bitmap_slot};
+    end
+  end
+
+  assign overflow_push = overflow_request;
   assign overflow_pop = overflow_not_empty && (overflow_credits != 3'd0);
 
   hje_fifo #(
@@ -185,7 +203,7 @@ module hje_sub_bank (
     .clk(clk),
     .rst_n(rst_n),
     .push(overflow_push),
-    .push_data({bitmap_key, bitmap_row, bitmap_slot}),
+    .push_data(overflow_request_tuple),
     .pop(overflow_pop),
     .head(overflow_head),
     .not_empty(overflow_not_empty),
@@ -301,7 +319,7 @@ module hje_sub_bank (
   end
 
   assign probes_in_flight = 4'(match_count) + 4'(bitmap_valid) + 4'(rank_valid) + 4'(dense_valid) + 4'(probe_valid);
-  assign overflow_room = (4'(overflow_count) + 4'(bitmap_valid)) < 4'(OVERFLOW_SLOTS);
+  assign overflow_room = (4'(overflow_count) + 4'(overflow_request) + 4'(bitmap_valid)) < 4'(OVERFLOW_SLOTS);
   assign match_room = probes_in_flight < 4'(MATCH_SLOTS);
 
   always_comb begin
@@ -321,10 +339,10 @@ module hje_sub_bank (
   // Activity for the clock gate
   assign walk_busy = bitmap_clear_busy || sweep_busy || dense_clear_busy;
   assign busy = head_valid || bitmap_valid || rank_valid || dense_valid || probe_valid || place_retired
-             || match_not_empty || overflow_not_empty || walk_busy
+             || match_not_empty || overflow_request || overflow_not_empty || walk_busy
              || (overflow_credits != 3'(OVERFLOW_SLOTS)) || (result_credits != 4'(RESULT_SLOTS))
              || dense_write_busy;
   assign uncontended = !queue_not_empty && !bitmap_valid && !rank_valid && !dense_valid && !probe_valid
-                    && !match_not_empty && !overflow_not_empty && (result_credits == 4'(RESULT_SLOTS));
+                    && !match_not_empty && !overflow_request && !overflow_not_empty && (result_credits == 4'(RESULT_SLOTS));
 
 endmodule
