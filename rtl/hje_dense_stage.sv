@@ -58,10 +58,10 @@ module hje_dense_stage (
     end
   end
 
-  // Place write register
+  // Place write register, one address and enable for each macro so that no mux follows the choice
   logic        write_valid;
-  logic [2:0]  write_macro;
-  logic [7:0]  write_address;
+  logic [7:0]  write_select;
+  logic [7:0]  write_address [8];
   logic [63:0] write_data;
 
   // Macro ports
@@ -82,10 +82,10 @@ module hje_dense_stage (
         write_enable[macro] = 1'b1;
         address[macro] = clear_counter;
         macro_write_data[macro] = {EMPTY_ROW, 32'd0};
-      end else if (write_valid && (write_macro == 3'(macro))) begin
+      end else if (write_valid && write_select[macro]) begin
         chip_enable[macro] = 1'b1;
         write_enable[macro] = 1'b1;
-        address[macro] = write_address;
+        address[macro] = write_address[macro];
       end
     end
   end
@@ -155,30 +155,24 @@ module hje_dense_stage (
 
   // Empty test, with the rank of the write still in flight taken as filled
   logic [7:0] empty;
-  logic [7:0] empty_by_rank;
-  logic [2:0] chosen_offset;
+  logic [7:0] from_base;
+  logic [7:0] empty_from_base;
+  logic [7:0] chosen;
   logic       found_empty;
-  logic [2:0] chosen_macro;
 
   always_comb begin
     for (int macro = 0; macro < 8; macro++) begin
       empty[macro] = candidate[macro]
                   && (read_data[macro][63:32] == EMPTY_ROW)
-                  && !(write_valid && (write_macro == 3'(macro)) && (write_address == compare_address[macro]));
+                  && !(write_valid && write_select[macro] && (write_address[macro] == compare_address[macro]));
+      from_base[macro] = 3'(macro) >= compare_base[2:0];
     end
-    for (int offset = 0; offset < 8; offset++) begin
-      empty_by_rank[offset] = empty[3'(offset) + compare_base[2:0]];
-    end
-    chosen_offset = '0;
-    found_empty = 1'b0;
-    for (int offset = 7; offset >= 0; offset--) begin
-      if (empty_by_rank[offset]) begin
-        chosen_offset = 3'(offset);
-        found_empty = 1'b1;
-      end
-    end
-    chosen_macro = compare_base[2:0] + chosen_offset;
   end
+
+  // First empty candidate in rank order: lowest macro at or above base mod 8, else lowest below it
+  assign empty_from_base = empty & from_base;
+  assign chosen = (empty_from_base != 8'd0) ? (empty_from_base & (~empty_from_base + 8'd1)) : (empty & (~empty + 8'd1));
+  assign found_empty = (empty != 8'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,8 +184,8 @@ module hje_dense_stage (
 
   always_ff @(posedge clk) begin
     if (compare_valid && compare_place) begin
-      write_macro <= chosen_macro;
-      write_address <= compare_address[chosen_macro];
+      write_select <= chosen;
+      write_address <= compare_address;
       write_data <= {compare_row, compare_key};
     end
   end
@@ -202,7 +196,7 @@ module hje_dense_stage (
 
   // Every place write must land on an empty entry; the macro returns the old word
   logic       written;
-  logic [2:0] written_macro;
+  logic [7:0] written_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,10 +207,12 @@ module hje_dense_stage (
   end
 
   always_ff @(posedge clk) begin
-    written_macro <= write_macro;
+    written_select <= write_select;
   end
 
-  place_lands_on_empty: assert property (@(posedge clk) disable iff (!rst_n)
-    written |-> (read_data[written_macro][63:32] == EMPTY_ROW));
+  for (genvar macro = 0; macro < 8; macro++) begin : g_landing
+    place_lands_on_empty: assert property (@(posedge clk) disable iff (!rst_n)
+      (written && written_select[macro]) |-> (read_data[macro][63:32] == EMPTY_ROW));
+  end
 
 endmodule
