@@ -53,8 +53,6 @@ module hje_dispatch
   // Beat register
   logic                   beat_valid;
   logic [BEAT_BITS-1:0]   beat;
-  logic [LANES-1:0][31:0] next_triple;
-  logic [LANES-1:0][31:0] beat_triple;
 
   // Hash lanes
   logic                    advance;
@@ -65,6 +63,7 @@ module hje_dispatch
   logic [LANES-1:0][31:0]  hash;
 
   // Routed beat
+  logic                                 hashed_valid;
   logic                                 route_valid;
   logic [SUB_BANK_COUNT-1:0][LANES-1:0] route_lanes;
   logic [SUB_BANK_COUNT-1:0][3:0]       route_count;
@@ -105,10 +104,10 @@ module hje_dispatch
   // hand their first beat or credit to a gated register on the very next edge.
   always_ff @(posedge clk) begin
     hash_enable <= !rst_n_q || in_valid || beat_ready || beat_valid || product_valid
-                   || route_valid;
-    crossbar_enable <= !rst_n_q || (|out_credit) || product_valid || route_valid || (|bank_busy);
+                   || hashed_valid || route_valid;
+    crossbar_enable <= !rst_n_q || (|out_credit) || product_valid || hashed_valid || route_valid || (|bank_busy);
     root_enable <= !rst_n_q || in_valid || beat_ready || beat_valid || product_valid
-                   || route_valid || (|out_credit) || (|bank_busy);
+                   || hashed_valid || route_valid || (|out_credit) || (|bank_busy);
   end
 
   clock_gate u_root_gate (
@@ -180,14 +179,12 @@ module hje_dispatch
     next_beat[512 +: LANES] = queue_empty[LANES] ? in_lane_q : queue_head[512 +: LANES];
     for (int lane = 0; lane < LANES; lane++) begin
       next_beat[64*lane +: 64] = queue_empty[lane] ? in_data_q[64*lane +: 64] : queue_head[64*lane +: 64];
-      next_triple[lane] = next_beat[64*lane +: 32] + {next_beat[64*lane +: 31], 1'b0};
     end
   end
 
   always_ff @(posedge hash_clk) begin
     if (advance) begin
       beat <= next_beat;
-      beat_triple <= next_triple;
     end
   end
 
@@ -199,7 +196,6 @@ module hje_dispatch
       .salt(salt_q),
       .in_tuple(beat[512 + lane]),
       .in_key(beat[64*lane +: 32]),
-      .in_triple(beat_triple[lane]),
       .in_row(beat[64*lane + 32 +: 32]),
       .product_tuple(product_tuple[lane]),
       .product_key(product_key[lane]),
@@ -218,6 +214,7 @@ module hje_dispatch
     .product_key(product_key),
     .product_row(product_row),
     .hash(hash),
+    .hashed_valid(hashed_valid),
     .route_valid(route_valid),
     .route_lanes(route_lanes),
     .route_count(route_count),

@@ -12,6 +12,7 @@ module hje_dispatch_route (
   input  logic [hje_pkg::LANES-1:0][31:0]    hash,
 
   // Routed beat
+  output logic                                                  hashed_valid,
   output logic                                                  route_valid,
   output logic [hje_pkg::SUB_BANK_COUNT-1:0][hje_pkg::LANES-1:0] route_lanes,
   output logic [hje_pkg::SUB_BANK_COUNT-1:0][3:0]                route_count,
@@ -23,7 +24,11 @@ module hje_dispatch_route (
 
   import hje_pkg::*;
 
+  logic [LANES-1:0][SUB_BANK_COUNT-1:0] lane_decoded;
+  logic [LANES-1:0][SLOT_BITS-1:0]      lane_decoded_slot;
   logic [LANES-1:0][SUB_BANK_COUNT-1:0] lane_bank;
+  logic [LANES-1:0][31:0]               hashed_key;
+  logic [LANES-1:0][31:0]               hashed_row;
   logic [SUB_BANK_COUNT-1:0][LANES-1:0] bank_lanes;
   logic [SUB_BANK_COUNT-1:0][3:0]       bank_count;
   logic [LANES-1:0][2:0]                lane_offset;
@@ -32,9 +37,27 @@ module hje_dispatch_route (
   // Decode sub-bank and home slot
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_bank[lane] = '0;
-      lane_bank[lane][hash[lane][31 -: SUB_BANK_BITS]] = product_valid & product_tuple[lane];
-      lane_slot[lane] = hash[lane][31-SUB_BANK_BITS -: SLOT_BITS];
+      lane_decoded[lane] = '0;
+      lane_decoded[lane][hash[lane][31 -: SUB_BANK_BITS]] = product_valid & product_tuple[lane];
+      lane_decoded_slot[lane] = hash[lane][31-SUB_BANK_BITS -: SLOT_BITS];
+    end
+  end
+
+  // Register the decoded beat: the add and the counts do not fit one cycle together
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hashed_valid <= 1'b0;
+    end else if (advance) begin
+      hashed_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      lane_bank <= lane_decoded;
+      lane_slot <= lane_decoded_slot;
+      hashed_key <= product_key;
+      hashed_row <= product_row;
     end
   end
 
@@ -64,7 +87,7 @@ module hje_dispatch_route (
     if (!rst_n) begin
       route_valid <= 1'b0;
     end else if (advance) begin
-      route_valid <= product_valid;
+      route_valid <= hashed_valid;
     end
   end
 
@@ -73,8 +96,8 @@ module hje_dispatch_route (
       route_lanes <= bank_lanes;
       route_count <= bank_count;
       route_offset <= lane_offset;
-      route_key <= product_key;
-      route_row <= product_row;
+      route_key <= hashed_key;
+      route_row <= hashed_row;
       route_slot <= lane_slot;
     end
   end

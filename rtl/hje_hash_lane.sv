@@ -5,7 +5,6 @@ module hje_hash_lane (
   input  logic [31:1] salt,
   input  logic        in_tuple,
   input  logic [31:0] in_key,
-  input  logic [31:0] in_triple,
   input  logic [31:0] in_row,
 
   output logic        product_tuple,
@@ -46,6 +45,7 @@ module hje_hash_lane (
   logic [DIGITS-1:0] salt_negative;
   logic [LEVELS:0][ROWS-1:0][31:0] tree;
   logic [31:0] multiple;
+  logic [31:0] triple;
   logic [2:0][31:0] product_rows;
   logic [31:0] product_sum;
   logic [31:0] product_carry;
@@ -71,8 +71,9 @@ module hje_hash_lane (
 
   // Form one row for each digit of the salt
   // The salt is the recoded operand because it is static, so the digit selects come from
-  // registers. The triple of the key comes ready from the beat register. The last row
-  // carries the +1 of every negated digit.
+  // registers. The last row carries the +1 of every negated digit.
+  assign triple = in_key + {in_key[30:0], 1'b0};
+
   always_comb begin
     for (int level = 0; level <= LEVELS; level++) begin
       for (int row = 0; row < ROWS; row++) begin
@@ -82,7 +83,7 @@ module hje_hash_lane (
     for (int digit = 0; digit < DIGITS; digit++) begin
       multiple = ({32{salt_one[digit]}} & in_key)
                  | ({32{salt_two[digit]}} & {in_key[30:0], 1'b0})
-                 | ({32{salt_three[digit]}} & in_triple)
+                 | ({32{salt_three[digit]}} & triple)
                  | ({32{salt_four[digit]}} & {in_key[29:0], 2'b0});
       multiple = multiple ^ {32{salt_negative[digit]}};
       tree[0][digit] = multiple << (3 * digit);
