@@ -329,13 +329,16 @@ margin, with room to spare.
    * - reset
      - what it does
    * - ``rst_n`` alone
-     - aborts the job: every pipeline, queue and counter of the core is emptied, the phase returns to idle
+     - aborts the job: every pipeline and queue of the core and the in-flight count are emptied, the
+       phase returns to idle
        and the table is no longer valid. ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the reset
-       has ended. Register values are kept, ``STATUS.ABORTED`` is set if a job was running, and the
+       has ended. Every register value is kept, counters included, while ``BUSY``, ``PHASE`` and
+       ``TABLE_VALID`` read zero. ``STATUS.ABORTED`` is set if a job was running, and the
        registers can be read and written throughout. ``s_axil_aclk`` keeps running.
    * - ``s_axil_aresetn`` alone
-     - returns every register to its reset value and drops an AXI4-Lite access in progress; no channel
-       handshakes while it is asserted. A running job goes on with the salt it latched at ``START``.
+     - returns every register to its reset value, counters included, and drops an AXI4-Lite access in
+       progress; no channel handshakes while it is asserted. A running job goes on with the salt it
+       latched at ``START``, and its counters count again from zero.
        ``s_axil_aclk`` keeps running.
    * - both
      - everything above, and the clock divider restarts

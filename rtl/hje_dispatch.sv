@@ -34,6 +34,7 @@ module hje_dispatch
   logic [511:0]              in_data_q;
   logic [LANES-1:0]          in_lane_q;
   logic [SUB_BANK_COUNT-1:0] out_credit_q;
+  logic [SUB_BANK_COUNT-1:0] out_credit_held;
 
   // Clock gates
   logic root_enable;
@@ -93,21 +94,24 @@ module hje_dispatch
     if (!rst_n_q) begin
       in_valid_q <= 1'b0;
       out_credit_q <= '0;
+      out_credit_held <= '0;
     end else begin
       in_valid_q <= in_valid;
       out_credit_q <= out_credit;
+      out_credit_held <= out_credit_q;
     end
   end
 
   // Compute the gate enables a cycle ahead
-  // The raw in_valid and out_credit feed these registers because the port registers
-  // hand their first beat or credit to a gated register on the very next edge.
+  // The raw in_valid feeds these registers because the port register hands its beat to a gated
+  // register on the very next edge. Credits take one more free-running register instead, since
+  // the eight credit inputs did not reach the enables in time straight from the pins.
   always_ff @(posedge clk) begin
     hash_enable <= !rst_n_q || in_valid || beat_ready || beat_valid || product_valid
                    || hashed_valid || route_valid;
-    crossbar_enable <= !rst_n_q || (|out_credit) || product_valid || hashed_valid || route_valid || (|bank_busy);
+    crossbar_enable <= !rst_n_q || (|out_credit_q) || product_valid || hashed_valid || route_valid || (|bank_busy);
     root_enable <= !rst_n_q || in_valid || beat_ready || beat_valid || product_valid
-                   || hashed_valid || route_valid || (|out_credit) || (|bank_busy);
+                   || hashed_valid || route_valid || (|out_credit_q) || (|bank_busy);
   end
 
   clock_gate u_root_gate (
@@ -162,12 +166,23 @@ module hje_dispatch
     end
   end
 
+  // Clock the hash pipeline through a gate that the stall closes. The stall comes late, from
+  // the queues' room, and as a gate enable it meets one latch instead of 2,000 load muxes.
+  logic pipeline_clk;
+
+  clock_gate u_pipeline_gate (
+    .clk(hash_clk),
+    .enable(advance || !rst_n_q),
+    .test_enable(scan_en),
+    .gated_clk(pipeline_clk)
+  );
+
   // Load the beat register
-  always_ff @(posedge hash_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!rst_n_q) begin
       beat_valid <= 1'b0;
       product_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       beat_valid <= beat_ready;
       product_valid <= beat_valid;
     end
@@ -182,17 +197,14 @@ module hje_dispatch
     end
   end
 
-  always_ff @(posedge hash_clk) begin
-    if (advance) begin
-      beat <= next_beat;
-    end
+  always_ff @(posedge pipeline_clk) begin
+    beat <= next_beat;
   end
 
   // Hash the keys
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     hje_hash_lane u_hash_lane (
-      .clk(hash_clk),
-      .advance(advance),
+      .clk(pipeline_clk),
       .salt(salt_q),
       .in_tuple(beat[512 + lane]),
       .in_key(beat[64*lane +: 32]),
@@ -206,9 +218,8 @@ module hje_dispatch
 
   // Route the beat to the sub-banks
   hje_dispatch_route u_route (
-    .clk(hash_clk),
+    .clk(pipeline_clk),
     .rst_n(rst_n_q),
-    .advance(advance),
     .product_valid(product_valid),
     .product_tuple(product_tuple),
     .product_key(product_key),
@@ -238,7 +249,7 @@ module hje_dispatch
       .slot(route_slot),
       .fits(bank_fits[bank]),
       .busy(bank_busy[bank]),
-      .credit_return(out_credit_q[bank]),
+      .credit_return(out_credit_held[bank]),
       .send(bank_send[bank]),
       .head_key(bank_key[bank]),
       .head_row(bank_row[bank]),

@@ -28,8 +28,7 @@ module hje_dispatch_bank_queue (
   localparam int ENTRY_BITS = 64 + SLOT_BITS;
 
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
+  logic [DEPTH-1:0] read_select;
   logic [4:0] free;
   logic [3:0] credits;
   logic [4:0] space;
@@ -68,7 +67,6 @@ module hje_dispatch_bank_queue (
   // registered counts alone.
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      entry_position[entry] = 4'(entry) - write_pointer;
       entry_write[entry] = (entry_position[entry] < count) && ({1'b0, entry_position[entry]} < space);
       entry_data[entry] = '0;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -103,19 +101,25 @@ module hje_dispatch_bank_queue (
   end
 
   // Move the pointers and the counts
+  // Each entry keeps its distance from the write pointer, and the read pointer is one-hot, so
+  // neither the crossbar write nor the head read waits for a pointer decode.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        entry_position[entry] <= 4'(entry);
+      end
+      read_select <= DEPTH'(1);
       free <= 5'(DEPTH);
       credits <= 4'(TUPLE_SLOTS);
       space <= 5'(DEPTH);
     end else begin
       if (write) begin
-        write_pointer <= write_pointer + count;
+        for (int entry = 0; entry < DEPTH; entry++) begin
+          entry_position[entry] <= entry_position[entry] - count;
+        end
       end
       if (send) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       free <= write ? written_free : held_free;
       credits <= credits - {3'b0, send} + {3'b0, credit_return};
@@ -124,7 +128,13 @@ module hje_dispatch_bank_queue (
   end
 
   // Read the head
-  assign head = entries[read_pointer];
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head = head | ({ENTRY_BITS{read_select[entry]}} & entries[entry]);
+    end
+  end
+
   assign head_key = head[ENTRY_BITS-1 -: 32];
   assign head_row = head[SLOT_BITS +: 32];
   assign head_slot = head[SLOT_BITS-1:0];

@@ -2,7 +2,6 @@
 module hje_dispatch_route (
   input  logic clk,
   input  logic rst_n,
-  input  logic advance,
 
   // Beat from the hash lanes
   input  logic                               product_valid,
@@ -47,18 +46,16 @@ module hje_dispatch_route (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hashed_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       hashed_valid <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      lane_bank <= lane_decoded;
-      lane_slot <= lane_decoded_slot;
-      hashed_key <= product_key;
-      hashed_row <= product_row;
-    end
+    lane_bank <= lane_decoded;
+    lane_slot <= lane_decoded_slot;
+    hashed_key <= product_key;
+    hashed_row <= product_row;
   end
 
   // Count the tuples of each sub-bank
@@ -86,20 +83,18 @@ module hje_dispatch_route (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       route_valid <= 1'b0;
-    end else if (advance) begin
+    end else begin
       route_valid <= hashed_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      route_lanes <= bank_lanes;
-      route_count <= bank_count;
-      route_offset <= lane_offset;
-      route_key <= hashed_key;
-      route_row <= hashed_row;
-      route_slot <= lane_slot;
-    end
+    route_lanes <= bank_lanes;
+    route_count <= bank_count;
+    route_offset <= lane_offset;
+    route_key <= hashed_key;
+    route_row <= hashed_row;
+    route_slot <= lane_slot;
   end
 
 endmodule

@@ -1,7 +1,6 @@
 // Multiply-shift hash lane
 module hje_hash_lane (
   input  logic        clk,
-  input  logic        advance,
   input  logic [31:1] salt,
   input  logic        in_tuple,
   input  logic [31:0] in_key,
@@ -13,9 +12,9 @@ module hje_hash_lane (
   output logic [31:0] hash
 );
 
-  localparam int DIGITS = 11;
+  localparam int DIGITS = 16;
   localparam int ROWS = DIGITS + 1;
-  localparam int LEVELS = 4;
+  localparam int LEVELS = 5;
 
   // Salt bit, with bit 0 forced to 1 and zeros beyond both ends
   function automatic logic salt_bit(int index);
@@ -40,40 +39,31 @@ module hje_hash_lane (
 
   logic [DIGITS-1:0] salt_one;
   logic [DIGITS-1:0] salt_two;
-  logic [DIGITS-1:0] salt_three;
-  logic [DIGITS-1:0] salt_four;
   logic [DIGITS-1:0] salt_negative;
   logic [LEVELS:0][ROWS-1:0][31:0] tree;
   logic [31:0] multiple;
-  logic [31:0] triple;
   logic [2:0][31:0] product_rows;
   logic [31:0] product_sum;
   logic [31:0] product_carry;
 
-  // Recode the salt into radix-8 digits
+  // Recode the salt into radix-4 digits
   // Each lane keeps its own copy of the digits to limit their fan-out. The salt is static
-  // during a job, so the copies are loaded on every edge of the gated clock.
+  // during a job, so the copies are loaded on every edge of the gated clock. Only the low 32
+  // bits of the product are kept, so the salt's top digit needs no sign extension.
   always_ff @(posedge clk) begin
     for (int digit = 0; digit < DIGITS; digit++) begin
-      logic [3:0] bits;
-      int value;
-      int magnitude;
-      bits = {salt_bit(3*digit + 2), salt_bit(3*digit + 1), salt_bit(3*digit), salt_bit(3*digit - 1)};
-      value = 2 * int'(bits[2]) + int'(bits[1]) + int'(bits[0]);
-      magnitude = bits[3] ? 4 - value : value;
-      salt_one[digit] <= (magnitude == 1);
-      salt_two[digit] <= (magnitude == 2);
-      salt_three[digit] <= (magnitude == 3);
-      salt_four[digit] <= (magnitude == 4);
-      salt_negative[digit] <= bits[3] && (magnitude != 0);
+      logic [2:0] bits;
+      bits = {salt_bit(2*digit + 1), salt_bit(2*digit), salt_bit(2*digit - 1)};
+      salt_one[digit] <= bits[1] ^ bits[0];
+      salt_two[digit] <= (bits == 3'b100) || (bits == 3'b011);
+      salt_negative[digit] <= bits[2] && !(bits[1] && bits[0]);
     end
   end
 
   // Form one row for each digit of the salt
   // The salt is the recoded operand because it is static, so the digit selects come from
-  // registers. The last row carries the +1 of every negated digit.
-  assign triple = in_key + {in_key[30:0], 1'b0};
-
+  // registers. Radix 4 needs no multiple that takes an adder. The last row carries the +1 of
+  // every negated digit.
   always_comb begin
     for (int level = 0; level <= LEVELS; level++) begin
       for (int row = 0; row < ROWS; row++) begin
@@ -82,15 +72,13 @@ module hje_hash_lane (
     end
     for (int digit = 0; digit < DIGITS; digit++) begin
       multiple = ({32{salt_one[digit]}} & in_key)
-                 | ({32{salt_two[digit]}} & {in_key[30:0], 1'b0})
-                 | ({32{salt_three[digit]}} & triple)
-                 | ({32{salt_four[digit]}} & {in_key[29:0], 2'b0});
+                 | ({32{salt_two[digit]}} & {in_key[30:0], 1'b0});
       multiple = multiple ^ {32{salt_negative[digit]}};
-      tree[0][digit] = multiple << (3 * digit);
-      tree[0][DIGITS][3 * digit] = salt_negative[digit];
+      tree[0][digit] = multiple << (2 * digit);
+      tree[0][DIGITS][2 * digit] = salt_negative[digit];
     end
 
-    // Reduce to carry-save form
+  // Reduce to carry-save form
     for (int level = 0; level < LEVELS; level++) begin
       for (int group = 0; group < rows_at(level) / 3; group++) begin
         tree[level+1][2*group] = tree[level][3*group] ^ tree[level][3*group+1] ^ tree[level][3*group+2];
@@ -107,12 +95,10 @@ module hje_hash_lane (
   // Register the last three rows
   // The last compressor and the carry-propagate add move to the routing stage.
   always_ff @(posedge clk) begin
-    if (advance) begin
-      product_tuple <= in_tuple;
-      product_key <= in_key;
-      product_row <= in_row;
-      product_rows <= tree[LEVELS][2:0];
-    end
+    product_tuple <= in_tuple;
+    product_key <= in_key;
+    product_row <= in_row;
+    product_rows <= tree[LEVELS][2:0];
   end
 
   // Add the rows into the hash

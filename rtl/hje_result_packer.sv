@@ -295,13 +295,22 @@ module hje_result_packer
 
   assign output_load = (!output_valid || m_axis_tready) && (skid_valid || push);
 
-  always_ff @(posedge gated_clk) begin
-    if (output_load) begin
-      m_axis_tdata <= skid_valid ? skid_data : beat_data;
-      output_lanes <= skid_valid ? skid_lanes : beat_lanes;
-      output_count <= skid_valid ? skid_count : beat_count;
-      m_axis_tlast <= skid_valid ? skid_last : push_last;
-    end
+  // Clock the output register through a gate of its own. m_axis_tready arrives late from the pin,
+  // and as a gate enable it meets one latch instead of the load muxes of 520 flops.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk(gated_clk),
+    .enable(output_load),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_axis_tdata <= skid_valid ? skid_data : beat_data;
+    output_lanes <= skid_valid ? skid_lanes : beat_lanes;
+    output_count <= skid_valid ? skid_count : beat_count;
+    m_axis_tlast <= skid_valid ? skid_last : push_last;
   end
 
   always_ff @(posedge gated_clk) begin

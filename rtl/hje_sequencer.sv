@@ -2,6 +2,7 @@
 module hje_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        counter_rst_n,
 
   // Register file
   input  logic        command_valid,
@@ -225,14 +226,15 @@ module hje_sequencer (
   assign event_keep = event_now[2] || event_last[2];
   assign event_command = event_now[3] || event_last[3];
 
-  // Counters, cleared by START
+  // Counters, cleared by START. They belong to the register map, so the register-file reset
+  // clears them and a core reset alone keeps them.
   logic clear_counters;
 
   assign clear_counters = accepted && (command == COMMAND_START);
 
   hje_counter u_build_tuples (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(counter_rst_n),
     .clear(clear_counters),
     .increment((phase == PHASE_MARK) ? tuples_sent : 4'd0),
     .value(build_tuples)
@@ -240,7 +242,7 @@ module hje_sequencer (
 
   hje_counter u_refused (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(counter_rst_n),
     .clear(clear_counters),
     .increment((phase == PHASE_MARK) ? tuples_refused : 4'd0),
     .value(refused)
@@ -248,7 +250,7 @@ module hje_sequencer (
 
   hje_counter u_spilled (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(counter_rst_n),
     .clear(clear_counters),
     .increment(4'(overflow_inserted)),
     .value(spilled)
@@ -256,7 +258,7 @@ module hje_sequencer (
 
   hje_counter u_dropped (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(counter_rst_n),
     .clear(clear_counters),
     .increment(4'(overflow_dropped)),
     .value(dropped)
@@ -264,7 +266,7 @@ module hje_sequencer (
 
   hje_counter u_probe_tuples (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(counter_rst_n),
     .clear(clear_counters),
     .increment((phase == PHASE_PROBE) ? tuples_sent : 4'd0),
     .value(probe_tuples)
@@ -272,7 +274,7 @@ module hje_sequencer (
 
   hje_counter u_results (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(counter_rst_n),
     .clear(clear_counters),
     .increment(beat_sent ? beat_results : 4'd0),
     .value(results)

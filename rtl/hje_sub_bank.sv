@@ -223,25 +223,56 @@ module hje_sub_bank (
   assign ovf_row = overflow_head[SLOT_BITS +: 32];
   assign ovf_slot = overflow_head[SLOT_BITS-1:0];
 
-  // Match queue, one entry for each probe
+  // Match queue, one entry for each probe, behind a head register that the compare stage loads
+  // straight while the queue is empty. Selecting from a register keeps the queue's read mux off
+  // the result path.
+  logic                   match_push;
   logic                   match_pop;
   logic                   match_not_empty;
   logic [MATCH_WIDTH-1:0] match_head;
-  logic [$clog2(MATCH_SLOTS+1)-1:0] match_count;
+  logic [$clog2(MATCH_SLOTS)-1:0] match_count;
+  logic                   head_loaded;
+  logic [MATCH_WIDTH-1:0] head_entry;
+  logic                   head_retire;
+  logic                   head_free;
+  logic                   head_from_compare;
+  logic                   head_from_queue;
+
+  assign head_free = !head_loaded || head_retire;
+  assign head_from_compare = head_free && !match_not_empty && probe_valid;
+  assign head_from_queue = head_free && match_not_empty;
+  assign match_push = probe_valid && !head_from_compare;
+  assign match_pop = head_from_queue;
 
   hje_fifo #(
     .WIDTH(MATCH_WIDTH),
-    .DEPTH(MATCH_SLOTS)
+    .DEPTH(MATCH_SLOTS - 1)
   ) u_match_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .push(probe_valid),
+    .push(match_push),
     .push_data({probe_matches, probe_build_rows, probe_row}),
     .pop(match_pop),
     .head(match_head),
     .not_empty(match_not_empty),
     .count(match_count)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_loaded <= 1'b0;
+    end else begin
+      head_loaded <= head_from_compare || head_from_queue || (head_loaded && !head_retire);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_from_queue) begin
+      head_entry <= match_head;
+    end else if (head_from_compare) begin
+      head_entry <= {probe_matches, probe_build_rows, probe_row};
+    end
+  end
 
   // Match select: one result a cycle, lowest candidate first
   logic [7:0]   head_matches;
@@ -255,9 +286,9 @@ module hje_sub_bank (
   logic [3:0]   result_credits;
   logic         emit;
 
-  assign head_matches = match_head[MATCH_WIDTH-1 -: 8];
-  assign head_build_rows = match_head[32 +: 256];
-  assign head_probe_row = match_head[31:0];
+  assign head_matches = head_entry[MATCH_WIDTH-1 -: 8];
+  assign head_build_rows = head_entry[32 +: 256];
+  assign head_probe_row = head_entry[31:0];
   assign current_matches = select_started ? select_remaining : head_matches;
 
   always_comb begin
@@ -270,13 +301,13 @@ module hje_sub_bank (
     left_after = current_matches & ~(8'd1 << selected);
   end
 
-  assign emit = match_not_empty && (current_matches != 8'd0) && (result_credits != 4'd0);
-  assign match_pop = match_not_empty && ((current_matches == 8'd0) || (emit && (left_after == 8'd0)));
+  assign emit = head_loaded && (current_matches != 8'd0) && (result_credits != 4'd0);
+  assign head_retire = head_loaded && ((current_matches == 8'd0) || (emit && (left_after == 8'd0)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_started <= 1'b0;
-    end else if (match_pop) begin
+    end else if (head_retire) begin
       select_started <= 1'b0;
     end else if (emit) begin
       select_started <= 1'b1;
@@ -301,7 +332,7 @@ module hje_sub_bank (
   assign res_data = {head_probe_row, head_build_rows[32 * selected +: 32]};
 
   // Retire: mark at the bitmap write, place at the dense write, probe with its last result
-  assign res_retire = mark_placed || place_retired || match_pop;
+  assign res_retire = mark_placed || place_retired || head_retire;
   assign res_fork = probe_spill_flag;
 
   // Issue: place leaves two cycles in four for its dense writes
@@ -318,7 +349,8 @@ module hje_sub_bank (
     end
   end
 
-  assign probes_in_flight = 4'(match_count) + 4'(bitmap_valid) + 4'(rank_valid) + 4'(dense_valid) + 4'(probe_valid);
+  assign probes_in_flight = 4'(match_count) + 4'(head_loaded) + 4'(bitmap_valid) + 4'(rank_valid) + 4'(dense_valid)
+                          + 4'(probe_valid);
   assign overflow_room = (4'(overflow_count) + 4'(overflow_request) + 4'(bitmap_valid)) < 4'(OVERFLOW_SLOTS);
   assign match_room = probes_in_flight < 4'(MATCH_SLOTS);
 
@@ -339,10 +371,10 @@ module hje_sub_bank (
   // Activity for the clock gate
   assign walk_busy = bitmap_clear_busy || sweep_busy || dense_clear_busy;
   assign busy = head_valid || bitmap_valid || rank_valid || dense_valid || probe_valid || place_retired
-             || match_not_empty || overflow_request || overflow_not_empty || walk_busy
+             || head_loaded || match_not_empty || overflow_request || overflow_not_empty || walk_busy
              || (overflow_credits != 3'(OVERFLOW_SLOTS)) || (result_credits != 4'(RESULT_SLOTS))
              || dense_write_busy;
   assign uncontended = !queue_not_empty && !bitmap_valid && !rank_valid && !dense_valid && !probe_valid
-                    && !match_not_empty && !overflow_request && !overflow_not_empty && (result_credits == 4'(RESULT_SLOTS));
+                    && !head_loaded && !match_not_empty && !overflow_request && !overflow_not_empty && (result_credits == 4'(RESULT_SLOTS));
 
 endmodule
