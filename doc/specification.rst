@@ -153,23 +153,26 @@ Dispatch
    :header-rows: 1
 
    * - stage
-     - cycle
      - work
    * - input register and beat queue
-     - 0 to 1
-     - eight beat slots, one credit back to the east stage for each beat taken
+     - eight beat slots, bypassed while empty, one credit back to the east stage for each beat taken
+   * - beat register
+     - the beat that enters the hash lanes
    * - hash 1
-     - 2
-     - key x salt[15:0] and key[15:0] x salt[31:16], low halves
+     - key x salt from the radix-4 recoded salt, reduced to three rows in carry-save form
    * - hash 2
-     - 3
-     - sum to h; sub-bank and home slot; offsets of each lane within its sub-bank
+     - the final add to h; sub-bank and home slot registered
+   * - route
+     - one-hot sub-bank of each lane, the tuples of the beat for each sub-bank, and each lane's offset
+       among them
    * - crossbar
-     - 4
      - the beat is written into the sub-bank queues, up to eight tuples a queue a cycle, in lane order
    * - queue read and output register
-     - 5 to 6
      - one tuple a sub-bank a cycle while the sub-bank has a credit
+
+The salt is static during a job, so it is recoded once into radix-4 digits in each lane, and the
+partial products need no adder. A stall holds the hash pipeline through a clock gate of its own, so
+the late stall decision meets one latch instead of the load muxes of every pipeline register.
 
 Each sub-bank queue holds 16 tuples. A beat is written only when every queue has room for all of its
 tuples for that queue, so the beat is never split and order is kept. A queue at the lanes instead of
@@ -338,6 +341,36 @@ one register at the top and one at each partition's port as a synchronous reset.
 reset only while both resets are asserted, through a third ``reset_sync``, so a reset of either domain
 alone never stops or shortens an ``axil_clk`` or ``s_axil_aclk`` pulse, and the divider still starts
 from a known state in a four-state simulation.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop but those of the reset synchronizers is a scan flop. Chains hold at most 1,500 flops and
+stay within one level, and each chain has its own ``scan_in`` and ``scan_out`` port at the engine's
+south edge. The counts below leave about 7% of room over the flops of the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains per instance
+     - instances
+     - ``scan_in`` bits
+   * - slice
+     - 6
+     - 4
+     - 0 to 23
+   * - dispatch
+     - 14
+     - 1
+     - 24 to 37
+   * - engine
+     - 10
+     - 1
+     - 38 to 47
+
+``SCAN_CHAINS`` is 48. A chain starts at its ``scan_in`` bit and ends at the ``scan_out`` bit of the
+same number.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -23,8 +23,8 @@ module hje_dispatch_route (
 
   import hje_pkg::*;
 
-  logic [LANES-1:0][SUB_BANK_COUNT-1:0] lane_decoded;
-  logic [LANES-1:0][SLOT_BITS-1:0]      lane_decoded_slot;
+  logic [LANES-1:0][SUB_BANK_BITS-1:0] lane_index;
+  logic [LANES-1:0]                     lane_taken;
   logic [LANES-1:0][SUB_BANK_COUNT-1:0] lane_bank;
   logic [LANES-1:0][31:0]               hashed_key;
   logic [LANES-1:0][31:0]               hashed_row;
@@ -33,16 +33,8 @@ module hje_dispatch_route (
   logic [LANES-1:0][2:0]                lane_offset;
   logic [LANES-1:0][SLOT_BITS-1:0]      lane_slot;
 
-  // Decode sub-bank and home slot
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_decoded[lane] = '0;
-      lane_decoded[lane][hash[lane][31 -: SUB_BANK_BITS]] = product_valid & product_tuple[lane];
-      lane_decoded_slot[lane] = hash[lane][31-SUB_BANK_BITS -: SLOT_BITS];
-    end
-  end
-
-  // Register the decoded beat: the add and the counts do not fit one cycle together
+  // Register the sub-bank and home slot of each lane: the add and the decode do not fit one
+  // cycle together
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hashed_valid <= 1'b0;
@@ -52,10 +44,21 @@ module hje_dispatch_route (
   end
 
   always_ff @(posedge clk) begin
-    lane_bank <= lane_decoded;
-    lane_slot <= lane_decoded_slot;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_index[lane] <= hash[lane][31 -: SUB_BANK_BITS];
+      lane_slot[lane] <= hash[lane][31-SUB_BANK_BITS -: SLOT_BITS];
+    end
+    lane_taken <= product_tuple & {LANES{product_valid}};
     hashed_key <= product_key;
     hashed_row <= product_row;
+  end
+
+  // Decode the sub-banks
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_bank[lane] = '0;
+      lane_bank[lane][lane_index[lane]] = lane_taken[lane];
+    end
   end
 
   // Count the tuples of each sub-bank
