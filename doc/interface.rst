@@ -318,10 +318,14 @@ Where requests meet
 Resets
 ------
 
-Each domain can be reset alone. Assert ``rst_n`` and ``s_axil_aresetn`` for at least 16 cycles of
-``clk`` (8 of ``s_axil_aclk``). That covers the reset synchronizer (2 cycles), the reset pipeline to the
-partitions (3 cycles), the clock gates, which are held open during reset (2 cycles), and 2 cycles of
-margin, with room to spare.
+Each domain can be reset alone. A reset is asserted asynchronously and acts on the logic at the
+following rising edges, through its synchronizer and the reset pipeline, so a transfer can still
+complete at the first edges after the reset falls, as the table gives. None completes after them
+until the reset has ended.
+
+Assert ``rst_n`` and ``s_axil_aresetn`` for at least 16 cycles of ``clk`` (8 of ``s_axil_aclk``). That
+covers the reset synchronizer (2 cycles), the reset pipeline to the partitions (3 cycles), the clock
+gates, which are held open during reset (2 cycles), and 2 cycles of margin, with room to spare.
 
 .. list-table::
    :header-rows: 1
@@ -329,19 +333,20 @@ margin, with room to spare.
    * - reset
      - what it does
    * - ``rst_n`` alone
-     - aborts the job: every pipeline and queue of the core and the in-flight count are emptied, the
-       phase returns to idle
-       and the table is no longer valid. ``s_axis_tready`` and ``m_axis_tvalid`` stay low until the reset
-       has ended. Every register value is kept, counters included, while ``BUSY``, ``PHASE`` and
-       ``TABLE_VALID`` read zero. ``STATUS.ABORTED`` is set if a job was running, and the
-       registers can be read and written throughout. ``s_axil_aclk`` keeps running.
+     - Aborts the job. Every pipeline and queue of the core and the in-flight count are emptied, the
+       phase returns to idle and the table is no longer valid. ``s_axis_tready`` and ``m_axis_tvalid``
+       are low from the second rising edge of ``clk`` after ``rst_n`` falls until the reset has ended.
+       Every register value is kept, counters included, while ``BUSY``, ``PHASE`` and ``TABLE_VALID``
+       read zero. ``STATUS.ABORTED`` is set if a job was running. The registers can be read and
+       written throughout, and ``s_axil_aclk`` keeps running.
    * - ``s_axil_aresetn`` alone
-     - returns every register to its reset value, counters included, and drops an AXI4-Lite access in
-       progress; no channel handshakes while it is asserted. A running job goes on with the salt it
-       latched at ``START``, and its counters count again from zero.
+     - Returns every register to its reset value, counters included, and drops an AXI4-Lite access in
+       progress. Every ready and valid output of the interface is low from the first rising edge of
+       ``s_axil_aclk`` after ``s_axil_aresetn`` falls until the reset has ended. A running job goes on
+       with the salt it latched at ``START``, and its counters count again from zero.
        ``s_axil_aclk`` keeps running.
    * - both
-     - everything above, and the clock divider restarts
+     - Everything above, and the clock divider restarts.
 
 After ``rst_n`` alone the stream source may still hold beats of the aborted pass. Write ``DISCARD`` to
 drop them up to their ``tlast`` before the next ``START``, unless the source was reset too.

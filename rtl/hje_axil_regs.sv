@@ -185,6 +185,8 @@ module hje_axil_regs
   // Set and clear event bits
   logic       phase_busy;
   logic       busy_previous;
+  logic       busy_two_ago;
+  logic       core_reset_seen;
   logic [1:0] status_events;
   logic [2:0] error_events;
   logic [1:0] status_clear;
@@ -195,7 +197,8 @@ module hje_axil_regs
   logic [2:0] error_bits_next;
 
   assign phase_busy = (phase != PHASE_IDLE) && (phase != PHASE_READY);
-  assign status_events = {core_in_reset && busy_previous, event_done};
+  // The core's reset is registered here first, so the phase that counts is the one two edges back
+  assign status_events = {core_reset_seen && busy_two_ago, event_done};
   assign error_events = {event_command, event_keep, event_overflow_full};
   assign status_clear = (write_status && write_strobe[1]) ? write_data[9:8] : 2'b00;
   assign error_clear = (write_error && write_strobe[0]) ? write_data[2:0] : 3'b000;
@@ -205,11 +208,15 @@ module hje_axil_regs
   always_ff @(posedge axil_clk) begin
     if (!rst_n) begin
       busy_previous <= 1'b0;
+      busy_two_ago <= 1'b0;
+      core_reset_seen <= 1'b0;
       status_bits <= '0;
       error_bits <= '0;
       irq <= 1'b0;
     end else begin
       busy_previous <= phase_busy;
+      busy_two_ago <= busy_previous;
+      core_reset_seen <= core_in_reset;
       status_bits <= status_bits_next;
       error_bits <= error_bits_next;
       irq <= ((status_bits_next & irq_enable_status_next) != '0)

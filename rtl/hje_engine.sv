@@ -112,24 +112,6 @@ module hje_engine (
     .rst_n(axil_reset_n)
   );
 
-  // Stream and AXI4-Lite handshakes stop as soon as a reset is asserted, before the reset
-  // pipeline reaches the registers behind them
-  logic east_tready;
-  logic packer_tvalid;
-  logic axil_awready;
-  logic axil_wready;
-  logic axil_bvalid;
-  logic axil_arready;
-  logic axil_rvalid;
-
-  assign s_axis_tready = east_tready && core_sync_n;
-  assign m_axis_tvalid = packer_tvalid && core_sync_n;
-  assign s_axil_awready = axil_awready && axil_reset_n;
-  assign s_axil_wready = axil_wready && axil_reset_n;
-  assign s_axil_bvalid = axil_bvalid && axil_reset_n;
-  assign s_axil_arready = axil_arready && axil_reset_n;
-  assign s_axil_rvalid = axil_rvalid && axil_reset_n;
-
   // Register file
   logic [31:0] salt;
   logic        command_valid;
@@ -152,22 +134,22 @@ module hje_engine (
     .rst_n(axil_reset_n),
     .scan_en(scan_en),
     .s_axil_awaddr(s_axil_awaddr),
-    .s_axil_awvalid(s_axil_awvalid && axil_reset_n),
-    .s_axil_awready(axil_awready),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
     .s_axil_wdata(s_axil_wdata),
     .s_axil_wstrb(s_axil_wstrb),
-    .s_axil_wvalid(s_axil_wvalid && axil_reset_n),
-    .s_axil_wready(axil_wready),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
     .s_axil_bresp(s_axil_bresp),
-    .s_axil_bvalid(axil_bvalid),
-    .s_axil_bready(s_axil_bready && axil_reset_n),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
     .s_axil_araddr(s_axil_araddr),
-    .s_axil_arvalid(s_axil_arvalid && axil_reset_n),
-    .s_axil_arready(axil_arready),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
     .s_axil_rdata(s_axil_rdata),
     .s_axil_rresp(s_axil_rresp),
-    .s_axil_rvalid(axil_rvalid),
-    .s_axil_rready(s_axil_rready && axil_reset_n),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
     .irq(irq),
     .salt(salt),
     .command_valid(command_valid),
@@ -206,8 +188,8 @@ module hje_engine (
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
     .s_axis_tlast(s_axis_tlast),
-    .s_axis_tvalid(s_axis_tvalid && core_sync_n),
-    .s_axis_tready(east_tready),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
     .phase(phase),
     .stream_open(stream_open),
     .beat_valid(beat_valid),
@@ -417,8 +399,8 @@ module hje_engine (
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tkeep(m_axis_tkeep),
     .m_axis_tlast(m_axis_tlast),
-    .m_axis_tvalid(packer_tvalid),
-    .m_axis_tready(m_axis_tready && core_sync_n)
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready)
   );
 
   // Sequencer
