@@ -1,0 +1,1762 @@
+// Coriander-HJE top-level testbench
+`timescale 1ns/1ps
+
+`define CHECK_FAIL(message) begin failures++; $error message; end
+
+module hje_tb;
+  import hje_model_pkg::*;
+
+  // Register offsets
+  localparam bit [11:0] ADDRESS_ID = 12'h000;
+  localparam bit [11:0] ADDRESS_CAPACITY = 12'h004;
+  localparam bit [11:0] ADDRESS_OVERFLOW_CAPACITY = 12'h008;
+  localparam bit [11:0] ADDRESS_CONTROL = 12'h010;
+  localparam bit [11:0] ADDRESS_SALT = 12'h014;
+  localparam bit [11:0] ADDRESS_IRQ_ENABLE = 12'h018;
+  localparam bit [11:0] ADDRESS_STATUS = 12'h01C;
+  localparam bit [11:0] ADDRESS_ERROR = 12'h020;
+  localparam bit [11:0] ADDRESS_BUILD_TUPLES = 12'h030;
+  localparam bit [11:0] ADDRESS_REFUSED = 12'h034;
+  localparam bit [11:0] ADDRESS_SPILLED = 12'h038;
+  localparam bit [11:0] ADDRESS_DROPPED = 12'h03C;
+  localparam bit [11:0] ADDRESS_PROBE_TUPLES = 12'h040;
+  localparam bit [11:0] ADDRESS_RESULTS = 12'h044;
+
+  // Register values
+  localparam bit [31:0] ID_VALUE = 32'h484A_4501;
+  localparam bit [31:0] SALT_RESET = 32'h9E37_79B1;
+  localparam bit [31:0] IRQ_ENABLE_BITS = 32'h0007_0300;
+  localparam int RESET_CYCLES = 16;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [hje_pkg::SCAN_CHAINS-1:0] scan_in;
+  logic [hje_pkg::SCAN_CHAINS-1:0] scan_out;
+  logic [511:0] s_axis_tdata;
+  logic [63:0] s_axis_tkeep;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [511:0] m_axis_tdata;
+  logic [63:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready;
+  logic s_axil_aclk;
+  logic s_axil_aresetn;
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic irq;
+
+  hje_engine dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .s_axil_aclk(s_axil_aclk),
+    .s_axil_aresetn(s_axil_aresetn),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq)
+  );
+
+  typedef struct {
+    bit [511:0] data;
+    bit [63:0] keep;
+    bit last;
+  } stream_beat;
+
+  typedef struct {
+    bit [31:0] key;
+    bit [31:0] row;
+    bit [7:0] keep;
+  } tuple_entry;
+
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  hje_model model;
+  hje_random random;
+  hje_random timing;
+  hje_random scan_noise;
+  int unsigned failures;
+  longint unsigned cycle;
+  longint unsigned axil_cycle;
+  longint unsigned watchdog_cycles;
+
+  // Shadow of the register file
+  bit [31:0] salt_register;
+  bit [31:0] irq_enable_register;
+
+  // East source state
+  stream_beat east_queue [$];
+  int east_gap_percent;
+  bit east_paused;
+  bit east_valid;
+  bit east_ready;
+  bit east_after_last;
+  longint unsigned east_beats;
+  longint unsigned probe_tuples_taken;
+  longint unsigned first_probe_cycle;
+  longint unsigned last_probe_cycle;
+  longint unsigned probe_stall_cycles;
+
+  // North sink state
+  int north_ready_percent;
+  bit north_valid;
+  bit north_ready;
+  stream_beat north_beat;
+  hje_result_set north_results;
+  longint unsigned results_received;
+  int unsigned streams_done;
+
+  // Reset monitors
+  int core_reset_edges;
+  int both_reset_edges;
+  int since_both_reset;
+  bit core_reset_recent;
+  bit check_axil_clock;
+  logic axil_clock_before;
+
+  bit used_keys [bit [31:0]];
+
+  // Clock
+  initial begin
+    period_ns = 0.714;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (watchdog_cycles != 0 && cycle >= watchdog_cycles) begin
+      `CHECK_FAIL(("watchdog: %s still running after %0d cycles", test_name, cycle))
+      finish_run();
+    end
+  end
+
+  always @(posedge s_axil_aclk) begin
+    axil_cycle = axil_cycle + 1;
+  end
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d failed checks", test_name, failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // East source. Inputs change at the falling edge and handshakes are
+  // decided from values that hold across the next rising edge, so neither
+  // simulator sees a race between the bench and the registered outputs.
+  initial begin
+    bit taken;
+
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tlast = 1'b0;
+    east_valid = 0;
+    east_ready = 0;
+    forever begin
+      @(negedge clk);
+      taken = east_valid && east_ready;
+      if (taken) begin
+        east_accept(east_queue.pop_front());
+      end
+
+      // Count probe cycles lost to a low ready
+      if (east_valid && !taken && model.phase == PHASE_PROBE && probe_tuples_taken != 0) begin
+        probe_stall_cycles++;
+      end
+
+      // Sample ready for the coming edge
+      east_ready = s_axis_tready === 1'b1;
+      if (rst_n === 1'b1 && s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1) begin
+        `CHECK_FAIL(("s_axis_tready is unknown at cycle %0d", cycle))
+      end
+      if (east_after_last) begin
+        if (east_ready) begin
+          `CHECK_FAIL(("s_axis_tready high in the cycle after a tlast beat, cycle %0d", cycle))
+        end
+        east_after_last = 0;
+      end
+
+      // Offer the next beat, holding an offered one until it is taken
+      if (!east_valid || taken) begin
+        east_valid = east_queue.size() > 0 && !east_paused;
+        if (east_valid && east_gap_percent > 0) begin
+          east_valid = timing.below(100) >= east_gap_percent;
+        end
+      end
+      s_axis_tvalid = east_valid;
+      if (east_valid) begin
+        s_axis_tdata = east_queue[0].data;
+        s_axis_tkeep = east_queue[0].keep;
+        s_axis_tlast = east_queue[0].last;
+      end
+    end
+  end
+
+  function automatic int full_lanes(bit [63:0] keep);
+    int lanes;
+    lanes = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (keep[8 * lane +: 8] == 8'hFF) begin
+        lanes++;
+      end
+    end
+    return lanes;
+  endfunction
+
+  function automatic void east_accept(stream_beat beat);
+    east_beats++;
+    if (rst_n !== 1'b1) begin
+      $display("cycle %0d: east beat taken as the core reset began", cycle);
+      probe_tuples_taken += full_lanes(beat.keep);
+      return;
+    end
+    if (!model.takes_beats()) begin
+      `CHECK_FAIL(("east beat taken in phase %0d at cycle %0d", model.phase, cycle))
+      return;
+    end
+    if (model.phase == PHASE_PROBE) begin
+      if (probe_tuples_taken == 0) begin
+        first_probe_cycle = cycle;
+      end
+      probe_tuples_taken += full_lanes(beat.keep);
+      last_probe_cycle = cycle;
+    end
+    model.beat(beat.data, beat.keep, beat.last);
+    if (beat.last) begin
+      east_after_last = 1;
+    end
+  endfunction
+
+  // North sink, on the same falling-edge scheme
+  initial begin
+    bit taken;
+
+    m_axis_tready = 1'b0;
+    north_valid = 0;
+    north_ready = 0;
+    north_results = new();
+    forever begin
+      @(negedge clk);
+      taken = north_valid && north_ready;
+      if (taken) begin
+        north_accept(north_beat);
+      end
+
+      // Check that a stalled beat holds
+      if (north_valid && !taken && !core_reset_recent) begin
+        if (m_axis_tvalid !== 1'b1) begin
+          `CHECK_FAIL(("m_axis_tvalid fell before its beat was taken, cycle %0d", cycle))
+        end else if (m_axis_tdata !== north_beat.data || m_axis_tkeep !== north_beat.keep
+                     || m_axis_tlast !== north_beat.last) begin
+          `CHECK_FAIL(("m_axis beat changed while stalled, cycle %0d", cycle))
+        end
+      end
+      if (rst_n === 1'b1 && m_axis_tvalid !== 1'b0 && m_axis_tvalid !== 1'b1) begin
+        `CHECK_FAIL(("m_axis_tvalid is unknown at cycle %0d", cycle))
+      end
+
+      // Sample the beat for the coming edge and choose ready
+      north_valid = m_axis_tvalid === 1'b1;
+      north_beat.data = m_axis_tdata;
+      north_beat.keep = m_axis_tkeep;
+      north_beat.last = m_axis_tlast === 1'b1;
+      north_ready = north_ready_percent >= 100 || timing.below(100) < north_ready_percent;
+      m_axis_tready = north_ready;
+    end
+  end
+
+  function automatic void north_accept(stream_beat beat);
+    int lanes;
+    bit gap;
+    bit [63:0] missing [$];
+    bit [63:0] extra [$];
+    int unsigned differing;
+    int unsigned index;
+
+    if (rst_n !== 1'b1) begin
+      $display("cycle %0d: result beat taken as the core reset began", cycle);
+      results_received += full_lanes(beat.keep);
+      return;
+    end
+    lanes = 0;
+    gap = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (beat.keep[8 * lane +: 8] == 8'hFF) begin
+        if (gap) begin
+          `CHECK_FAIL(("result lane %0d follows an empty lane, cycle %0d", lane, cycle))
+        end
+        lanes++;
+      end else if (beat.keep[8 * lane +: 8] == 8'h00) begin
+        gap = 1;
+      end else begin
+        `CHECK_FAIL(("result lane %0d has tkeep %02h, cycle %0d", lane, beat.keep[8 * lane +: 8], cycle))
+      end
+    end
+    if (!beat.last && lanes != 8) begin
+      `CHECK_FAIL(("result beat without tlast carries %0d results, cycle %0d", lanes, cycle))
+    end
+    if (beat.last && lanes == 8) begin
+      `CHECK_FAIL(("tlast beat carries eight results, cycle %0d", cycle))
+    end
+
+    // Add results to the oldest open stream
+    index = model.streams_closed;
+    if (model.phase != PHASE_PROBE || index >= model.streams.size()) begin
+      `CHECK_FAIL(("result beat with no probe stream open, cycle %0d", cycle))
+      return;
+    end
+    for (int lane = 0; lane < lanes; lane++) begin
+      north_results.add(beat.data[64 * lane +: 64]);
+    end
+    results_received += lanes;
+    if (!beat.last) begin
+      return;
+    end
+
+    // Compare the stream at its tlast
+    if (model.input_open) begin
+      `CHECK_FAIL(("result tlast before the probe stream's tlast was taken, cycle %0d", cycle))
+    end
+    differing = model.streams[index].differences(north_results, missing, extra);
+    for (int i = 0; i < missing.size() && i < 12; i++) begin
+      `CHECK_FAIL(("stream %0d: missing result build row %08h probe row %08h", streams_done,
+                   missing[i][31:0], missing[i][63:32]))
+    end
+    for (int i = 0; i < extra.size() && i < 12; i++) begin
+      `CHECK_FAIL(("stream %0d: unexpected result build row %08h probe row %08h", streams_done,
+                   extra[i][31:0], extra[i][63:32]))
+    end
+    if (differing > 24) begin
+      `CHECK_FAIL(("stream %0d: %0d results missing and %0d unexpected in all", streams_done, missing.size(), extra.size()))
+    end
+    $display("cycle %0d: result stream %0d ended with %0d results, %0d expected", cycle, streams_done,
+             north_results.total, model.streams[index].total);
+    model.results_ended();
+    north_results = new();
+    streams_done++;
+  endfunction
+
+  // Core reset monitor
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (rst_n === 1'b0) begin
+        core_reset_edges++;
+        core_reset_recent = 1;
+      end else begin
+        core_reset_edges = 0;
+      end
+
+      // Allow the reset pipeline two edges, then expect both shut
+      if (core_reset_edges >= 3 && check_axil_clock) begin
+        if (s_axis_tready !== 1'b0) begin
+          `CHECK_FAIL(("s_axis_tready not low during the core reset, cycle %0d", cycle))
+        end
+        if (m_axis_tvalid !== 1'b0) begin
+          `CHECK_FAIL(("m_axis_tvalid not low during the core reset, cycle %0d", cycle))
+        end
+      end
+
+      // Check that the forwarded clock toggles on every clk edge, and holds
+      // once both resets have held the divider for a few edges
+      if (rst_n === 1'b0 && s_axil_aresetn === 1'b0) begin
+        both_reset_edges++;
+        since_both_reset = 0;
+      end else begin
+        both_reset_edges = 0;
+        since_both_reset += since_both_reset < 8;
+      end
+      if (both_reset_edges > 4 && s_axil_aclk !== axil_clock_before) begin
+        `CHECK_FAIL(("s_axil_aclk toggles with both resets asserted, cycle %0d", cycle))
+      end
+      if (check_axil_clock && since_both_reset >= 4 && s_axil_aclk === axil_clock_before) begin
+        `CHECK_FAIL(("s_axil_aclk held at %b, cycle %0d", s_axil_aclk, cycle))
+      end
+      axil_clock_before = s_axil_aclk;
+
+      // Check that the scan outputs stay at zero in operation, whatever the scan inputs do
+      if (check_axil_clock && scan_out !== '0) begin
+        `CHECK_FAIL(("scan_out is %h with test_mode low, cycle %0d", scan_out, cycle))
+      end
+      if (check_axil_clock) begin
+        for (int chain = 0; chain < hje_pkg::SCAN_CHAINS; chain++) begin
+          scan_in[chain] = scan_noise.next() >> 31;
+        end
+      end
+    end
+  end
+
+  // AXI4-Lite master. Valids change at the falling edge of s_axil_aclk and
+  // ready is read a quarter clk period later, which also covers a ready that
+  // follows valid through logic.
+  task automatic axil_access(input bit write, input bit [11:0] write_address, input bit [31:0] write_data,
+                             input bit [3:0] strobe, input int data_lag, input bit read,
+                             input bit [11:0] read_address, output bit [31:0] read_data,
+                             output longint unsigned write_edge, output longint unsigned read_edge,
+                             input bit immediate = 0);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    bit request_done;
+    bit read_done;
+    bit address_now;
+    bit data_now;
+    bit response_now;
+    bit request_now;
+    bit read_now;
+    bit [1:0] response;
+    bit [31:0] data_now_value;
+    int waited;
+
+    address_done = !write;
+    data_done = !write;
+    response_done = !write;
+    request_done = !read;
+    read_done = !read;
+    write_edge = 0;
+    read_edge = 0;
+    read_data = '0;
+    waited = 0;
+    if (!immediate) begin
+      @(negedge s_axil_aclk);
+    end
+    while (!(response_done && read_done)) begin
+      s_axil_awaddr = write_address;
+      s_axil_awvalid = !address_done && waited >= -data_lag;
+      s_axil_wdata = write_data;
+      s_axil_wstrb = strobe;
+      s_axil_wvalid = !data_done && waited >= data_lag;
+      s_axil_bready = !response_done;
+      s_axil_araddr = read_address;
+      s_axil_arvalid = !request_done;
+      s_axil_rready = !read_done;
+      #(period_ns / 4.0);
+      address_now = s_axil_awvalid && s_axil_awready === 1'b1;
+      data_now = s_axil_wvalid && s_axil_wready === 1'b1;
+      response_now = s_axil_bready && s_axil_bvalid === 1'b1;
+      request_now = s_axil_arvalid && s_axil_arready === 1'b1;
+      read_now = s_axil_rready && s_axil_rvalid === 1'b1;
+      response = s_axil_bresp;
+      data_now_value = s_axil_rdata;
+      if (read_now) begin
+        read_data = s_axil_rdata;
+        if (s_axil_rresp !== 2'b00) begin
+          `CHECK_FAIL(("read of %03h answered with rresp %b", read_address, s_axil_rresp))
+        end
+      end
+      @(negedge s_axil_aclk);
+      if (response_now) begin
+        response_done = 1;
+        if (!(address_done && data_done)) begin
+          `CHECK_FAIL(("write response to %03h before its address and data were taken", write_address))
+        end
+        if (response !== 2'b00) begin
+          `CHECK_FAIL(("write to %03h answered with bresp %b", write_address, response))
+        end
+      end
+      if (read_now) begin
+        read_done = 1;
+        if (!request_done) begin
+          `CHECK_FAIL(("read data for %03h before its address was taken", read_address))
+        end
+      end
+      if (address_now) begin
+        address_done = 1;
+      end
+      if (data_now) begin
+        data_done = 1;
+      end
+      if (request_now) begin
+        request_done = 1;
+        read_edge = axil_cycle;
+      end
+      if (write && address_done && data_done && write_edge == 0) begin
+        write_edge = axil_cycle;
+        register_written(write_address, write_data, strobe);
+      end
+      waited++;
+      if (waited > 200) begin
+        `CHECK_FAIL(("AXI4-Lite access to %03h/%03h did not complete", write_address, read_address))
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic axil_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF,
+                            input int data_lag = 0);
+    bit [31:0] unused;
+    longint unsigned write_edge;
+    longint unsigned read_edge;
+    axil_access(1, address, data, strobe, data_lag, 0, 12'h000, unused, write_edge, read_edge);
+  endtask
+
+  task automatic axil_read(input bit [11:0] address, output bit [31:0] data);
+    longint unsigned write_edge;
+    longint unsigned read_edge;
+    axil_access(0, 12'h000, 32'h0, 4'h0, 0, 1, address, data, write_edge, read_edge);
+  endtask
+
+  // Apply a write to the register shadow and the model
+  function automatic void register_written(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+    bit [31:0] mask;
+    bit taken;
+
+    mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    case ({address[11:2], 2'b00})
+      ADDRESS_CONTROL: begin
+        if (strobe[0] && data[1:0] != 2'd0) begin
+          taken = model.command(int'(data[1:0]), salt_register);
+          if (taken) begin
+            $display("cycle %0d: command %0d taken", cycle, data[1:0]);
+          end else begin
+            $display("cycle %0d: command %0d refused", cycle, data[1:0]);
+          end
+          if (taken && data[1:0] == 2'(COMMAND_START)) begin
+            probe_tuples_taken = 0;
+            probe_stall_cycles = 0;
+          end
+        end
+      end
+      ADDRESS_SALT: begin
+        salt_register = (salt_register & ~mask) | (data & mask);
+      end
+      ADDRESS_IRQ_ENABLE: begin
+        irq_enable_register = ((irq_enable_register & ~mask) | (data & mask)) & IRQ_ENABLE_BITS;
+      end
+      ADDRESS_STATUS: begin
+        if (strobe[1] && data[8]) begin
+          model.done = 0;
+        end
+        if (strobe[1] && data[9]) begin
+          model.aborted = 0;
+        end
+      end
+      ADDRESS_ERROR: begin
+        if (strobe[0]) begin
+          model.errors = model.errors & ~data[2:0];
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Register checks
+  function automatic bit [31:0] status_expected();
+    bit [31:0] value;
+    value = '0;
+    value[0] = model.busy();
+    value[3:1] = 3'(model.phase);
+    value[4] = model.table_valid;
+    value[8] = model.done;
+    value[9] = model.aborted;
+    return value;
+  endfunction
+
+  function automatic bit irq_expected();
+    return |({model.aborted, model.done} & irq_enable_register[9:8])
+           || |(model.errors & irq_enable_register[18:16]);
+  endfunction
+
+  task automatic expect_register(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask,
+                                 input string name);
+    bit [31:0] value;
+    axil_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      `CHECK_FAIL(("%s (%03h) reads %08h, expected %08h under mask %08h", name, address, value, expected, mask))
+    end
+  endtask
+
+  task automatic expect_irq();
+    @(negedge clk);
+    if (irq !== irq_expected()) begin
+      `CHECK_FAIL(("irq is %b, expected %b (STATUS %08h, ERROR %0b, IRQ_ENABLE %08h)", irq, irq_expected(),
+                   status_expected(), model.errors, irq_enable_register))
+    end
+  endtask
+
+  task automatic expect_status();
+    expect_register(ADDRESS_STATUS, status_expected(), 32'hFFFF_FFFF, "STATUS");
+    expect_register(ADDRESS_ERROR, {29'd0, model.errors}, 32'hFFFF_FFFF, "ERROR");
+    expect_irq();
+  endtask
+
+  task automatic expect_counters();
+    expect_register(ADDRESS_BUILD_TUPLES, model.build_tuples, 32'hFFFF_FFFF, "BUILD_TUPLES");
+    expect_register(ADDRESS_REFUSED, model.refused, 32'hFFFF_FFFF, "REFUSED");
+    expect_register(ADDRESS_SPILLED, model.spilled, 32'hFFFF_FFFF, "SPILLED");
+    expect_register(ADDRESS_DROPPED, model.dropped, 32'hFFFF_FFFF, "DROPPED");
+    expect_register(ADDRESS_PROBE_TUPLES, model.probe_tuples, 32'hFFFF_FFFF, "PROBE_TUPLES");
+    expect_register(ADDRESS_RESULTS, model.results, 32'hFFFF_FFFF, "RESULTS");
+  endtask
+
+  // Waits
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_streams(int unsigned count, int limit);
+    int waited;
+    waited = 0;
+    while (streams_done < count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (streams_done < count) begin
+      `CHECK_FAIL(("%0d result streams ended, %0d expected, after waiting %0d cycles", streams_done, count, limit))
+    end
+  endtask
+
+  task automatic wait_east_empty(int limit);
+    int waited;
+    waited = 0;
+    while ((east_queue.size() > 0 || east_valid) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (east_queue.size() > 0) begin
+      `CHECK_FAIL(("%0d east beats still waiting after %0d cycles", east_queue.size(), limit))
+    end
+  endtask
+
+  // Stimulus
+  function automatic bit [31:0] fresh_row();
+    bit [31:0] row;
+    do begin
+      row = random.next();
+    end while (row == EMPTY_ROW);
+    return row;
+  endfunction
+
+  function automatic bit [31:0] steered_key(int sub_bank, int home, bit [31:0] salt);
+    bit [31:0] key;
+    bit [31:0] low;
+    do begin
+      low = random.next();
+      key = hje_model::key_for(sub_bank, home, low[15:0], salt);
+    end while (used_keys.exists(key));
+    used_keys[key] = 1;
+    return key;
+  endfunction
+
+  function automatic int sub_bank_for(bit [31:0] key, bit [31:0] salt);
+    bit [31:0] h;
+    h = key * (salt | 32'd1);
+    return int'(h[31:29]);
+  endfunction
+
+  function automatic bit [31:0] fresh_key();
+    bit [31:0] key;
+    do begin
+      key = random.next();
+    end while (used_keys.exists(key));
+    used_keys[key] = 1;
+    return key;
+  endfunction
+
+  function automatic tuple_entry tuple(bit [31:0] key, bit [31:0] row, bit [7:0] keep = 8'hFF);
+    tuple_entry entry;
+    entry.key = key;
+    entry.row = row;
+    entry.keep = keep;
+    return entry;
+  endfunction
+
+  // Each helper draws its numbers in a fixed order, because the order in
+  // which arguments are evaluated differs between simulators
+  function automatic tuple_entry random_tuple();
+    bit [31:0] key;
+    key = fresh_key();
+    return tuple(key, fresh_row());
+  endfunction
+
+  function automatic tuple_entry steered_tuple(int sub_bank, int home, bit [31:0] salt);
+    bit [31:0] key;
+    key = steered_key(sub_bank, home, salt);
+    return tuple(key, fresh_row());
+  endfunction
+
+  function automatic tuple_entry uniform_tuple(bit [31:0] salt);
+    int sub_bank;
+    int home;
+    sub_bank = random.below(SUB_BANK_COUNT);
+    home = random.below(SLOTS);
+    return steered_tuple(sub_bank, home, salt);
+  endfunction
+
+  function automatic tuple_entry probe_of(ref tuple_entry list [$]);
+    int pick;
+    pick = random.below(list.size());
+    return tuple(list[pick].key, fresh_row());
+  endfunction
+
+  function automatic void shuffle(ref tuple_entry list [$]);
+    tuple_entry swap;
+    int other;
+    for (int i = list.size() - 1; i > 0; i--) begin
+      other = random.below(i + 1);
+      swap = list[i];
+      list[i] = list[other];
+      list[other] = swap;
+    end
+  endfunction
+
+  // Pack tuples eight to a beat, tlast on the last one
+  function automatic void queue_stream(input tuple_entry list [$]);
+    stream_beat beat;
+    int lane;
+
+    beat.data = '0;
+    beat.keep = '0;
+    beat.last = 0;
+    if (list.size() == 0) begin
+      beat.last = 1;
+      east_queue.push_back(beat);
+      return;
+    end
+    lane = 0;
+    foreach (list[i]) begin
+      beat.data[64 * lane +: 32] = list[i].key;
+      beat.data[64 * lane + 32 +: 32] = list[i].row;
+      beat.keep[8 * lane +: 8] = list[i].keep;
+      lane++;
+      if (lane == 8 || i == list.size() - 1) begin
+        beat.last = i == list.size() - 1;
+        east_queue.push_back(beat);
+        beat.data = '0;
+        beat.keep = '0;
+        lane = 0;
+      end
+    end
+  endfunction
+
+  // Probe every build key once
+  function automatic void probe_each(input tuple_entry build [$], ref tuple_entry probes [$]);
+    bit seen [bit [31:0]];
+    foreach (build[i]) begin
+      if (build[i].keep == 8'hFF && !seen.exists(build[i].key)) begin
+        seen[build[i].key] = 1;
+        probes.push_back(tuple(build[i].key, fresh_row()));
+      end
+    end
+  endfunction
+
+  task automatic start_job(bit [31:0] salt);
+    axil_write(ADDRESS_SALT, salt);
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_START));
+  endtask
+
+  // Build, probe and check one whole job
+  task automatic run_job(bit [31:0] salt, tuple_entry build [$], tuple_entry probes [$], int limit);
+    int unsigned target;
+    target = streams_done + 1;
+    start_job(salt);
+    queue_stream(build);
+    queue_stream(build);
+    queue_stream(probes);
+    $display("cycle %0d: job with %0d build tuples and %0d probes, salt %08h", cycle, build.size(), probes.size(),
+             salt);
+    wait_streams(target, limit);
+    wait_cycles(20);
+    $display("cycle %0d: job done, fullest sub-bank %0d, spilled %0d, dropped %0d", cycle,
+             model.fullest_sub_bank(), model.spilled, model.dropped);
+    expect_status();
+    expect_counters();
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    bit [31:0] salt;
+    bit [31:0] key;
+    real rate;
+    int home;
+
+    // Draw 2,048 keys for each sub-bank, since no salt keeps 16,384 random
+    // keys at or below 2,048 in all eight (the counts sum to exactly 8 x 2,048)
+    salt = random.next() | 32'd1;
+    for (int i = 0; i < 16384; i++) begin
+      home = random.below(SLOTS);
+      build.push_back(steered_tuple(i % SUB_BANK_COUNT, home, salt));
+    end
+    shuffle(build);
+    for (int i = 0; i < 32768; i++) begin
+      if (random.below(8) == 0) begin
+        key = random.next();
+        probes.push_back(tuple(key, fresh_row()));
+      end else begin
+        probes.push_back(probe_of(build));
+      end
+    end
+    run_job(salt, build, probes, 200000);
+    rate = probe_tuples_taken / real'(last_probe_cycle - first_probe_cycle + 1);
+    $display("probe stream: %0d tuples from cycle %0d to %0d, %0d cycles with s_axis_tready low",
+             probe_tuples_taken, first_probe_cycle, last_probe_cycle, probe_stall_cycles);
+    $display("FIGURE probe_tuples_per_cycle %.3f", rate);
+    if (rate < 7.0) begin
+      $display("note: the probe rate is below the bar of 7.0 tuples a cycle");
+    end
+  endtask
+
+  task automatic test_r1();
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    bit [31:0] salt;
+    int unsigned per_sub_bank [SUB_BANK_COUNT];
+    int unsigned fullest;
+    int home;
+
+    // Find a salt that pushes a sub-bank past 2,048 keys
+    for (int i = 0; i < 16384; i++) begin
+      build.push_back(random_tuple());
+    end
+    salt = SALT_RESET;
+    do begin
+      per_sub_bank = '{default: 0};
+      foreach (build[i]) begin
+        per_sub_bank[sub_bank_for(build[i].key, salt)]++;
+      end
+      fullest = 0;
+      foreach (per_sub_bank[b]) begin
+        fullest = per_sub_bank[b] > fullest ? per_sub_bank[b] : fullest;
+      end
+      if (fullest <= SUB_BANK_CAPACITY) begin
+        salt += 32'h0002_0002;
+      end
+    end while (fullest <= SUB_BANK_CAPACITY);
+    $display("r1: salt %08h puts %0d keys in the fullest sub-bank", salt, fullest);
+    probe_each(build, probes);
+    run_job(salt, build, probes, 200000);
+    if (model.spilled == 0) begin
+      `CHECK_FAIL(("the build spilled nothing"))
+    end
+
+    // Steer 2,200 keys into sub-bank 5 and 1,900 into each other one, so
+    // that the second job also reuses every rank that the first one filled
+    build.delete();
+    probes.delete();
+    salt = random.next() | 32'd1;
+    for (int i = 0; i < 2200 + 7 * 1900; i++) begin
+      home = random.below(SLOTS);
+      build.push_back(steered_tuple(i < 2200 ? 5 : i % 7 < 5 ? i % 7 : i % 7 + 1, home, salt));
+    end
+    shuffle(build);
+    probe_each(build, probes);
+    run_job(salt, build, probes, 100000);
+  endtask
+
+  // Adjacent duplicates and adjacent ranks
+  task automatic test_r2();
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    bit [31:0] salt;
+    bit [31:0] key;
+    int sub_bank;
+    int home;
+
+    salt = random.next() | 32'd1;
+    for (int group = 0; group < 480; group++) begin
+      sub_bank = random.below(SUB_BANK_COUNT);
+      home = 1 + random.below(SLOTS - 16);
+      case (group % 4)
+        0: begin
+          key = steered_key(sub_bank, home, salt);
+          build.push_back(tuple(key, fresh_row()));
+          build.push_back(tuple(key, fresh_row()));
+        end
+        1: begin
+          build.push_back(steered_tuple(sub_bank, home, salt));
+          build.push_back(steered_tuple(sub_bank, home, salt));
+        end
+        2: begin
+          key = steered_key(sub_bank, home, salt);
+          build.push_back(tuple(key, fresh_row()));
+          build.push_back(tuple(key, fresh_row()));
+          build.push_back(tuple(key, fresh_row()));
+        end
+        default: begin
+          // The third tuple's window starts on a filled slot and its first
+          // empty candidate is the rank that the second one has just taken
+          build.push_back(steered_tuple(sub_bank, home - 1, salt));
+          build.push_back(steered_tuple(sub_bank, home, salt));
+          build.push_back(steered_tuple(sub_bank, home - 1, salt));
+        end
+      endcase
+    end
+    probe_each(build, probes);
+    run_job(salt, build, probes, 40000);
+  endtask
+
+  // Beats whose eight tuples all go to one sub-bank
+  task automatic test_r3();
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    tuple_entry grouped [$];
+    bit [31:0] salt;
+    bit [31:0] key;
+    int sub_bank;
+    int home;
+
+    salt = random.next() | 32'd1;
+    for (int beat = 0; beat < 200; beat++) begin
+      sub_bank = beat % SUB_BANK_COUNT;
+      home = 24 * (beat / (2 * SUB_BANK_COUNT)) + random.below(8);
+      key = steered_key(sub_bank, home, salt);
+      build.push_back(tuple(key, fresh_row()));
+      for (int lane = 1; lane < 8; lane++) begin
+        case (beat < 100 ? random.below(4) : 3)
+          0: begin
+            build.push_back(tuple(key, fresh_row()));
+          end
+          1: begin
+            key = steered_key(sub_bank, home, salt);
+            build.push_back(tuple(key, fresh_row()));
+          end
+          2: begin
+            home = home + 1 < SLOTS ? home + 1 : home;
+            key = steered_key(sub_bank, home, salt);
+            build.push_back(tuple(key, fresh_row()));
+          end
+          default: begin
+            home = random.below(SLOTS);
+            key = steered_key(sub_bank, home, salt);
+            build.push_back(tuple(key, fresh_row()));
+          end
+        endcase
+      end
+    end
+
+    // Fill slots 4,096 to 4,351 of every sub-bank one by one, so any error
+    // in a rank leaves some tuple with no empty candidate
+    for (int b = 0; b < SUB_BANK_COUNT; b++) begin
+      for (int slot = 4096; slot < 4352; slot++) begin
+        build.push_back(steered_tuple(b, slot, salt));
+      end
+    end
+
+    // Crowd the clipped windows at the top slot
+    for (int b = 0; b < SUB_BANK_COUNT; b++) begin
+      for (int slot = SLOTS - 8; slot < SLOTS; slot++) begin
+        build.push_back(steered_tuple(b, slot, salt));
+      end
+      for (int extra = 0; extra < 8; extra++) begin
+        build.push_back(steered_tuple(b, SLOTS - 1 - extra % 3, salt));
+      end
+    end
+
+    // Probe in beats of one sub-bank too
+    probe_each(build, probes);
+    for (int b = 0; b < SUB_BANK_COUNT; b++) begin
+      foreach (probes[i]) begin
+        if (sub_bank_for(probes[i].key, salt) == b) begin
+          grouped.push_back(probes[i]);
+        end
+      end
+    end
+    run_job(salt, build, grouped, 60000);
+  endtask
+
+  // Build, then two probe streams with the second offered right behind the
+  // first and its PROBE written as soon as the first stream's tlast is taken
+  task automatic two_streams(bit [31:0] salt, tuple_entry build [$], tuple_entry first [$],
+                             tuple_entry second [$]);
+    int unsigned target;
+    target = streams_done + 1;
+    start_job(salt);
+    queue_stream(build);
+    queue_stream(build);
+    queue_stream(first);
+    queue_stream(second);
+    $display("cycle %0d: job with %0d build tuples, probe streams of %0d and %0d", cycle, build.size(),
+             first.size(), second.size());
+    wait_streams(target, 100000);
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
+    wait_streams(target + 1, 40000);
+    wait_cycles(20);
+    expect_status();
+    expect_counters();
+  endtask
+
+  // Back-to-back probe streams, after a mark stream that ends on the lowest bitmap words
+  task automatic test_r4();
+    tuple_entry build [$];
+    tuple_entry tail [$];
+    tuple_entry first [$];
+    tuple_entry second [$];
+    bit [31:0] salt;
+    int sub_bank;
+    int home;
+
+    salt = random.next() | 32'd1;
+    for (int i = 0; i < 4000; i++) begin
+      sub_bank = random.below(SUB_BANK_COUNT);
+      home = 64 + random.below(SLOTS - 64);
+      build.push_back(steered_tuple(sub_bank, home, salt));
+    end
+    for (int i = 0; i < 32; i++) begin
+      home = random.below(64);
+      tail.push_back(steered_tuple(i % SUB_BANK_COUNT, home, salt));
+    end
+    build = {build, tail};
+    for (int i = 0; i < 3000; i++) begin
+      first.push_back(probe_of(build));
+    end
+    foreach (tail[i]) begin
+      first.push_back(tuple(tail[i].key, fresh_row()));
+    end
+    for (int i = 0; i < 3000; i++) begin
+      second.push_back(probe_of(build));
+    end
+    two_streams(salt, build, first, second);
+  endtask
+
+  // Spill-flagged probes at the end of a stream, and a next job offered in the ready phase
+  task automatic test_cases();
+    tuple_entry build [$];
+    tuple_entry flagged [$];
+    tuple_entry first [$];
+    tuple_entry second [$];
+    tuple_entry next_build [$];
+    tuple_entry next_probes [$];
+    bit [31:0] salt;
+    bit [31:0] key;
+    int home;
+    int unsigned target;
+    longint unsigned taken_before;
+
+    // Fill windows so that a key has one dense and one overflow copy
+    salt = random.next() | 32'd1;
+    for (int b = 0; b < SUB_BANK_COUNT; b++) begin
+      home = 2 * (300 + 40 * b + random.below(8));
+      for (int filler = 0; filler < 7; filler++) begin
+        build.push_back(steered_tuple(b, home, salt));
+      end
+      key = steered_key(b, home, salt);
+      build.push_back(tuple(key, fresh_row()));
+      build.push_back(tuple(key, fresh_row()));
+      flagged.push_back(tuple(key, fresh_row()));
+    end
+    for (int i = 0; i < 3000; i++) begin
+      build.push_back(uniform_tuple(salt));
+    end
+    for (int i = 0; i < 2000; i++) begin
+      first.push_back(probe_of(build));
+    end
+    first = {first, flagged};
+    for (int i = 0; i < 1500; i++) begin
+      second.push_back(probe_of(build));
+    end
+    second = {second, flagged};
+    two_streams(salt, build, first, second);
+
+    // Offer the next job before START
+    salt = random.next() | 32'd1;
+    used_keys.delete();
+    for (int i = 0; i < 600; i++) begin
+      next_build.push_back(random_tuple());
+    end
+    probe_each(next_build, next_probes);
+    queue_stream(next_build);
+    queue_stream(next_build);
+    queue_stream(next_probes);
+    taken_before = east_beats;
+    wait_cycles(200);
+    if (east_beats != taken_before) begin
+      `CHECK_FAIL(("%0d beats taken in the ready phase", east_beats - taken_before))
+    end
+    expect_status();
+    target = streams_done + 1;
+    start_job(salt);
+    wait_streams(target, 40000);
+    wait_cycles(20);
+    expect_status();
+    expect_counters();
+  endtask
+
+  // Overflow table full, reserved row IDs, unequal tkeep, an empty probe stream
+  task automatic test_overflow_full();
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    tuple_entry empty [$];
+    bit [31:0] salt;
+    bit [31:0] key;
+    int unsigned target;
+    int home;
+
+    salt = random.next() | 32'd1;
+    axil_write(ADDRESS_IRQ_ENABLE, 32'h0007_0000);
+    for (int i = 0; i < 420; i++) begin
+      home = 1000 + random.below(32);
+      build.push_back(steered_tuple(2, home, salt));
+    end
+    for (int i = 0; i < 300; i++) begin
+      build.push_back(uniform_tuple(salt));
+      key = build[build.size() - 1].key;
+      case (random.below(8))
+        0: begin
+          build.push_back(tuple(key, EMPTY_ROW));
+        end
+        1: begin
+          key = fresh_key();
+          build.push_back(tuple(key, EMPTY_ROW));
+        end
+        2: begin
+          build.push_back(random_tuple());
+          build[build.size() - 1].keep = 8'h0F;
+        end
+        3: begin
+          build.push_back(tuple(0, 0, 8'h00));
+        end
+        default: begin
+        end
+      endcase
+    end
+    probe_each(build, probes);
+    foreach (build[i]) begin
+      if (build[i].row == EMPTY_ROW || build[i].keep == 8'h0F) begin
+        probes.push_back(tuple(build[i].key, fresh_row()));
+      end
+    end
+    probes.push_back(random_tuple());
+    probes[probes.size() - 1].keep = 8'hF0;
+    probes.push_back(tuple(0, 0, 8'h00));
+    run_job(salt, build, probes, 60000);
+    if (model.dropped == 0 || model.refused == 0) begin
+      `CHECK_FAIL(("the build dropped %0d and refused %0d tuples", model.dropped, model.refused))
+    end
+
+    // Clear the error bits one at a time
+    axil_write(ADDRESS_ERROR, 32'h0000_0002);
+    expect_status();
+    axil_write(ADDRESS_ERROR, 32'h0000_0001);
+    expect_status();
+
+    // Send a probe stream of one empty beat
+    target = streams_done + 1;
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
+    queue_stream(empty);
+    wait_streams(target, 2000);
+    wait_cycles(20);
+    expect_status();
+    expect_counters();
+  endtask
+
+  // Random gaps on both streams
+  task automatic test_backpressure();
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    bit [31:0] salt;
+    bit [31:0] key;
+    int unsigned target;
+
+    salt = random.next() | 32'd1;
+    for (int i = 0; i < 2400; i++) begin
+      key = uniform_tuple(salt).key;
+      repeat (1 + random.below(3)) begin
+        build.push_back(tuple(key, fresh_row()));
+      end
+    end
+    shuffle(build);
+    for (int i = 0; i < 5000; i++) begin
+      probes.push_back(probe_of(build));
+    end
+    east_gap_percent = 30;
+    north_ready_percent = 40;
+    run_job(salt, build, probes, 150000);
+
+    // Probe again with a slower sink
+    probes.delete();
+    for (int i = 0; i < 2000; i++) begin
+      probes.push_back(probe_of(build));
+    end
+    north_ready_percent = 10;
+    target = streams_done + 1;
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
+    queue_stream(probes);
+    wait_streams(target, 100000);
+    wait_cycles(20);
+    expect_status();
+    expect_counters();
+  endtask
+
+  task automatic test_axil();
+    bit [31:0] value;
+    bit [31:0] old_salt;
+    longint unsigned write_edge;
+    longint unsigned read_edge;
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    tuple_entry empty [$];
+    bit [11:0] unmapped [$];
+    int unsigned target;
+
+    // Read the reset values
+    $display("axil: reset values");
+    expect_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_register(ADDRESS_CAPACITY, 32'd16384, 32'hFFFF_FFFF, "CAPACITY");
+    expect_register(ADDRESS_OVERFLOW_CAPACITY, 32'd256, 32'hFFFF_FFFF, "OVERFLOW_CAPACITY");
+    expect_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL");
+    expect_register(ADDRESS_SALT, SALT_RESET, 32'hFFFF_FFFF, "SALT");
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    expect_status();
+    expect_counters();
+
+    // Write and read unmapped addresses
+    $display("axil: unmapped addresses");
+    unmapped = '{12'h00C, 12'h024, 12'h028, 12'h02C, 12'h048, 12'h04C, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      axil_write(unmapped[i], 32'hFFFF_FFFF);
+      expect_register(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped");
+    end
+
+    // Write the read-only registers
+    $display("axil: access types");
+    axil_write(ADDRESS_ID, 32'h0);
+    axil_write(ADDRESS_CAPACITY, 32'h0);
+    axil_write(ADDRESS_OVERFLOW_CAPACITY, 32'h0);
+    axil_write(ADDRESS_BUILD_TUPLES, 32'hFFFF_FFFF);
+    axil_write(ADDRESS_RESULTS, 32'hFFFF_FFFF);
+    axil_write(ADDRESS_CONTROL, 32'hFFFF_FFFC);
+    expect_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_register(ADDRESS_CAPACITY, 32'd16384, 32'hFFFF_FFFF, "CAPACITY");
+    expect_register(ADDRESS_OVERFLOW_CAPACITY, 32'd256, 32'hFFFF_FFFF, "OVERFLOW_CAPACITY");
+    expect_register(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL");
+    expect_counters();
+    expect_status();
+
+    // Write with byte strobes and low address bits. Bit 0 of SALT is not
+    // compared, because only its use as 1 is defined.
+    $display("axil: strobes");
+    axil_write(ADDRESS_SALT, 32'h1234_5678, 4'b0101);
+    expect_register(ADDRESS_SALT, salt_register, 32'hFFFF_FFFE, "SALT");
+    axil_write(ADDRESS_SALT | 12'h002, 32'hA5A5_5A5A, 4'b1010);
+    expect_register(ADDRESS_SALT | 12'h003, salt_register, 32'hFFFF_FFFE, "SALT");
+    axil_write(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_IRQ_ENABLE, IRQ_ENABLE_BITS, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    axil_write(ADDRESS_IRQ_ENABLE, 32'h0000_0000, 4'b0100);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h0000_0300, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    axil_write(ADDRESS_IRQ_ENABLE, 32'h0);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE");
+
+    // Split address and data
+    $display("axil: split address and data");
+    axil_write(ADDRESS_SALT, 32'h0BAD_F00D, 4'hF, 3);
+    expect_register(ADDRESS_SALT, 32'h0BAD_F00D, 32'hFFFF_FFFE, "SALT");
+    axil_write(ADDRESS_SALT, 32'h7654_3211, 4'hF, -2);
+    expect_register(ADDRESS_SALT, 32'h7654_3211, 32'hFFFF_FFFE, "SALT");
+
+    // Write and read SALT together
+    $display("axil: write and read together");
+    old_salt = salt_register;
+    axil_access(1, ADDRESS_SALT, 32'h1357_9BDF, 4'hF, 0, 1, ADDRESS_SALT, value, write_edge, read_edge);
+    if (read_edge != write_edge) begin
+      $display("note: the read was taken at edge %0d and the write at %0d", read_edge, write_edge);
+    end
+    if (read_edge <= write_edge && (value & 32'hFFFF_FFFE) != (old_salt & 32'hFFFF_FFFE)) begin
+      `CHECK_FAIL(("SALT read with its write returned %08h, expected the old %08h", value, old_salt))
+    end
+    if (read_edge > write_edge && (value & 32'hFFFF_FFFE) != 32'h1357_9BDE) begin
+      `CHECK_FAIL(("SALT read after its write returned %08h", value))
+    end
+    expect_register(ADDRESS_SALT, 32'h1357_9BDF, 32'hFFFF_FFFE, "SALT");
+
+    // Send commands in wrong phases
+    $display("axil: commands in wrong phases");
+    axil_write(ADDRESS_IRQ_ENABLE, 32'h0004_0000);
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
+    wait_cycles(16);
+    expect_status();
+    axil_write(ADDRESS_ERROR, 32'h0000_0004);
+    wait_cycles(4);
+    expect_status();
+
+    // Hold the build source so the job waits in mark
+    east_paused = 1;
+    for (int i = 0; i < 40; i++) begin
+      build.push_back(random_tuple());
+    end
+    probe_each(build, probes);
+    start_job(32'h2468_ACE1);
+    queue_stream(build);
+    queue_stream(build);
+    queue_stream(probes);
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_START));
+    wait_cycles(300);
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_DISCARD));
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
+    wait_cycles(16);
+    expect_status();
+    axil_write(ADDRESS_ERROR, 32'hFFFF_FFFF);
+
+    // Finish the job with the DONE interrupt enabled
+    axil_write(ADDRESS_IRQ_ENABLE, 32'h0000_0100);
+    target = streams_done + 1;
+    east_paused = 0;
+    wait_streams(target, 20000);
+    wait_cycles(20);
+    expect_status();
+    expect_counters();
+    axil_write(ADDRESS_STATUS, 32'h0000_00FF);
+    expect_status();
+    axil_write(ADDRESS_STATUS, 32'h0000_0100);
+    wait_cycles(4);
+    expect_status();
+
+    // Discard in the ready phase
+    $display("axil: discard in the ready phase");
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_DISCARD));
+    queue_stream(probes);
+    wait_east_empty(2000);
+    wait_cycles(20);
+    expect_status();
+
+    // Probe again and command during the stream
+    $display("axil: second probe stream");
+    east_paused = 1;
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
+    queue_stream(probes);
+    wait_cycles(20);
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_START));
+    target = streams_done + 1;
+    east_paused = 0;
+    wait_streams(target, 20000);
+    wait_cycles(20);
+    expect_status();
+    expect_counters();
+
+    // Restart to clear the counters
+    $display("axil: restart");
+    build.delete();
+    probes.delete();
+    for (int i = 0; i < 24; i++) begin
+      build.push_back(random_tuple());
+    end
+    probe_each(build, probes);
+    axil_write(ADDRESS_ERROR, 32'h7);
+    axil_write(ADDRESS_IRQ_ENABLE, 32'h0007_0300);
+    run_job(32'h1111_2223, build, probes, 20000);
+  endtask
+
+  task automatic test_resets();
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    tuple_entry again [$];
+    bit [31:0] salt;
+    bit [31:0] value;
+    bit [31:0] probe_count_before;
+    bit [31:0] result_count_before;
+    bit [31:0] build_count;
+    bit [31:0] core_build_count;
+    bit [31:0] core_probe_count;
+    bit [31:0] core_result_count;
+    bit [31:0] register_build_count;
+    bit [31:0] register_result_count;
+    longint unsigned probe_count_after;
+    longint unsigned result_count_after;
+    longint unsigned results_at_release;
+    longint unsigned results_at_assert;
+    longint unsigned taken_before;
+    longint unsigned edges_before;
+    longint unsigned write_edge;
+    longint unsigned read_edge;
+    int unsigned target;
+    int waited;
+
+    // Cut a probe stream with rst_n alone
+    salt = random.next() | 32'd1;
+    for (int i = 0; i < 2000; i++) begin
+      build.push_back(uniform_tuple(salt));
+    end
+    for (int i = 0; i < 8000; i++) begin
+      probes.push_back(probe_of(build));
+    end
+    axil_write(ADDRESS_IRQ_ENABLE, 32'h0000_0200);
+    start_job(salt);
+    queue_stream(build);
+    queue_stream(build);
+    queue_stream(probes);
+    while (!(model.phase == PHASE_PROBE && probe_tuples_taken > 2000)) begin
+      @(negedge clk);
+    end
+    axil_read(ADDRESS_PROBE_TUPLES, probe_count_before);
+    axil_read(ADDRESS_RESULTS, result_count_before);
+    build_count = model.build_tuples;
+
+    $display("resets: rst_n alone at cycle %0d with a read in flight", cycle);
+    if (model.streams[model.streams.size() - 1].outside(north_results) != 0) begin
+      `CHECK_FAIL(("results of the cut stream that no probe asked for"))
+    end
+    fork
+      begin
+        axil_read(ADDRESS_SALT, value);
+        if ((value & 32'hFFFF_FFFE) != (salt_register & 32'hFFFF_FFFE)) begin
+          `CHECK_FAIL(("SALT read across the core reset returned %08h", value))
+        end
+      end
+      begin
+        @(negedge s_axil_aclk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        model.core_reset();
+        north_results = new();
+        edges_before = axil_cycle;
+        repeat (RESET_CYCLES) @(negedge clk);
+        if (axil_cycle - edges_before != RESET_CYCLES / 2) begin
+          `CHECK_FAIL(("s_axil_aclk gave %0d rising edges in the core reset", axil_cycle - edges_before))
+        end
+      end
+    join
+
+    // Release while s_axil_aclk is low, with a read offered for its next rising edge
+    rst_n = 1'b1;
+    edges_before = axil_cycle;
+    axil_access(0, 12'h000, 32'h0, 4'h0, 0, 1, ADDRESS_STATUS, value, write_edge, read_edge, 1);
+    $display("resets: first read after rst_n taken at rising edge %0d of s_axil_aclk", read_edge - edges_before);
+    if (value != status_expected()) begin
+      `CHECK_FAIL(("STATUS reads %08h in the first cycle after the core reset, expected %08h", value,
+                   status_expected()))
+    end
+    wait_cycles(RESET_CYCLES);
+    core_reset_recent = 0;
+    $display("resets: %0d beats of the aborted stream still offered", east_queue.size());
+
+    // Check the kept registers
+    expect_status();
+    expect_register(ADDRESS_SALT, salt_register, 32'hFFFF_FFFE, "SALT");
+    expect_register(ADDRESS_IRQ_ENABLE, irq_enable_register, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    axil_read(ADDRESS_BUILD_TUPLES, core_build_count);
+    axil_read(ADDRESS_PROBE_TUPLES, core_probe_count);
+    axil_read(ADDRESS_RESULTS, core_result_count);
+    probe_count_after = probe_tuples_taken;
+    result_count_after = results_received;
+
+    // Hold the aborted stream until DISCARD
+    taken_before = east_beats;
+    wait_cycles(50);
+    if (east_beats != taken_before) begin
+      `CHECK_FAIL(("%0d beats taken in the idle phase after the core reset", east_beats - taken_before))
+    end
+    axil_write(ADDRESS_STATUS, 32'h0000_0200);
+    results_at_release = results_received;
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_DISCARD));
+    wait_east_empty(4000);
+    wait_cycles(30);
+    if (results_received != results_at_release) begin
+      `CHECK_FAIL(("%0d results arrived for a discarded stream", results_received - results_at_release))
+    end
+    expect_status();
+
+    // Run a new job after the abort
+    build.delete();
+    probes.delete();
+    salt = random.next() | 32'd1;
+    for (int i = 0; i < 1500; i++) begin
+      build.push_back(uniform_tuple(salt));
+    end
+    for (int i = 0; i < 12000; i++) begin
+      probes.push_back(probe_of(build));
+    end
+    axil_write(ADDRESS_IRQ_ENABLE, 32'h0000_0100);
+    target = streams_done + 1;
+    start_job(salt);
+    queue_stream(build);
+    queue_stream(build);
+    queue_stream(probes);
+    while (!(model.phase == PHASE_PROBE && probe_tuples_taken > 3000)) begin
+      @(negedge clk);
+    end
+
+    // Reset the register file alone, with a read left open
+    $display("resets: s_axil_aresetn alone at cycle %0d", cycle);
+    @(negedge s_axil_aclk);
+    s_axil_araddr = ADDRESS_ID;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b0;
+    waited = 0;
+    do begin
+      #(period_ns / 4.0);
+      value[0] = s_axil_arready === 1'b1;
+      @(negedge s_axil_aclk);
+      waited++;
+    end while (!value[0] && waited < 20);
+    s_axil_arvalid = 1'b0;
+    @(negedge s_axil_aclk);
+    @(negedge clk);
+    s_axil_aresetn = 1'b0;
+    results_at_assert = results_received;
+    salt_register = SALT_RESET;
+    irq_enable_register = 0;
+    model.errors = 0;
+    model.done = 0;
+    model.aborted = 0;
+    s_axil_rready = 1'b1;
+    s_axil_bready = 1'b1;
+    edges_before = axil_cycle;
+    for (int i = 0; i < RESET_CYCLES; i++) begin
+      @(negedge clk);
+      if (s_axil_rvalid === 1'b1 || s_axil_bvalid === 1'b1 || s_axil_arready === 1'b1 && s_axil_arvalid
+          || s_axil_awready === 1'b1 && s_axil_awvalid) begin
+        `CHECK_FAIL(("AXI4-Lite handshake during s_axil_aresetn, cycle %0d", cycle))
+      end
+    end
+    if (axil_cycle - edges_before != RESET_CYCLES / 2) begin
+      `CHECK_FAIL(("s_axil_aclk gave %0d rising edges in the register reset", axil_cycle - edges_before))
+    end
+
+    // Release while s_axil_aclk is low, with a read offered for its next rising edge
+    s_axil_aresetn = 1'b1;
+    s_axil_rready = 1'b0;
+    s_axil_bready = 1'b0;
+    results_at_release = results_received;
+    edges_before = axil_cycle;
+    axil_access(0, 12'h000, 32'h0, 4'h0, 0, 1, ADDRESS_SALT, value, write_edge, read_edge, 1);
+    $display("resets: first read after s_axil_aresetn taken at rising edge %0d of s_axil_aclk",
+             read_edge - edges_before);
+    if (value != SALT_RESET) begin
+      `CHECK_FAIL(("SALT reads %08h after the register reset", value))
+    end
+    results_at_release = results_received;
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE");
+
+    // Finish the job on its latched salt
+    wait_streams(target, 100000);
+    wait_cycles(20);
+    expect_status();
+    axil_read(ADDRESS_BUILD_TUPLES, register_build_count);
+    axil_read(ADDRESS_RESULTS, register_result_count);
+    results_at_assert = results_received - results_at_assert;
+    results_at_release = results_received - results_at_release;
+
+    // Probe the table once more
+    again.delete();
+    for (int i = 0; i < 200; i++) begin
+      again.push_back(probe_of(build));
+    end
+    target = streams_done + 1;
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
+    queue_stream(again);
+    wait_streams(target, 10000);
+    wait_cycles(20);
+    expect_status();
+
+    // Reset both domains, which holds the clock divider
+    $display("resets: both resets at cycle %0d", cycle);
+    @(negedge s_axil_aclk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    model.core_reset();
+    model.clear_counters();
+    model.errors = 0;
+    model.done = 0;
+    model.aborted = 0;
+    salt_register = SALT_RESET;
+    irq_enable_register = 0;
+    edges_before = axil_cycle;
+    repeat (RESET_CYCLES) @(negedge clk);
+    if (axil_cycle - edges_before > 2) begin
+      `CHECK_FAIL(("s_axil_aclk gave %0d rising edges with both resets asserted", axil_cycle - edges_before))
+    end
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    wait_cycles(RESET_CYCLES);
+    core_reset_recent = 0;
+    expect_status();
+    expect_counters();
+    expect_register(ADDRESS_SALT, SALT_RESET, 32'hFFFF_FFFF, "SALT");
+
+    // Run a small job after both resets
+    build.delete();
+    probes.delete();
+    for (int i = 0; i < 200; i++) begin
+      build.push_back(random_tuple());
+    end
+    probe_each(build, probes);
+    run_job(SALT_RESET, build, probes, 10000);
+
+    // Check the counters across the resets of one domain. The core reset
+    // keeps them, and the register reset clears them before later events.
+    if (core_build_count != build_count) begin
+      `CHECK_FAIL(("BUILD_TUPLES reads %0d after the core reset, expected the kept %0d", core_build_count,
+                   build_count))
+    end
+    if (core_probe_count < probe_count_before || core_probe_count > probe_count_after) begin
+      `CHECK_FAIL(("PROBE_TUPLES reads %0d after the core reset, outside %0d to %0d", core_probe_count,
+                   probe_count_before, probe_count_after))
+    end
+    if (core_result_count < result_count_before || core_result_count > result_count_after) begin
+      `CHECK_FAIL(("RESULTS reads %0d after the core reset, outside %0d to %0d", core_result_count,
+                   result_count_before, result_count_after))
+    end
+    if (register_build_count != 0) begin
+      `CHECK_FAIL(("BUILD_TUPLES reads %0d after the register reset, expected 0", register_build_count))
+    end
+    if (register_result_count > results_at_assert || register_result_count + 16 < results_at_release) begin
+      `CHECK_FAIL(("RESULTS reads %0d; %0d results came after the register reset began and %0d after it ended",
+                   register_result_count, results_at_assert, results_at_release))
+    end
+  endtask
+
+  // Select and run the test
+  initial begin
+    watchdog_cycles = 0;
+    failures = 0;
+    cycle = 0;
+    axil_cycle = 0;
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    timing = new(seed + 7);
+    scan_noise = new(seed + 13);
+    model = new();
+    salt_register = SALT_RESET;
+    irq_enable_register = 0;
+    east_gap_percent = 0;
+    north_ready_percent = 100;
+    east_paused = 0;
+    streams_done = 0;
+    check_axil_clock = 0;
+    core_reset_recent = 1;
+
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+
+    // Reset both domains together, which also starts the clock divider
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+    repeat (RESET_CYCLES + 4) @(negedge clk);
+    rst_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    repeat (8) @(negedge clk);
+    check_axil_clock = 1;
+    core_reset_recent = 0;
+
+    case (test_name)
+      "workload": begin
+        watchdog_cycles = 120000;
+        test_workload();
+      end
+      "r1": begin
+        watchdog_cycles = 150000;
+        test_r1();
+      end
+      "r2": begin
+        watchdog_cycles = 40000;
+        test_r2();
+      end
+      "r3": begin
+        watchdog_cycles = 60000;
+        test_r3();
+      end
+      "r4": begin
+        watchdog_cycles = 60000;
+        test_r4();
+      end
+      "cases": begin
+        watchdog_cycles = 60000;
+        test_cases();
+      end
+      "overflow_full": begin
+        watchdog_cycles = 30000;
+        test_overflow_full();
+      end
+      "backpressure": begin
+        watchdog_cycles = 150000;
+        test_backpressure();
+      end
+      "axil": begin
+        watchdog_cycles = 60000;
+        test_axil();
+      end
+      "resets": begin
+        watchdog_cycles = 80000;
+        test_resets();
+      end
+      default: begin
+        `CHECK_FAIL(("unknown test %s", test_name))
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
