@@ -1,0 +1,46 @@
+# Dispatch layout settings
+
+set DESIGN_NAME hje_dispatch
+set VT_LIST {RVT LVT SLVT}
+set MACRO_CELLS {}
+set BLOCKS {}
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
+
+# Floorplan
+set CORE_UTILIZATION 60
+set TAP_ALLOWANCE 0.007
+# Cell area that placement added in the last run, for repair buffers and larger cells
+set PLACEMENT_GROWTH 1.095
+set CORE_MARGIN {2.16 2.16 1.08 1.08}
+set PLACE_SITE asap7sc7p5t
+# Narrower than the first estimate, so that the spine keeps room for the engine's own logic
+set CORE_WIDTH 140.4
+
+# Macro placement
+set MACRO_HALO {1.08 1.08}
+
+# Taps
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+
+# Pins: beats from the east stage, sub-banks 0 to 3 to the upper slices and 4 to 7 to the lower ones
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set PIN_SIDES {
+  right 0.0 1.0 {in_*}
+  top 0.0 1.0 {out_valid[0:3] out_key[0:127] out_row[0:127] out_slot[0:51] out_credit[0:3]}
+  bottom 0.0 1.0 {out_valid[4:7] out_key[128:255] out_row[128:255] out_slot[52:103] out_credit[4:7]}
+  bottom 0.0 1.0 {*}
+}
+
+# Power grid: the M5 straps are the supply pins
+set PDN_TCL $::env(FLOW_DIR)/pdn_partition.tcl
+set PDN_STRAP_PITCH 5.4
+
+# Routing
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M5
+set MIN_CLK_ROUTING_LAYER M4
+
+# Placement
+set PLACE_DENSITY 0.66

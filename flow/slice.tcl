@@ -1,0 +1,49 @@
+# Slice layout settings
+
+set DESIGN_NAME hje_slice
+set VT_LIST {RVT LVT SLVT}
+set MACRO_CELLS {fakeram_256x64 fakeregfile_128x64}
+set BLOCKS {}
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICG*}
+
+# Floorplan
+set CORE_UTILIZATION 62
+set TAP_ALLOWANCE 0.02
+# Cell area that placement added in the last run, for repair buffers and larger cells
+set PLACEMENT_GROWTH 1.05
+set CORE_MARGIN {2.16 2.16 1.08 1.08}
+set PLACE_SITE asap7sc7p5t
+set CORE_WIDTH 95.04
+set DENSE_CHANNEL 14.04
+set PORT_DEPTH 10.8
+
+# Macro placement
+set MACRO_PLACEMENT_TCL $::env(FLOW_DIR)/slice_macros.tcl
+set MACRO_HALO {1.08 1.08}
+set MACRO_GRID {0.054 2.16}
+set SUB_BANK_PATTERN {g_bank\\?\[([0-9]+)\\?\]}
+set DENSE_PATTERN {g_macro\\?\[([0-9]+)\\?\]}
+set BITMAP_PATTERN {u_(even|odd)}
+
+# Taps
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
+set TAP_DISTANCE 25
+
+# Pins: the port edge is south, clock included
+set IO_PLACER_H M4
+set IO_PLACER_V M5
+set PIN_SIDES {
+  bottom 0.0 1.0 {*}
+}
+
+# Power grid: the M5 straps are the supply pins
+set PDN_TCL $::env(FLOW_DIR)/pdn_partition.tcl
+set PDN_STRAP_PITCH 5.4
+
+# Routing
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M5
+set MIN_CLK_ROUTING_LAYER M4
+
+# Placement
+set PLACE_DENSITY 0.68

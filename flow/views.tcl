@@ -1,0 +1,15 @@
+# Partition views for the engine
+
+source $::env(FLOW_DIR)/common.tcl
+set corner $::env(VIEW_CORNER)
+read_libraries $corner
+read_db $build_dir/place.odb
+read_sdc $build_dir/views/view.sdc
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -cell_name $DESIGN_NAME -library_name ${DESIGN_NAME}_$corner \
+  $build_dir/views/${DESIGN_NAME}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$DESIGN_NAME.lef
+}
