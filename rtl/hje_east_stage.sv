@@ -38,25 +38,34 @@ module hje_east_stage (
   logic       ready_next;
   logic       returned;
 
+  logic       last_transfer;
+  logic       stream_closed;
+
   assign transfer = s_axis_tvalid && s_axis_tready;
   assign discarding = (phase == PHASE_DISCARD);
-  assign last_taken = transfer && s_axis_tlast;
+  assign last_transfer = transfer && s_axis_tlast;
 
   // Credits for the dispatch's beat slots, counted after this cycle's transfer
   always_comb begin
     credits_next = credits + (returned ? 4'd1 : 4'd0) - ((transfer && !discarding) ? 4'd1 : 4'd0);
-    ready_next = stream_open && !last_taken && (discarding || (credits_next != 4'd0));
+    ready_next = stream_open && !stream_closed && !last_transfer && (discarding || (credits_next != 4'd0));
   end
 
+  // The sequencer sees the end of a stream a cycle late, so the stream stays closed here until it
+  // has closed it too
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 4'(BEAT_SLOTS);
       s_axis_tready <= 1'b0;
       returned <= 1'b0;
+      last_taken <= 1'b0;
+      stream_closed <= 1'b0;
     end else begin
       credits <= credits_next;
       s_axis_tready <= ready_next;
       returned <= beat_credit;
+      last_taken <= last_transfer;
+      stream_closed <= (stream_closed || last_transfer) && stream_open;
     end
   end
 

@@ -90,6 +90,24 @@ module hje_engine (
     core_reset_n <= core_sync_n;
   end
 
+  // Copies of the core reset for each unit and partition, so that each copy is placed beside its
+  // loads and the reset crosses the floorplan on its own cycle
+  logic              east_reset_n;
+  logic              sequencer_reset_n;
+  logic              overflow_reset_n;
+  logic              packer_reset_n;
+  logic              dispatch_reset_n;
+  logic [SLICES-1:0] slice_reset_n;
+
+  always_ff @(posedge clk) begin
+    east_reset_n <= core_reset_n;
+    sequencer_reset_n <= core_reset_n;
+    overflow_reset_n <= core_reset_n;
+    packer_reset_n <= core_reset_n;
+    dispatch_reset_n <= core_reset_n;
+    slice_reset_n <= {SLICES{core_reset_n}};
+  end
+
   // Counters of the register map take the register-file reset, in the core's clock
   logic counter_sync_n;
   logic counter_reset_n;
@@ -183,7 +201,7 @@ module hje_engine (
 
   hje_east_stage u_east_stage (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(east_reset_n),
     .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tkeep(s_axis_tkeep),
@@ -214,8 +232,8 @@ module hje_engine (
 
   hje_dispatch u_dispatch (
     .clk(clk),
-    .rst_n(core_reset_n),
-    .cfg_salt(job_salt),
+    .rst_n(dispatch_reset_n),
+    .cfg_salt(dispatch_salt),
     .in_valid(beat_valid),
     .in_data(beat_data),
     .in_lane(beat_lanes),
@@ -231,6 +249,17 @@ module hje_engine (
   );
 
 
+
+  // Copies of the phase and the salt for each partition, placed beside its pins
+  logic [2:0]  slice_phase [SLICES];
+  logic [31:0] dispatch_salt;
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_phase[slice] <= phase;
+    end
+    dispatch_salt <= job_salt;
+  end
 
   // Slices: 0 and 1 above the spine, 2 and 3 mirrored below it
   localparam int SB = SUB_BANKS;
@@ -250,8 +279,8 @@ module hje_engine (
 
   hje_slice u_slice_0 (
     .clk(clk),
-    .rst_n(core_reset_n),
-    .cfg_phase(phase),
+    .rst_n(slice_reset_n[0]),
+    .cfg_phase(slice_phase[0]),
     .in_valid(tuple_valid[0 * SB +: SB]),
     .in_key(tuple_key[32 * 0 * SB +: 32 * SB]),
     .in_row(tuple_row[32 * 0 * SB +: 32 * SB]),
@@ -275,8 +304,8 @@ module hje_engine (
 
   hje_slice u_slice_1 (
     .clk(clk),
-    .rst_n(core_reset_n),
-    .cfg_phase(phase),
+    .rst_n(slice_reset_n[1]),
+    .cfg_phase(slice_phase[1]),
     .in_valid(tuple_valid[1 * SB +: SB]),
     .in_key(tuple_key[32 * 1 * SB +: 32 * SB]),
     .in_row(tuple_row[32 * 1 * SB +: 32 * SB]),
@@ -300,8 +329,8 @@ module hje_engine (
 
   hje_slice u_slice_2 (
     .clk(clk),
-    .rst_n(core_reset_n),
-    .cfg_phase(phase),
+    .rst_n(slice_reset_n[2]),
+    .cfg_phase(slice_phase[2]),
     .in_valid(tuple_valid[2 * SB +: SB]),
     .in_key(tuple_key[32 * 2 * SB +: 32 * SB]),
     .in_row(tuple_row[32 * 2 * SB +: 32 * SB]),
@@ -325,8 +354,8 @@ module hje_engine (
 
   hje_slice u_slice_3 (
     .clk(clk),
-    .rst_n(core_reset_n),
-    .cfg_phase(phase),
+    .rst_n(slice_reset_n[3]),
+    .cfg_phase(slice_phase[3]),
     .in_valid(tuple_valid[3 * SB +: SB]),
     .in_key(tuple_key[32 * 3 * SB +: 32 * SB]),
     .in_row(tuple_row[32 * 3 * SB +: 32 * SB]),
@@ -359,7 +388,7 @@ module hje_engine (
 
   hje_overflow_table u_overflow_table (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(overflow_reset_n),
     .scan_en(scan_en),
     .phase(phase),
     .clear_busy(overflow_clear_busy),
@@ -384,7 +413,7 @@ module hje_engine (
 
   hje_result_packer u_result_packer (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(packer_reset_n),
     .scan_en(scan_en),
     .res_valid(result_valid),
     .res_data(result_data),
@@ -406,7 +435,7 @@ module hje_engine (
   // Sequencer
   hje_sequencer u_sequencer (
     .clk(clk),
-    .rst_n(core_reset_n),
+    .rst_n(sequencer_reset_n),
     .counter_rst_n(counter_reset_n),
     .command_valid(command_valid),
     .command(command),

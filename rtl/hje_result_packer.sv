@@ -126,8 +126,7 @@ module hje_result_packer
   logic [4:0]  fill;
   logic [4:0]  stored;
   logic        flush_pending;
-  logic        skid_valid;
-  logic        output_valid;
+  logic [2:0]  north_credits;
 
   // Stage results with their slots
   logic [SOURCES-1:0] staged_valid;
@@ -143,8 +142,8 @@ module hje_result_packer
   logic sources_idle;
 
   assign sources_idle = (port_valid == '0) && (source_valid == '0) && (staged_valid == '0);
-  assign push_full = (stored >= 5'd8) && !skid_valid;
-  assign push_last = flush_pending && sources_idle && (stored < 5'd8) && !skid_valid;
+  assign push_full = (stored >= 5'd8) && (north_credits != 3'd0);
+  assign push_last = flush_pending && sources_idle && (stored < 5'd8) && (north_credits != 3'd0);
   assign push = push_full || push_last;
   assign take = push_full ? (fill <= 5'd23) : (fill <= 5'd15);
   assign source_pop = take ? source_valid : '0;
@@ -256,7 +255,6 @@ module hje_result_packer
 
   // Assemble the beat
   logic [511:0] beat_data;
-  logic [7:0]   beat_lanes;
   logic [3:0]   beat_count;
 
   always_comb begin
@@ -268,89 +266,65 @@ module hje_result_packer
       endcase
     end
     beat_count = push_last ? {1'b0, stored[2:0]} : 4'd8;
-    for (int k = 0; k < LANES; k++) begin
-      beat_lanes[k] = (4'(k) < beat_count);
-    end
   end
 
-  // Keep tready out of the skid load, because it arrives late from the pin.
-  logic [511:0] skid_data;
-  logic [7:0]   skid_lanes;
-  logic [3:0]   skid_count;
-  logic         skid_last;
-
-  always_ff @(posedge gated_clk) begin
-    if (push && output_valid) begin
-      skid_data <= beat_data;
-      skid_lanes <= beat_lanes;
-      skid_count <= beat_count;
-      skid_last <= push_last;
-    end
-  end
-
-  // Load the output register
-  logic       output_load;
-  logic [7:0] output_lanes;
-  logic [3:0] output_count;
-
-  assign output_load = (!output_valid || m_axis_tready) && (skid_valid || push);
-
-  // Clock the output register through a gate of its own. m_axis_tready arrives late from the pin,
-  // and as a gate enable it meets one latch instead of the load muxes of 520 flops.
-  logic output_clk;
-
-  clock_gate u_output_gate (
-    .clk(gated_clk),
-    .enable(output_load),
-    .test_enable(scan_en),
-    .gated_clk(output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    m_axis_tdata <= skid_valid ? skid_data : beat_data;
-    output_lanes <= skid_valid ? skid_lanes : beat_lanes;
-    output_count <= skid_valid ? skid_count : beat_count;
-    m_axis_tlast <= skid_valid ? skid_last : push_last;
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (!rst_n) begin
-      output_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      output_valid <= (output_valid && !m_axis_tready) || skid_valid || push;
-      skid_valid <= output_valid && !m_axis_tready && (skid_valid || push);
-    end
-  end
-
-  assign m_axis_tvalid = output_valid;
-
-  for (genvar k = 0; k < LANES; k++) begin : g_keep
-    assign m_axis_tkeep[8*k +: 8] = {8{output_lanes[k]}};
-  end
-
-  // Report credits and accepted beats
-  logic accepted;
-
-  assign accepted = output_valid && m_axis_tready;
+  // Send the beat north through a transit register. The output stage sits in the north strip, a
+  // cycle of wire away, and holds one credit for each of its slots.
+  logic         transit_valid;
+  logic [511:0] transit_data;
+  logic [3:0]   transit_count;
+  logic         transit_last;
+  logic         north_credit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      transit_valid <= 1'b0;
+      north_credits <= 3'(NORTH_SLOTS);
+    end else begin
+      transit_valid <= push;
+      north_credits <= north_credits - (push ? 3'd1 : 3'd0) + (north_credit ? 3'd1 : 3'd0);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (push) begin
+      transit_data <= beat_data;
+      transit_count <= beat_count;
+      transit_last <= push_last;
+    end
+  end
+
+  hje_north_stage u_north_stage (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .beat_valid(transit_valid),
+    .beat_data(transit_data),
+    .beat_count(transit_count),
+    .beat_last(transit_last),
+    .beat_credit(north_credit),
+    .flush_done(flush_done),
+    .beat_sent(beat_sent),
+    .beat_results(beat_results),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready)
+  );
+
+  // Return the slices' credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       res_credit <= '0;
-      beat_sent <= 1'b0;
-      beat_results <= '0;
-      flush_done <= 1'b0;
     end else begin
       res_credit <= source_pop[S-1:0];
-      beat_sent <= accepted;
-      beat_results <= accepted ? output_count : 4'd0;
-      flush_done <= accepted && m_axis_tlast;
     end
   end
 
   // Gate the clock one cycle ahead
-  assign busy = (port_valid != '0) || (source_valid != '0) || (staged_valid != '0) || (fill != '0) || output_valid
-                || skid_valid || flush_pending;
+  assign busy = (port_valid != '0) || (source_valid != '0) || (staged_valid != '0) || (fill != '0)
+                || flush_pending;
   assign gate_enable_next = !rst_n || (res_valid != '0) || ovf_res_valid || flush || busy;
 
   always_ff @(posedge clk) begin

@@ -56,31 +56,95 @@ module hje_sequencer (
 
   import hje_pkg::*;
 
-  // Command from the register file: a pulse of one axil_clk cycle
-  logic command_seen;
-  logic new_command;
+  // Command from the register file: a pulse of one axil_clk cycle, registered here first
+  logic       command_valid_q;
+  logic [1:0] command_q;
+  logic       command_seen;
+  logic       new_command;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      command_valid_q <= 1'b0;
       command_seen <= 1'b0;
     end else begin
-      command_seen <= command_valid;
+      command_valid_q <= command_valid;
+      command_seen <= command_valid_q;
     end
   end
 
-  assign new_command = command_valid && !command_seen;
+  always_ff @(posedge clk) begin
+    command_q <= command;
+  end
 
-  // In-flight count
+  assign new_command = command_valid_q && !command_seen;
+
+  // Register every input that comes from another unit or partition, since they arrive across the
+  // floorplan. Retires and forks pass the same stages, so a fork is never counted after a retire.
+  logic [SLICES-1:0]         slice_busy_q;
+  logic [SUB_BANK_COUNT-1:0] slice_retire_q;
+  logic [SUB_BANK_COUNT-1:0] slice_fork_q;
+  logic                      overflow_clear_busy_q;
+  logic                      overflow_retire_q;
+  logic                      overflow_inserted_q;
+  logic                      overflow_dropped_q;
+  logic [3:0]                tuples_sent_q;
+  logic [3:0]                tuples_refused_q;
+  logic                      keep_error_q;
+  logic                      east_empty_q;
+  logic                      flush_done_q;
+  logic                      beat_sent_q;
+  logic [3:0]                beat_results_q;
+  logic [31:0]               salt_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_retire_q <= '0;
+      slice_fork_q <= '0;
+      overflow_retire_q <= 1'b0;
+      overflow_inserted_q <= 1'b0;
+      overflow_dropped_q <= 1'b0;
+      tuples_sent_q <= '0;
+      tuples_refused_q <= '0;
+      keep_error_q <= 1'b0;
+      flush_done_q <= 1'b0;
+      beat_sent_q <= 1'b0;
+    end else begin
+      slice_retire_q <= slice_retire;
+      slice_fork_q <= slice_fork;
+      overflow_retire_q <= overflow_retire;
+      overflow_inserted_q <= overflow_inserted;
+      overflow_dropped_q <= overflow_dropped;
+      tuples_sent_q <= tuples_sent;
+      tuples_refused_q <= tuples_refused;
+      keep_error_q <= keep_error;
+      flush_done_q <= flush_done;
+      beat_sent_q <= beat_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_busy_q <= slice_busy;
+    overflow_clear_busy_q <= overflow_clear_busy;
+    east_empty_q <= east_empty;
+    beat_results_q <= beat_results;
+    salt_q <= salt;
+  end
+
+  // In-flight count, with the retires and forks summed a stage ahead
   logic [11:0] in_flight;
   logic [4:0]  retires;
   logic [3:0]  forks;
+  logic [3:0]  tuples_added;
 
-  always_comb begin
-    retires = 5'(overflow_retire);
-    forks = '0;
-    for (int bank = 0; bank < SUB_BANK_COUNT; bank++) begin
-      retires = retires + 5'(slice_retire[bank]);
-      forks = forks + 4'(slice_fork[bank]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retires <= '0;
+      forks <= '0;
+      tuples_added <= '0;
+    end else begin
+      retires <= 5'(overflow_retire_q) + 5'($countones(slice_retire_q));
+      forks <= 4'($countones(slice_fork_q));
+      tuples_added <= tuples_sent_q;
     end
   end
 
@@ -88,7 +152,7 @@ module hje_sequencer (
     if (!rst_n) begin
       in_flight <= '0;
     end else begin
-      in_flight <= in_flight + 12'(tuples_sent) + 12'(forks) - 12'(retires);
+      in_flight <= in_flight + 12'(tuples_added) + 12'(forks) - 12'(retires);
     end
   end
 
@@ -102,20 +166,20 @@ module hje_sequencer (
   logic       accepted;
   logic       command_error;
 
-  assign walks_done = (settle == 4'd0) && !(|slice_busy) && !overflow_clear_busy;
-  assign drained = draining && east_empty && (in_flight == 12'd0);
+  assign walks_done = (settle == 4'd0) && !(|slice_busy_q) && !overflow_clear_busy_q;
+  assign drained = draining && east_empty_q && (tuples_added == 4'd0) && (in_flight == 12'd0);
 
   always_comb begin
     accepted = 1'b0;
     if (new_command) begin
-      case (command)
+      case (command_q)
         COMMAND_START: accepted = (phase == PHASE_IDLE) || (phase == PHASE_READY);
         COMMAND_PROBE: accepted = (phase == PHASE_READY);
         COMMAND_DISCARD: accepted = (phase == PHASE_IDLE) || (phase == PHASE_READY);
         default: accepted = 1'b0;
       endcase
     end
-    command_error = new_command && (command != 2'd0) && !accepted;
+    command_error = new_command && (command_q != 2'd0) && !accepted;
   end
 
   always_ff @(posedge clk) begin
@@ -139,14 +203,14 @@ module hje_sequencer (
       end
       case (phase)
         PHASE_IDLE, PHASE_READY: begin
-          if (accepted && (command == COMMAND_START)) begin
+          if (accepted && (command_q == COMMAND_START)) begin
             phase <= PHASE_CLEAR;
             settle <= 4'd8;
             table_valid <= 1'b0;
-          end else if (accepted && (command == COMMAND_PROBE)) begin
+          end else if (accepted && (command_q == COMMAND_PROBE)) begin
             phase <= PHASE_PROBE;
             stream_open <= 1'b1;
-          end else if (accepted && (command == COMMAND_DISCARD)) begin
+          end else if (accepted && (command_q == COMMAND_DISCARD)) begin
             return_phase <= phase;
             phase <= PHASE_DISCARD;
             stream_open <= 1'b1;
@@ -185,7 +249,7 @@ module hje_sequencer (
             flushing <= 1'b1;
             flush <= 1'b1;
           end
-          if (flushing && flush_done) begin
+          if (flushing && flush_done_q) begin
             flushing <= 1'b0;
             phase <= PHASE_READY;
           end
@@ -202,8 +266,8 @@ module hje_sequencer (
 
   // Salt of the job
   always_ff @(posedge clk) begin
-    if (accepted && (command == COMMAND_START)) begin
-      job_salt <= {salt[31:1], 1'b1};
+    if (accepted && (command_q == COMMAND_START)) begin
+      job_salt <= {salt_q[31:1], 1'b1};
     end
   end
 
@@ -216,7 +280,7 @@ module hje_sequencer (
       event_now <= '0;
       event_last <= '0;
     end else begin
-      event_now <= {command_error, keep_error, overflow_dropped, flushing && flush_done};
+      event_now <= {command_error, keep_error_q, overflow_dropped_q, flushing && flush_done_q};
       event_last <= event_now;
     end
   end
@@ -230,13 +294,13 @@ module hje_sequencer (
   // clears them and a core reset alone keeps them.
   logic clear_counters;
 
-  assign clear_counters = accepted && (command == COMMAND_START);
+  assign clear_counters = accepted && (command_q == COMMAND_START);
 
   hje_counter u_build_tuples (
     .clk(clk),
     .rst_n(counter_rst_n),
     .clear(clear_counters),
-    .increment((phase == PHASE_MARK) ? tuples_sent : 4'd0),
+    .increment((phase == PHASE_MARK) ? tuples_sent_q : 4'd0),
     .value(build_tuples)
   );
 
@@ -244,7 +308,7 @@ module hje_sequencer (
     .clk(clk),
     .rst_n(counter_rst_n),
     .clear(clear_counters),
-    .increment((phase == PHASE_MARK) ? tuples_refused : 4'd0),
+    .increment((phase == PHASE_MARK) ? tuples_refused_q : 4'd0),
     .value(refused)
   );
 
@@ -252,7 +316,7 @@ module hje_sequencer (
     .clk(clk),
     .rst_n(counter_rst_n),
     .clear(clear_counters),
-    .increment(4'(overflow_inserted)),
+    .increment(4'(overflow_inserted_q)),
     .value(spilled)
   );
 
@@ -260,7 +324,7 @@ module hje_sequencer (
     .clk(clk),
     .rst_n(counter_rst_n),
     .clear(clear_counters),
-    .increment(4'(overflow_dropped)),
+    .increment(4'(overflow_dropped_q)),
     .value(dropped)
   );
 
@@ -268,7 +332,7 @@ module hje_sequencer (
     .clk(clk),
     .rst_n(counter_rst_n),
     .clear(clear_counters),
-    .increment((phase == PHASE_PROBE) ? tuples_sent : 4'd0),
+    .increment((phase == PHASE_PROBE) ? tuples_sent_q : 4'd0),
     .value(probe_tuples)
   );
 
@@ -276,7 +340,7 @@ module hje_sequencer (
     .clk(clk),
     .rst_n(counter_rst_n),
     .clear(clear_counters),
-    .increment(beat_sent ? beat_results : 4'd0),
+    .increment(beat_sent_q ? beat_results_q : 4'd0),
     .value(results)
   );
 
