@@ -25,6 +25,9 @@ set MACRO_PLACEMENT_TCL $::env(FLOW_DIR)/engine_macros.tcl
 set MACRO_HALO {1.08 1.08}
 set MACRO_GRID {0.432 2.16}
 set OVERFLOW_PATTERN {u_overflow}
+set UNIT_FENCE_NORTH {u_result_packer.u_north_stage.*}
+set UNIT_FENCE_EAST {u_east_stage.*}
+set UNIT_FENCE_SOUTH {u_axil_regs.*}
 
 # Taps
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R

@@ -42,6 +42,7 @@ proc engine_plan {} {
   set overflow_y [grid_down [expr {$spine_y + ($dispatch_height - $overflow_height) / 2.0}] $grid_y]
 
   return [dict create core_width $core_width core_height $core_height west_width $west_width \
+    slice_height $slice_height \
     u_slice_0 [list $west_x $upper_y R0] u_slice_1 [list $east_x $upper_y R0] \
     u_slice_2 [list $west_x $lower_y MX] u_slice_3 [list $east_x $lower_y MX] \
     u_dispatch [list $dispatch_x $spine_y R0] \
