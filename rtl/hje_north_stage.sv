@@ -28,6 +28,13 @@ module hje_north_stage (
   localparam int SKID_SLOTS = NORTH_SLOTS - 1;
   localparam int SKID_POINTER_BITS = $clog2(SKID_SLOTS);
 
+  // Local copy of the reset, since the stage stands in the north strip away from the packer
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Skid slots, written at the write slot whenever a beat arrives, through a gate that the arriving
   // beat opens. The pointers decide whether the write counts, so m_axis_tready never steers the data
   // registers.
@@ -90,7 +97,7 @@ module hje_north_stage (
   assign beat_to_skid = beat_valid && !(output_load && !from_skid);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       m_axis_tvalid <= 1'b0;
       skid_valid <= '0;
       skid_write <= '0;
@@ -110,7 +117,7 @@ module hje_north_stage (
 
   // Report accepted beats and return their slots
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       beat_credit <= 1'b0;
       beat_sent <= 1'b0;
       beat_results <= '0;
