@@ -1,0 +1,66 @@
+include = "signoff/engine.limits.toml"
+design = "designs/engine.json"
+patience = 3
+
+[files]
+synth = "build/engine/synth.v"
+def = "build/engine/final.def"
+gds = "build/engine/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/engine.sdc"]
+vars = { HJE_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine.sdc"]
+vars = { HJE_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/engine.sdc"]
+vars = { HJE_MODE = "capture" }
+
+# Kit macros, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# Hardened partitions, with the abstracts that their own layouts write
+[[macro]]
+name = "hje_slice"
+lef = "build/slice/views/hje_slice.lef"
+
+[[macro]]
+name = "hje_dispatch"
+lef = "build/dispatch/views/hje_dispatch.lef"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift", "capture"]
+reason = "test_mode passes the raw resets around the synchronizers, so that the tester drives them as data"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
