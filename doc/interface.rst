@@ -11,7 +11,8 @@ Engine ports
 ------------
 
 All ports are synchronous to ``clk`` except the AXI4-Lite group, which is synchronous to the forwarded
-clock ``s_axil_aclk`` (``clk`` divided by 2, rising edges aligned with every second rising edge of ``clk``).
+clock ``s_axil_aclk``: every second pulse of ``clk``, so it rises with every second rising edge of ``clk``
+and stays high for half a ``clk`` period.
 
 .. list-table:: East: column stream in (AXI4-Stream slave, ``clk``)
    :header-rows: 1

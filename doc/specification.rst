@@ -310,6 +310,10 @@ Clocks, resets and modes
      - forwarded copy of ``axil_clk`` for the master
 
 ``axil_clk`` is synchronous to ``clk``, so paths between the two are timed and need no synchronizer.
+The divider passes every second pulse of ``clk`` through a clock gate, whose enable toggles each
+cycle, so ``axil_clk`` rises with ``clk`` and is high for a quarter of its own period. Registers on
+both clocks then see one edge, in simulation as in the gates, where a clock taken from the divider's
+register would follow ``clk`` by the register's delay.
 A command goes from the register file to the core as a one-cycle ``axil_clk`` pulse, which the core
 turns into a one-cycle ``clk`` pulse on its rising edge. Core events that set W1C bits are held for two
 ``clk`` cycles, so every event spans exactly one ``axil_clk`` edge.

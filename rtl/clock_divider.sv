@@ -15,6 +15,13 @@ module clock_divider (
     end
   end
 
-  assign divided_clk = phase;
+  // Pass every second pulse of clk through a clock gate. Taking the clock from the phase register
+  // would put its edges a register's delay after clk's, so registers on the two clocks would race.
+  clock_gate u_gate (
+    .clk(clk),
+    .enable(phase),
+    .test_enable(1'b0),
+    .gated_clk(divided_clk)
+  );
 
 endmodule
