@@ -47,6 +47,12 @@ open(target, "w").write(text)
 PYTHON
 if [ -d "$hints" ]; then
   cp -r "$hints" "$folder/in/hints"
+  # Give every stage of the hints the black boxes too, or the checker leaves the whole ladder out
+  if [ -s "$folder/in/ref.v.boxes" ]; then
+    for stage in "$folder"/in/hints/*.v; do
+      cat "$folder/in/ref.v.boxes" >> "$stage"
+    done
+  fi
 fi
 
 # An x of the RTL, such as a FIFO read past its last entry, may take any value
