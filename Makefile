@@ -135,6 +135,21 @@ signoff-bench:
 $(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
 	$(SIGNOFF) run signoff/$*.toml --early $(firstword $(wildcard $(BUILD)/$*/place.def) $<) --out $(BUILD)/$*/signoff-early
 
+# Placed slack of each level against the pending list, and a bad case that must fail
+.PHONY: check-slack check-slack-bad
+check-slack:
+	@tclsh scripts/check_slack.tcl signoff/pending $(foreach level,$(LEVELS),$(level):$(BUILD)/$(level)/reports/place_wns.rpt)
+
+check-slack-bad:
+	@if tclsh scripts/check_slack.tcl tests/cases/slack_bad/pending slice:tests/cases/slack_bad/place_wns.rpt \
+		> $(BUILD)/check_slack_bad.log 2>&1; then \
+		cat $(BUILD)/check_slack_bad.log; echo "check-slack-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -q "^FAIL slice: worst placed slack -12.50 ps, not pending" $(BUILD)/check_slack_bad.log \
+		|| { cat $(BUILD)/check_slack_bad.log; echo "check-slack-bad: the check did not finish"; exit 1; }
+	@cat $(BUILD)/check_slack_bad.log
+	@echo "check-slack-bad: the bad case failed as it must"
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,synth* stages hints rtl.f equiv)) \
 		$(BUILD)/engine/sim
