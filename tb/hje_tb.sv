@@ -157,22 +157,33 @@ module hje_tb;
 
   // Reset monitors
   int core_reset_edges;
-  int both_reset_edges;
-  int since_both_reset;
   bit core_reset_recent;
   bit check_axil_clock;
+
+  // Forwarded clock monitor
+  bit clk_edge_now;
+  int both_reset_halves;
+  int since_both_halves;
   logic axil_clock_before;
+  int axil_clock_rises;
+  int axil_clock_strays;
 
   bit used_keys [bit [31:0]];
 
-  // Clock
+  // Clock. clk_edge_now is high for the first 1 ps step after each edge,
+  // which marks the time step of the edge for the forwarded clock monitor.
   initial begin
     period_ns = 0.714;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
+    clk_edge_now = 0;
+    #(period_ns / 2.0);
     forever begin
-      #(period_ns / 2.0);
+      clk_edge_now = 1;
       clk = ~clk;
+      #0.001;
+      clk_edge_now = 0;
+      #(period_ns / 2.0 - 0.001);
     end
   end
 
@@ -416,23 +427,6 @@ module hje_tb;
         end
       end
 
-      // Check that the forwarded clock toggles on every clk edge, and holds
-      // once both resets have held the divider for a few edges
-      if (rst_n === 1'b0 && s_axil_aresetn === 1'b0) begin
-        both_reset_edges++;
-        since_both_reset = 0;
-      end else begin
-        both_reset_edges = 0;
-        since_both_reset += since_both_reset < 8;
-      end
-      if (both_reset_edges > 4 && s_axil_aclk !== axil_clock_before) begin
-        `CHECK_FAIL(("s_axil_aclk toggles with both resets asserted, cycle %0d", cycle))
-      end
-      if (check_axil_clock && since_both_reset >= 4 && s_axil_aclk === axil_clock_before) begin
-        `CHECK_FAIL(("s_axil_aclk held at %b, cycle %0d", s_axil_aclk, cycle))
-      end
-      axil_clock_before = s_axil_aclk;
-
       // Check that the scan outputs stay at zero in operation, whatever the scan inputs do
       if (check_axil_clock && scan_out !== '0) begin
         `CHECK_FAIL(("scan_out is %h with test_mode low, cycle %0d", scan_out, cycle))
@@ -442,6 +436,65 @@ module hje_tb;
           scan_in[chain] = scan_noise.next() >> 31;
         end
       end
+    end
+  end
+
+  // Forwarded clock edges. An edge counts as with a clk edge only in the
+  // time step of that edge, and only in the same direction.
+  always @(s_axil_aclk) begin
+    if (s_axil_aclk === 1'b1) begin
+      axil_clock_rises++;
+    end
+    if (!clk_edge_now || s_axil_aclk !== clk) begin
+      axil_clock_strays++;
+    end
+  end
+
+  // Check that the forwarded clock rises with every second rising edge of
+  // clk and falls with the next falling edge, and stays low once both resets
+  // have held the divider for a few edges. s_axil_aclk falls in the time step
+  // of the clk falling edge, so its level and the resets are read a quarter
+  // period after each clk edge rather than at the edge.
+  initial begin
+    forever begin
+      @(clk);
+      #(period_ns / 4.0);
+
+      // Count clk half periods in and since a reset of both domains
+      if (rst_n === 1'b0 && s_axil_aresetn === 1'b0) begin
+        both_reset_halves++;
+        since_both_halves = 0;
+      end else begin
+        both_reset_halves = 0;
+        since_both_halves += since_both_halves < 16;
+      end
+
+      // Leave the divider three clk cycles to start after both resets
+      if (check_axil_clock && since_both_halves >= 7) begin
+        if (axil_clock_strays != 0) begin
+          `CHECK_FAIL(("s_axil_aclk changed %0d times away from a clk edge of its direction, cycle %0d",
+                       axil_clock_strays, cycle))
+        end
+        if (clk === 1'b1) begin
+          if (s_axil_aclk !== 1'b0 && s_axil_aclk !== 1'b1) begin
+            `CHECK_FAIL(("s_axil_aclk is %b in the high half of clk, cycle %0d", s_axil_aclk, cycle))
+          end else if (s_axil_aclk === 1'b1 && axil_clock_before === 1'b1) begin
+            `CHECK_FAIL(("s_axil_aclk rose with two rising edges of clk in a row, cycle %0d", cycle))
+          end else if (s_axil_aclk === 1'b0 && axil_clock_before === 1'b0) begin
+            `CHECK_FAIL(("s_axil_aclk rose with neither of two rising edges of clk, cycle %0d", cycle))
+          end
+        end else if (s_axil_aclk !== 1'b0) begin
+          `CHECK_FAIL(("s_axil_aclk is %b in the low half of clk, cycle %0d", s_axil_aclk, cycle))
+        end
+      end
+      if (both_reset_halves >= 8 && (s_axil_aclk !== 1'b0 || axil_clock_rises != 0)) begin
+        `CHECK_FAIL(("s_axil_aclk not held low with both resets asserted, cycle %0d", cycle))
+      end
+      if (clk === 1'b1) begin
+        axil_clock_before = s_axil_aclk;
+      end
+      axil_clock_rises = 0;
+      axil_clock_strays = 0;
     end
   end
 
