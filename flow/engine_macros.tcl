@@ -21,8 +21,8 @@ foreach name {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_dispatch overflow} {
 }
 
 # Fence the units that belong beside a pin edge: the north output stage in the north strip, the east
-# input stage in the east region and the register file in the south strip. Other cells may share
-# these areas.
+# input stage in the east region and the register file in the south strip. The fences are exclusive,
+# because global placement left the members of inclusive ones in the spine.
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set west_right [expr {$core_left + [dict get $plan west_width]}]
@@ -36,7 +36,7 @@ set fences [list \
 foreach {fence_name pattern box} $fences {
   lassign $box x0 y0 x1 y1
   set region [odb::dbRegion_create $block $fence_name]
-  $region setRegionType INCLUSIVE
+  $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $fence_name]

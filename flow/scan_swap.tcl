@@ -14,7 +14,7 @@ if {$scan_enable eq "NULL"} {
   $scan_port connect $scan_enable
 }
 
-# Replace each plain flop by its scan twin under the same name.
+# Replace each plain flop by its scan twin under the same name, in the same placement group.
 # Until the chains are stitched, each SI is held on its own QN, so that no input floats.
 set swapped {}
 foreach inst [$block getInsts] {
@@ -29,8 +29,12 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block ${name}_qn]
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   [$scan findITerm CLK] connect $clock
   [$scan findITerm D] connect $data
   [$scan findITerm QN] connect $output
