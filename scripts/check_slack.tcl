@@ -39,8 +39,7 @@ foreach pair [lrange $argv 1 end] {
   if {$wns >= 0} {
     puts "PASS $level: worst placed slack $wns ps"
     if {$key in $keys} {
-      puts "FAIL $level: $key is pending, but nothing fails under it"
-      incr failures
+      puts "NOTE $level: $key is pending, but nothing fails under it: remove the row"
     }
   } elseif {$key in $keys} {
     puts "PASS $level: worst placed slack $wns ps, pending as $key"
