@@ -267,7 +267,7 @@ package hje_model_pkg;
       overflow_used = 0;
     endfunction
 
-    // Slot and rank helpers
+    // Slot and rank functions
     function bit slot_set(int b, int slot);
       return bitmap[b][slot / 32][slot % 32];
     endfunction

@@ -779,7 +779,7 @@ module hje_tb;
     return entry;
   endfunction
 
-  // Each helper draws its numbers in a fixed order, because the order in
+  // Each of these functions draws its numbers in a fixed order, because the order in
   // which arguments are evaluated differs between simulators
   function automatic tuple_entry random_tuple();
     bit [31:0] key;
