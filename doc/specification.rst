@@ -244,9 +244,13 @@ Result packer
 
 Each sub-bank's results land in an 8-entry queue at the packer, which returns one credit to the slice
 for each result it takes. Each cycle the packer takes the head of every queue and the overflow result,
-up to nine, compacts them into a 24-entry buffer and, when eight are there, loads the output register.
-When the stream has ended it sends the rest with ``tlast``. The north output register and a one-beat
-skid buffer sit in the north strip.
+up to nine, reserves their slots in a 24-entry buffer, and writes them in the next cycle. When eight
+results are stored, a beat leaves through a transit register to the north output stage, which stands
+in the north strip beside the ``m_axis`` pins, a cycle of wire away. The output stage holds the output
+register and a three-beat skid, and the packer holds one credit for each of its four slots, which
+covers the four-cycle credit loop at a beat a cycle. ``m_axis_tready`` only opens the clock gate of the
+output register and moves the skid's pointers, so it never steers the 520 data registers. When the
+stream has ended the packer sends the rest with ``tlast``.
 
 Memories
 --------
@@ -418,6 +422,12 @@ slices on M6 and M7. Inside a slice the sub-banks stand side by side. Each sub-b
 four dense macros, the west column mirrored (MY), so both columns' pins face a logic channel between
 them, where the compare lanes sit. The two bitmap macros and the rank logic sit at the port end of the
 channel. Channels between blocks at the top are at most 12 um wide.
+
+Three units are fenced to their edge: the north output stage to the north strip, the east input
+stage to the east region and the register file to the south strip. Every signal that crosses the
+floorplan leaves a register at one end and enters one at the other. The sequencer registers every
+input from another unit or partition, and the partitions and top units each take their own register
+copy of the core reset and the phase.
 
 Revision B0 removes the east 10% of the width for the HBM controller. The A0 floorplan is drawn so that
 B0 is a cut: the partitions, the north and south pins and every top unit but the east input registers

@@ -6,7 +6,8 @@ timing was read at the slow corner (SS, 714 ps, 21 ps of uncertainty, 5% OCV, 10
 with placement parasitics and ideal clocks. The placement stages run no timing repair, so the figures
 show what the RTL allows. The target for this stage was a worst slack no worse than -36 ps at every
 level. The long paths were fixed in the RTL, never by the flow's settings. Four rounds decided the
-RTL.
+partitions' RTL, and six the engine's. The CI run of the submitted commit repeats every level; its
+figures are in the runs table (``runs/runs.rst``).
 
 Round 1
 -------
@@ -88,6 +89,51 @@ Round 4
 The netlist of commit 2dba770 placed the dispatch at -34.20 ps (``u_route.route_offset[15]`` to a
 sub-bank queue entry), within the target.
 
+Engine rounds
+-------------
+
+The engine places the partitions as blocks with their slow timing views. Its runs, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and flow
+     - WNS / TNS (ps)
+     - worst path and cause
+     - fix that followed
+   * - c520909
+     - -962.64 / -393,238.87
+     - ``m_axis_tready`` steering the load muxes of the 520 north output registers
+     - output register clocked through a gate that ``m_axis_tready`` opens
+   * - a9f08c5 with the handshakes gated by the asynchronous resets
+     - -1,044.52 / -587,434.46
+     - ``rst_n`` through the synchronizer's clear arc to ``m_axis_tvalid``
+     - gating taken out; ports follow the reset pipeline (c6efe1c)
+   * - c6efe1c with the sequencer's inputs registered
+     - -404.85 / -54,932.39
+     - ``m_axis_tready`` to the skid pointers, and the output registers 300 um from the north pins
+     - north output stage fenced to the north strip (f1d91c9)
+   * - f1d91c9
+     - -901.81 / -96,496.83
+     - the packer's reset copy in the spine feeding the north stage's synchronous resets through a
+       chain of length buffers
+     - local reset copy in the north stage (fdfa652)
+   * - fdfa652, 65f2110
+     - -580.79 / -58,889.05
+     - the north stage still placed in the spine: the scan swap recreated its flops outside the fence
+     - swapped flops keep their group; fences exclusive (aafaf9f)
+   * - aafaf9f
+     - -515.85 / -242,810.05
+     - transit register in the spine to the north stage's skid, 300 um of wire buffered for slew and
+       length only
+     - open
+
+The north stage now stands in the north strip (760 um2 of its cells in the region), and each path to
+it starts at a register in the spine. What is left is wire: about 300 um from the spine to the north
+strip, which the placement stages buffer with chains of BUFx2 and BUFx3 cells for slew and length,
+at 60 to 100 ps a buffer. No timing repair runs before the clock tree, so the engine's placed slack
+stays open in ``signoff/pending`` as ``engine_placed_slack``.
+
 Figures
 -------
 
@@ -105,7 +151,7 @@ Figures
      - -34.20 / -745.08 (round 4)
    * - engine
      - -962.64 / -393,238.87
-     - see below
+     - -515.85 / -242,810.05 (aafaf9f)
 
 Not checked here
 ----------------

@@ -1,0 +1,114 @@
+Runs
+====
+
+One row for each run of a level that decided something. Slack is at the slow corner (SS, 714 ps)
+with placement parasitics and ideal clocks. Area is standard-cell area, macros and partitions aside.
+Hold, global-route overflow and DRC come from stages that have not run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - first placement (c520909)
+     - slice
+     - placement
+     - -64.10
+     - -1,087.73
+     - not run
+     - not run
+     - not run
+     - 39,678
+     - 5,680.1
+   * - first placement (c520909)
+     - dispatch
+     - placement
+     - -126.85
+     - -11,868.13
+     - not run
+     - not run
+     - not run
+     - 135,586
+     - 19,323.2
+   * - first placement (c520909)
+     - engine
+     - placement
+     - -962.64
+     - -393,238.87
+     - not run
+     - not run
+     - not run
+     - 78,363
+     - 10,336.8
+   * - round 3 (a9f08c5)
+     - slice
+     - placement
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 38,974
+     - 5,711.7
+   * - round 4 (2dba770)
+     - dispatch
+     - placement
+     - -34.20
+     - -745.08
+     - not run
+     - not run
+     - not run
+     - 139,680
+     - 19,831.5
+   * - CI run of 6354dae
+     - slice
+     - placement
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 38,974
+     - 5,711.7
+   * - CI run of 6354dae
+     - dispatch
+     - placement
+     - -104.89
+     - -233.22
+     - not run
+     - not run
+     - not run
+     - 140,819
+     - 19,873.3
+   * - CI run of 6354dae
+     - engine
+     - placement
+     - -813.87
+     - -273,344.96
+     - not run
+     - not run
+     - not run
+     - 85,677
+     - 11,595.9
+
+In the CI run of 6354dae synthesis gave 32,214 cells for the slice, 116,882 for the dispatch and
+45,864 for the engine's own logic, 291,602 in all. Placement added taps, port buffers and the
+buffers that repair inserts for slew and wire length: 382,392 placed cells in all, four slices
+included. The engine's own logic nearly doubled at placement, almost all of it buffers on the long
+wires between the spine and the strips.
+
+The records behind the rows: ``placement_timing.rst`` (every placement round), ``cells.rst`` (first
+synthesis and the choice of ``SUB_BANKS``) and ``model_check.rst`` (the reference model's check).
+
+The dispatch's worst path is the same in rounds 4 and the CI run (the final add of a hash lane into
+the routing register), but its slack moved from -34.20 to -104.89 ps between two placements of the
+same RTL with two more scan ports. One lane's adder drove a 6.4 fF wire from an FAx1 (226 ps of
+slew), so the figure follows placement more than logic depth.
