@@ -91,18 +91,20 @@ Hold, global-route overflow and DRC come from stages that have not run yet.
    * - CI run of 6354dae
      - engine
      - placement
-     - -813.87
-     - -273,344.96
+     - -515.85
+     - -242,810.05
      - not run
      - not run
      - not run
-     - 85,677
-     - 11,595.9
+     - 89,421
+     - 11,951.0
 
 In the CI run of 6354dae synthesis gave 32,214 cells for the slice, 116,882 for the dispatch and
 45,864 for the engine's own logic, 291,602 in all. Placement added taps, port buffers and the
-buffers that repair inserts for slew and wire length: 382,392 placed cells in all, four slices
-included. The engine's own logic nearly doubled at placement, almost all of it buffers on the long
+buffers that repair inserts for slew and wire length: 386,136 placed cells in all, four slices
+included. That run first synthesized and placed the engine before the partitions' timing views
+existed (-813.87 ps), and then again with them, which gave the figures above; CI now places the
+partitions and writes their views before it synthesizes the engine. The engine's own logic nearly doubled at placement, almost all of it buffers on the long
 wires between the spine and the strips.
 
 The records behind the rows: ``placement_timing.rst`` (every placement round), ``cells.rst`` (first
