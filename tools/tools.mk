@@ -8,7 +8,7 @@ EQUIV ?= eqcheck
 SIGNOFF ?= signoff
 VERILATOR ?= verilator
 
-# Threads, pinned so that every run gives the same netlist and the machine stays shared
+# Threads, pinned so that every run gives the same netlist and leaves cores for other runs
 THREADS ?= 8
 
 # Slow-corner Liberty, macros last
