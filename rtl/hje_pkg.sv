@@ -1,4 +1,4 @@
-// Coriander-HJE shared constants
+// Coriander-HJE common constants
 package hje_pkg;
 
   // Sizing
