@@ -63,7 +63,8 @@
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=axil",
-      "+test=resets"
+      "+test=resets",
+      "+test=windows"
     ],
     "timescale": "1ns/1ps"
   },

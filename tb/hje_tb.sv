@@ -1297,6 +1297,147 @@ module hje_tb;
     expect_counters();
   endtask
 
+  // Windows and key bits in every sub-bank, then a second job over the stale table
+  task automatic test_windows();
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    tuple_entry lists [SUB_BANK_COUNT][$];
+    tuple_entry next_build [$];
+    tuple_entry next_probes [$];
+    bit [31:0] salt;
+    bit [31:0] key;
+    bit [15:0] low;
+    bit [7:0] mix;
+    bit [7:0] after;
+    int window_low [5];
+    int home;
+    int last;
+    int longest;
+
+    // With salt 1 the hash is the key itself
+    salt = 32'd1;
+    window_low = '{0, 7, 23, 24, 31};
+    for (int b = 0; b < SUB_BANK_COUNT; b++) begin
+      // Fill slots 4,096 to 5,247 one by one, so the windows below take
+      // ranks past 1,024, which only the second half of the clear walk covers
+      for (int slot = 4096; slot < 5248; slot++) begin
+        lists[b].push_back(steered_tuple(b, slot, salt));
+      end
+
+      // A key at each offset 0 to 7 of its window. The offsets below it are
+      // taken by keys of its own home slot or of the slot itself, and the
+      // offsets above it follow one of four patterns.
+      for (int w = 0; w < 32; w++) begin
+        home = 5280 + 24 * w + random.below(8);
+        last = w / 4;
+        mix = 8'(random.next());
+        case (w % 4)
+          0: after = '0;
+          1: after = ~(8'd1 << (last + 2));
+          2: after = 8'(random.next()) & ~(8'd1 << (last + 2));
+          default: after = 8'(random.next()) | 8'h80;
+        endcase
+        after = after & ~((8'd2 << last) - 8'd1);
+        if (w % 2 == 1) begin
+          for (int offset = last + 1; offset < WINDOW; offset++) begin
+            if (after[offset]) begin
+              lists[b].push_back(steered_tuple(b, home + offset, salt));
+            end
+          end
+        end
+        for (int offset = 0; offset < last; offset++) begin
+          lists[b].push_back(steered_tuple(b, mix[offset] ? home : home + offset, salt));
+        end
+        lists[b].push_back(steered_tuple(b, home, salt));
+        if (w % 2 == 0) begin
+          for (int offset = last + 1; offset < WINDOW; offset++) begin
+            if (after[offset]) begin
+              lists[b].push_back(steered_tuple(b, home + offset, salt));
+            end
+          end
+        end
+      end
+
+      // Full windows with slots s + 8 and s + 9 free: the ninth key spills
+      for (int i = 0; i < 5; i++) begin
+        home = 6080 + 64 * i + window_low[(i + b) % 5];
+        for (int k = 0; k < WINDOW + 1; k++) begin
+          lists[b].push_back(steered_tuple(b, home, salt));
+        end
+      end
+
+      // Keys one bit apart in bits 0 to 15 share a home slot. Build K and
+      // probe K and every K xor (1 << i).
+      for (int i = 0; i < 4; i++) begin
+        home = 6400 + 12 * i;
+        case (i)
+          0: low = 16'h0000;
+          1: low = 16'hFFFF;
+          2: low = 16'h5555;
+          default: low = 16'hAAAA;
+        endcase
+        key = hje_model::key_for(b, home, low, salt);
+        used_keys[key] = 1;
+        lists[b].push_back(tuple(key, fresh_row()));
+        for (int bit_index = 0; bit_index < 16; bit_index++) begin
+          probes.push_back(tuple(key ^ (32'd1 << bit_index), fresh_row()));
+        end
+      end
+
+      // Build K xor (1 << i) and probe K
+      for (int i = 0; i < 32; i++) begin
+        home = 6448 + 12 * i;
+        low = i < 16 ? 16'h0000 : 16'hFFFF;
+        key = hje_model::key_for(b, home, low, salt);
+        used_keys[key] = 1;
+        used_keys[key ^ (32'd1 << (i % 16))] = 1;
+        lists[b].push_back(tuple(key ^ (32'd1 << (i % 16)), fresh_row()));
+        probes.push_back(tuple(key, fresh_row()));
+      end
+    end
+
+    // Interleave the sub-banks, keeping the order within each
+    longest = 0;
+    foreach (lists[b]) begin
+      longest = lists[b].size() > longest ? lists[b].size() : longest;
+    end
+    for (int i = 0; i < longest; i++) begin
+      for (int b = 0; b < SUB_BANK_COUNT; b++) begin
+        if (i < lists[b].size()) begin
+          build.push_back(lists[b][i]);
+        end
+      end
+    end
+    probe_each(build, probes);
+    shuffle(probes);
+    run_job(salt, build, probes, 60000);
+    if (model.spilled != 5 * SUB_BANK_COUNT) begin
+      `CHECK_FAIL(("the build spilled %0d tuples, not %0d", model.spilled, 5 * SUB_BANK_COUNT))
+    end
+
+    // Second job: no new key below slot 7,000 in sub-banks 0 to 3, so a
+    // stale bit there keeps its old rank. Every first-job key must miss.
+    for (int b = 0; b < SUB_BANK_COUNT; b++) begin
+      for (int i = 0; i < 60; i++) begin
+        home = 7000 + random.below(1150);
+        next_build.push_back(steered_tuple(b, home, salt));
+      end
+      if (b >= 4) begin
+        for (int i = 0; i < 400; i++) begin
+          home = random.below(4000);
+          next_build.push_back(steered_tuple(b, home, salt));
+        end
+      end
+    end
+    shuffle(next_build);
+    probe_each(build, next_probes);
+    probe_each(next_build, next_probes);
+    run_job(salt, next_build, next_probes, 60000);
+    if (model.results != next_build.size()) begin
+      `CHECK_FAIL(("the model expects %0d results, not %0d", model.results, next_build.size()))
+    end
+  endtask
+
   task automatic test_axil();
     bit [31:0] value;
     bit [31:0] old_salt;
@@ -1796,6 +1937,10 @@ module hje_tb;
       "backpressure": begin
         watchdog_cycles = 150000;
         test_backpressure();
+      end
+      "windows": begin
+        watchdog_cycles = 40000;
+        test_windows();
       end
       "axil": begin
         watchdog_cycles = 60000;
