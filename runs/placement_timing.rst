@@ -7,7 +7,7 @@ with placement parasitics and ideal clocks. The placement stages run no timing r
 show what the RTL allows. The target for this stage was a worst slack no worse than -36 ps at every
 level. The long paths were fixed in the RTL, never by the flow's settings. Four rounds decided the
 partitions' RTL, and six the engine's. The CI run of the submitted commit repeats every level; its
-figures are in the runs table (``runs/runs.rst``).
+figures are in the runs table.
 
 Round 1
 -------

@@ -107,8 +107,8 @@ existed (-813.87 ps), and then again with them, which gave the figures above; CI
 partitions and writes their views before it synthesizes the engine. The engine's own logic nearly doubled at placement, almost all of it buffers on the long
 wires between the spine and the strips.
 
-The records behind the rows: ``placement_timing.rst`` (every placement round), ``cells.rst`` (first
-synthesis and the choice of ``SUB_BANKS``) and ``model_check.rst`` (the reference model's check).
+The records behind the rows are Placed timing of the trial netlist (every placement round), First
+synthesis and the choice of SUB_BANKS, and Reference model check.
 
 The dispatch's worst path is the same in rounds 4 and the CI run (the final add of a hash lane into
 the routing register), but its slack moved from -34.20 to -104.89 ps between two placements of the
