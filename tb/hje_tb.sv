@@ -1366,6 +1366,17 @@ module hje_tb;
         end
       end
 
+      // In sub-bank 0, a full window at every position of the home slot in its
+      // bitmap word, since each position has its own window bound
+      if (b == 0) begin
+        for (int i = 0; i < 32; i++) begin
+          home = 65 * i;
+          for (int k = 0; k < WINDOW + 1; k++) begin
+            lists[b].push_back(steered_tuple(b, home, salt));
+          end
+        end
+      end
+
       // Keys one bit apart in bits 0 to 15 share a home slot. Build K and
       // probe K and every K xor (1 << i).
       for (int i = 0; i < 4; i++) begin
@@ -1411,8 +1422,8 @@ module hje_tb;
     probe_each(build, probes);
     shuffle(probes);
     run_job(salt, build, probes, 60000);
-    if (model.spilled != 5 * SUB_BANK_COUNT) begin
-      `CHECK_FAIL(("the build spilled %0d tuples, not %0d", model.spilled, 5 * SUB_BANK_COUNT))
+    if (model.spilled != 5 * SUB_BANK_COUNT + 32) begin
+      `CHECK_FAIL(("the build spilled %0d tuples, not %0d", model.spilled, 5 * SUB_BANK_COUNT + 32))
     end
 
     // Second job: no new key below slot 7,000 in sub-banks 0 to 3, so a
