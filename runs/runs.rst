@@ -107,6 +107,9 @@ existed (-813.87 ps), and then again with them, which gave the figures above; CI
 partitions and writes their views before it synthesizes the engine. The engine's own logic nearly doubled at placement, almost all of it buffers on the long
 wires between the spine and the strips.
 
+The CI run of 20657da, with the same RTL and flow and a longer testbench, placed every level with
+the same figures.
+
 The records behind the rows are Placed timing of the trial netlist (every placement round), First
 synthesis and the choice of SUB_BANKS, and Reference model check.
 
