@@ -14,13 +14,15 @@ set PLACEMENT_GROWTH 1.05
 set CORE_MARGIN {2.16 2.16 1.08 1.08}
 set PLACE_SITE asap7sc7p5t
 set CORE_WIDTH 95.04
-set DENSE_CHANNEL 14.04
+set DENSE_CHANNEL 13.932
 set PORT_DEPTH 10.8
 
 # Macro placement
 set MACRO_PLACEMENT_TCL $::env(FLOW_DIR)/slice_macros.tcl
 set MACRO_HALO {1.08 1.08}
 set MACRO_GRID {0.054 2.16}
+# The macros' M4 obstructions are wide metal, which needs 0.072 um to the next macro's pins
+set MACRO_SPACING 0.072
 set SUB_BANK_PATTERN {g_bank\\?\[([0-9]+)\\?\]}
 set DENSE_PATTERN {g_macro\\?\[([0-9]+)\\?\]}
 set BITMAP_PATTERN {u_(even|odd)}

@@ -26,8 +26,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Work in grid steps so that abutting columns never overlap
-set dense_width [expr {int(ceil(16.72 / $grid_x))}]
+# Work in grid steps so that abutting columns never overlap, and keep their M4 apart
+set dense_width [expr {int(ceil((16.72 + $MACRO_SPACING) / $grid_x))}]
 set bitmap_width [expr {int(ceil(8.36 / $grid_x))}]
 set channel [expr {int(round($DENSE_CHANNEL / $grid_x))}]
 set dense_pitch [expr {ceil(42.0 / $grid_y) * $grid_y}]
