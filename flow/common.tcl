@@ -6,21 +6,36 @@ set platform_dir $::env(PLATFORM_DIR)
 source $::env(FLOW_DIR)/$level.tcl
 set_thread_count $::env(THREADS)
 
-# Read one corner's libraries; the macros have a typical view only
-proc read_libraries {{corner slow}} {
+# Options that the place-and-route program adds to OpenROAD's commands, from the tool settings
+set TOOL_ARGS {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc tool_args {command} {
+  if {[dict exists $::TOOL_ARGS $command]} {
+    return [dict get $::TOOL_ARGS $command]
+  }
+  return {}
+}
+
+# Read one corner's libraries; the macros have a typical view only. With scene set, the libraries
+# belong to that corner of a session that holds several.
+proc read_libraries {{corner slow} {scene ""}} {
   set lib_dir $::platform_dir/lib/NLDM
   set tag [dict get {slow SS fast FF} $corner]
+  set scope [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $::VT_LIST {
     foreach {group file} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz
                           AO 211120.lib.gz OA 211120.lib.gz} {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$file
+      read_liberty {*}$scope $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$file
     }
   }
   foreach macro $::MACRO_CELLS {
-    read_liberty $lib_dir/$macro.lib
+    read_liberty {*}$scope $lib_dir/$macro.lib
   }
   foreach block $::BLOCKS {
-    read_liberty $::env(BUILD_ROOT)/$block/views/[dict get $::BLOCK_CELLS $block]_$corner.lib
+    read_liberty {*}$scope $::env(BUILD_ROOT)/$block/views/[dict get $::BLOCK_CELLS $block]_$corner.lib
   }
 }
 
@@ -52,12 +67,28 @@ proc set_layers {} {
     -clock $::MIN_CLK_ROUTING_LAYER-$::MAX_ROUTING_LAYER
 }
 
-# Open the database of an earlier stage
-proc load_stage {stage} {
-  read_libraries
+# Read the slow and the fast corner into one session
+proc read_corners {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_libraries $corner $corner
+  }
+}
+
+# Open the database of an earlier stage, at the slow corner or at both
+proc load_stage {stage {corners slow}} {
+  if {$corners eq "slow"} {
+    read_libraries
+  } else {
+    read_corners
+  }
   read_db $::build_dir/$stage.odb
   read_constraints
   set_layers
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer M5
+  }
 }
 
 # Save a stage as a database and as DEF
@@ -72,4 +103,48 @@ proc scan_twin {master_name} {
     return SDFHx${drive}_ASAP7_75t_$vt
   }
   return ""
+}
+
+# Report WNS and TNS of setup and hold at each corner, in ps
+proc report_timing_summary {stage} {
+  set lines {}
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    set scene [sta::find_scene $corner]
+    foreach {check side} {setup max hold min} {
+      set wns [expr {min(0.0, [sta::worst_slack_scene $scene $side]) * 1e12}]
+      set tns [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+      lappend lines [format "%s: %s %s WNS %.2f ps TNS %.2f ps" $stage $corner $check $wns $tns]
+    }
+    report_checks -path_delay max -scenes $corner -group_path_count 20 -format summary \
+      > $::build_dir/reports/${stage}_${corner}_setup.rpt
+    report_checks -path_delay min -scenes $corner -group_path_count 20 -format summary \
+      > $::build_dir/reports/${stage}_${corner}_hold.rpt
+  }
+  set file [open $::build_dir/reports/${stage}_slack.rpt w]
+  foreach line $lines {
+    puts $line
+    puts $file $line
+  }
+  close $file
+}
+
+# Report clock latency and skew at each corner
+proc report_clock_summary {stage} {
+  set file $::build_dir/reports/${stage}_clock.rpt
+  file delete $file
+  foreach corner [lmap scene [sta::scenes] {$scene name}] {
+    report_clock_latency -scenes $corner >> $file
+    report_clock_skew -setup -scenes $corner >> $file
+    report_clock_skew -hold -scenes $corner >> $file
+  }
+}
+
+# Cells that fill the rows after routing. filler_placement needs fill of every threshold voltage
+# that the rows hold.
+set FILL_CELLS {}
+foreach vt $VT_LIST {
+  set tag [string map {VT ""} $vt]
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend FILL_CELLS ${cell}_ASAP7_75t_$tag
+  }
 }

@@ -44,3 +44,17 @@ set MIN_CLK_ROUTING_LAYER M4
 
 # Placement
 set PLACE_DENSITY 0.66
+
+# Clock tree: the root gate stands at the clock pin
+set CTS_ROOT_GATE u_root_gate.u_icg
+set CTS_ROOT_PORT clk
+set CTS_BUFFERS BUFx12_ASAP7_75t_SL
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
+set CTS_CLUSTER_SIZE 32
+set CTS_MAX_SLEW 50
+set CTS_MAX_SKEW 50
+# Hold at the partition's registers reads 4 to 6 ps worse in flat timing than alone
+set HOLD_MARGIN 10
+
+# Global route: capacity kept back on each layer range
+set GRT_LAYER_ADJUSTMENTS {M2-M5 0.25}

@@ -129,3 +129,54 @@ check-floorplan-bad:
 	@grep -q "^Floorplan check of slice: [0-9]* failed" build/slice/logs/check_floorplan_bad.log \
 		|| { echo "check-floorplan-bad: the check did not finish"; exit 1; }
 	@echo "check-floorplan-bad: the bad case failed as it must"
+
+# Clock tree, routing and hand-off
+
+# Run a stage like layout_run, and end its log with its wall time and peak memory
+layout_stage = mkdir -p build/$(1)/logs && \
+	LEVEL=$(1) BUILD_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
+	/usr/bin/time -f "Stage $(3): %e s wall, %M kB peak" \
+	$(PNR) -exit -no_splash flow/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
+	|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }; \
+	tail -n 1 build/$(1)/logs/$(3).log
+
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,cts global_route route final,build/$(level)/$(stage).odb))
+
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+
+build/%/cts.odb: build/%/place.odb flow/cts.tcl $(LAYOUT_HOOKS)
+	@echo "Layout: $* clock tree and timing repair"
+	@$(call layout_stage,$*,cts,cts)
+	@cat build/$*/reports/cts_slack.rpt
+
+build/%/global_route.odb: build/%/cts.odb flow/global_route.tcl
+	@echo "Layout: $* global route"
+	@$(call layout_stage,$*,global_route,global_route)
+	@grep -h "overflow" build/$*/logs/global_route.log | tail -n 3 || true
+	@cat build/$*/reports/global_route_slack.rpt
+
+# Map of routing demand, with the edges that overflow in red
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+build/%/congestion.png: build/%/global_route.odb flow/congestion_map.py
+	@$(LAYOUT_PYTHON) flow/congestion_map.py --guides build/$*/global_route.guide \
+		--report build/$*/reports/congestion.rpt --def build/$*/global_route.def --out $@
+
+build/%/route.odb: build/%/global_route.odb flow/detail_route.tcl
+	@echo "Layout: $* detailed route"
+	@$(call layout_stage,$*,detail_route,route)
+	@cat build/$*/reports/route_drc_count.rpt
+
+build/%/final.odb: build/%/route.odb flow/finish.tcl
+	@echo "Layout: $* fill, final database and parasitics"
+	@$(call layout_stage,$*,finish,final)
+	@cat build/$*/reports/final_slack.rpt
+
+build/%/final.def build/%/final.v build/%/final_slow.spef build/%/final_fast.spef: build/%/final.odb
+	@test -f $@
+
+# Targets
+.PHONY: $(foreach stage,cts global-route route,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): build/$(level)/cts.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval global-route-$(level): build/$(level)/congestion.png))
+$(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): build/$(level)/final.odb))

@@ -1,0 +1,122 @@
+# Clock tree and timing repair
+
+source $::env(FLOW_DIR)/common.tcl
+load_stage place {slow fast}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+file mkdir $reports
+
+# Price clock wires as routed on M5
+set_wire_rc -clock -layer M5
+
+# Place the root gate at the clock pin
+if {[info exists CTS_ROOT_GATE]} {
+  set gate [lindex [get_cells $CTS_ROOT_GATE] 0]
+  set pin [[$block findBTerm $CTS_ROOT_PORT] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
+  set y [expr {double([$core yMin]) / $dbu}]
+  place_inst -name [get_full_name $gate] -location [list $x $y]
+  puts [format "Clock tree: root gate %s at %.3f %.3f" [get_full_name $gate] $x $y]
+  detailed_placement
+}
+
+# Take the macros' clock pins off the tree builder
+set macro_clocks {}
+foreach macro $MACRO_CELLS {
+  foreach cell [get_cells -filter "ref_name == $macro" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        lappend macro_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "Clock tree: [expr {[llength $macro_clocks] / 2}] macro clock pins held off the tree"
+
+# Build the tree
+set_max_transition -clock_path $CTS_MAX_SLEW [all_clocks]
+set_cts_config -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -apply_ndr none
+clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE {*}[tool_args clock_tree_synthesis]
+
+# Hang each macro clock pin on the nearest leaf of its own branch of the tree. The branch is walked
+# from the pin's old net through tree buffers only, so a macro never moves behind another gate.
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+foreach {iterm net} $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best $net
+  set best_distance Inf
+  foreach leaf [tree_leaves $net] {
+    set driver [net_driver $leaf]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+}
+puts "Clock tree: macro clock pins hung on the register tree"
+
+# Time port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners
+repair_timing -setup_margin 0 -hold_margin $HOLD_MARGIN {*}[tool_args repair_timing]
+detailed_placement
+check_placement -verbose -report_file_name $reports/cts_check.rpt
+
+save_stage cts
+
+# Report the tree and slack at both corners
+estimate_parasitics -placement
+report_cts -out_file $reports/cts_tree.rpt
+report_clock_summary cts
+report_timing_summary cts

@@ -1,0 +1,30 @@
+# Fill, final database and parasitics
+
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_stage route {slow fast}
+set reports $build_dir/reports
+
+# Fill the rows and join every new supply pin
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose -report_file_name $reports/final_check.rpt
+
+# Save the database before extraction, which drops the router's patches
+save_stage final
+write_verilog $build_dir/final.v
+
+# Extract once; the platform's rules hold one model, so both corners take the same parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef $build_dir/final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
+
+# Report slack, the tree and the area on extracted parasitics
+report_timing_summary final
+report_clock_summary final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+report_design_area
