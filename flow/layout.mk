@@ -78,11 +78,11 @@ build/%/views/view.sdc: constraints/%.sdc
 
 define layout_views
 build/$(1)/views/$(LAYOUT_CELL_$(1))_slow.lib build/$(1)/views/$(LAYOUT_CELL_$(1)).lef &: \
-		build/$(1)/place.odb build/$(1)/views/view.sdc flow/views.tcl
+		build/$(1)/final.odb build/$(1)/views/view.sdc flow/views.tcl
 	@echo "Layout: $(1) views, slow corner"
 	@$$(call layout_run,$(1),views,views_slow,VIEW_CORNER=slow)
 
-build/$(1)/views/$(LAYOUT_CELL_$(1))_fast.lib: build/$(1)/place.odb build/$(1)/views/view.sdc flow/views.tcl
+build/$(1)/views/$(LAYOUT_CELL_$(1))_fast.lib: build/$(1)/final.odb build/$(1)/views/view.sdc flow/views.tcl
 	@echo "Layout: $(1) views, fast corner"
 	@$$(call layout_run,$(1),views,views_fast,VIEW_CORNER=fast)
 endef
@@ -175,8 +175,37 @@ build/%/final.odb: build/%/route.odb flow/finish.tcl
 build/%/final.def build/%/final.v build/%/final_slow.spef build/%/final_fast.spef: build/%/final.odb
 	@test -f $@
 
+# GDS of a routed level, with the partitions' own GDS at the engine
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The fake memories ship no GDS, so their cells stay empty.
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+GDS_BLOCKS_engine := $(foreach level,$(LAYOUT_PARTITIONS),--block $(LAYOUT_CELL_$(level)) build/$(level)/final.gds)
+GDS_BLOCK_LEFS_engine := $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(LAYOUT_CELL_$(level)).lef)
+
+build/%/final.gds: build/%/final.def flow/gds.py
+	@echo "Layout: $* GDS merge"
+	@$(LAYOUT_PYTHON) flow/gds.py --def $< --top $(LAYOUT_CELL_$*) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(GDS_LEFS) $(GDS_BLOCK_LEFS_$*) --gds $(GDS_CELLS) \
+		$(GDS_BLOCKS_$*) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > build/$*/logs/gds.log 2>&1 \
+		|| { tail -n 20 build/$*/logs/gds.log; exit 1; }
+	@tail -n 1 build/$*/logs/gds.log
+build/engine/final.gds: $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/final.gds)
+
+# Picture of a routed level
+build/%/final.png: build/%/final.def flow/picture.tcl
+	@echo "Layout: $* routed picture"
+	@LEVEL=$* BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
+		PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash flow/picture.tcl > build/$*/logs/final_picture.log 2>&1 \
+		|| { tail -n 20 build/$*/logs/final_picture.log; exit 1; }
+
 # Targets
-.PHONY: $(foreach stage,cts global-route route,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
+.PHONY: $(foreach stage,cts global-route route gds,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
 $(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): build/$(level)/cts.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval global-route-$(level): build/$(level)/congestion.png))
 $(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): build/$(level)/final.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval gds-$(level): build/$(level)/final.gds build/$(level)/final.png))

@@ -21,7 +21,10 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
   [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-gui::set_display_controls "Nets/*" visible false
+# Show the wires of a routed level only
+if {![info exists ::env(PICTURE_NETS)]} {
+  gui::set_display_controls "Nets/*" visible false
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 save_image -area $area -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 puts "Picture: $::env(PICTURE_PNG)"
