@@ -58,17 +58,18 @@ module hje_dispatch
   // Hash lanes
   logic                    advance;
   logic                    product_valid;
-  logic [LANES-1:0]        product_tuple;
-  logic [LANES-1:0][31:0]  product_key;
-  logic [LANES-1:0][31:0]  product_row;
-  logic [LANES-1:0][31:0]  hash;
+  logic                    hash_valid;
+  logic [LANES-1:0]        hash_tuple;
+  logic [LANES-1:0][31:0]  hash_key;
+  logic [LANES-1:0][31:0]  hash_row;
+  logic [LANES-1:0][15:0]  hash_top;
 
   // Routed beat
   logic                                 hashed_valid;
   logic                                 route_valid;
   logic [SUB_BANK_COUNT-1:0][LANES-1:0] route_lanes;
   logic [SUB_BANK_COUNT-1:0][3:0]       route_count;
-  logic [LANES-1:0][2:0]                route_offset;
+  logic [SUB_BANK_COUNT-1:0][LANES-1:0][2:0] route_offset;
   logic [LANES-1:0][31:0]               route_key;
   logic [LANES-1:0][31:0]               route_row;
   logic [LANES-1:0][SLOT_BITS-1:0]      route_slot;
@@ -108,10 +109,11 @@ module hje_dispatch
   // the eight credit inputs did not reach the enables in time straight from the pins.
   always_ff @(posedge clk) begin
     hash_enable <= !rst_n_q || in_valid || beat_ready || beat_valid || product_valid
-                   || hashed_valid || route_valid;
-    crossbar_enable <= !rst_n_q || (|out_credit_q) || product_valid || hashed_valid || route_valid || (|bank_busy);
+                   || hash_valid || hashed_valid || route_valid;
+    crossbar_enable <= !rst_n_q || (|out_credit_q) || product_valid || hash_valid || hashed_valid || route_valid
+                       || (|bank_busy);
     root_enable <= !rst_n_q || in_valid || beat_ready || beat_valid || product_valid
-                   || hashed_valid || route_valid || (|out_credit_q) || (|bank_busy);
+                   || hash_valid || hashed_valid || route_valid || (|out_credit_q) || (|bank_busy);
   end
 
   clock_gate u_root_gate (
@@ -182,9 +184,11 @@ module hje_dispatch
     if (!rst_n_q) begin
       beat_valid <= 1'b0;
       product_valid <= 1'b0;
+      hash_valid <= 1'b0;
     end else begin
       beat_valid <= beat_ready;
       product_valid <= beat_valid;
+      hash_valid <= product_valid;
     end
   end
 
@@ -209,10 +213,10 @@ module hje_dispatch
       .in_tuple(beat[512 + lane]),
       .in_key(beat[64*lane +: 32]),
       .in_row(beat[64*lane + 32 +: 32]),
-      .product_tuple(product_tuple[lane]),
-      .product_key(product_key[lane]),
-      .product_row(product_row[lane]),
-      .hash(hash[lane])
+      .hash_tuple(hash_tuple[lane]),
+      .hash_key(hash_key[lane]),
+      .hash_row(hash_row[lane]),
+      .hash_top(hash_top[lane])
     );
   end
 
@@ -220,11 +224,11 @@ module hje_dispatch
   hje_dispatch_route u_route (
     .clk(pipeline_clk),
     .rst_n(rst_n_q),
-    .product_valid(product_valid),
-    .product_tuple(product_tuple),
-    .product_key(product_key),
-    .product_row(product_row),
-    .hash(hash),
+    .hash_valid(hash_valid),
+    .hash_tuple(hash_tuple),
+    .hash_key(hash_key),
+    .hash_row(hash_row),
+    .hash_top(hash_top),
     .hashed_valid(hashed_valid),
     .route_valid(route_valid),
     .route_lanes(route_lanes),
@@ -243,7 +247,7 @@ module hje_dispatch
       .write(beat_write),
       .lanes(route_lanes[bank]),
       .count(route_count[bank]),
-      .offset(route_offset),
+      .offset(route_offset[bank]),
       .key(route_key),
       .row(route_row),
       .slot(route_slot),

@@ -26,17 +26,24 @@ module hje_dispatch_bank_queue (
 
   localparam int DEPTH = 16;
   localparam int ENTRY_BITS = 64 + SLOT_BITS;
+  localparam int SELECT_BITS = 16;
+  localparam int SELECT_COPIES = (ENTRY_BITS + SELECT_BITS - 1) / SELECT_BITS;
 
   logic [DEPTH-1:0][ENTRY_BITS-1:0] entries;
-  logic [DEPTH-1:0] read_select;
+  // One copy of the read pointer for each 16 bits of the head
+  logic [SELECT_COPIES-1:0][DEPTH-1:0] read_select;
   logic [4:0] free;
   logic [3:0] credits;
   logic [4:0] space;
   logic       credits_left;
   logic       held_empty;
-  logic [4:0] written_base;
+  logic       space_extra;
+  logic [2:0][4:0] held_step;
+  logic [2:0][4:0] written_step;
   logic [4:0] held_free;
+  logic [4:0] held_free_next;
   logic [4:0] written_free;
+  logic [4:0] written_free_next;
   logic [4:0] held_space;
   logic [4:0] written_space;
 
@@ -89,15 +96,22 @@ module hje_dispatch_bank_queue (
   // Work out the next counts with and without a write
   // Space is the free entries plus the one that leaves in the same cycle. It is kept as a
   // register of its own so that fits needs only one compare, and both of its outcomes are
-  // ready before the late write picks one.
+  // ready before the late write picks one. The counts plus 0, 1 and 2 are formed from the
+  // registers alone, so that send and the extra entry only select among them.
   always_comb begin
+    for (int step = 0; step < 3; step++) begin
+      held_step[step] = free + 5'(step);
+      written_step[step] = free + 5'(step) - {1'b0, count};
+    end
     credits_left = credit_return || (credits > 4'd1) || ((credits == 4'd1) && !send);
     held_empty = (free == 5'(DEPTH)) || ((free == 5'(DEPTH - 1)) && send);
-    written_base = free - {1'b0, count};
-    held_free = send ? free + 5'd1 : free;
-    written_free = send ? written_base + 5'd1 : written_base;
-    held_space = held_free + {4'b0, !held_empty && credits_left};
-    written_space = written_free + {4'b0, !(held_empty && (count == '0)) && credits_left};
+    space_extra = !held_empty && credits_left;
+    held_free = send ? held_step[1] : held_step[0];
+    held_free_next = send ? held_step[2] : held_step[1];
+    written_free = send ? written_step[1] : written_step[0];
+    written_free_next = send ? written_step[2] : written_step[1];
+    held_space = space_extra ? held_free_next : held_free;
+    written_space = (!(held_empty && (count == '0)) && credits_left) ? written_free_next : written_free;
   end
 
   // Move the pointers and the counts
@@ -108,7 +122,7 @@ module hje_dispatch_bank_queue (
       for (int entry = 0; entry < DEPTH; entry++) begin
         entry_position[entry] <= 4'(entry);
       end
-      read_select <= DEPTH'(1);
+      read_select <= {SELECT_COPIES{DEPTH'(1)}};
       free <= 5'(DEPTH);
       credits <= 4'(TUPLE_SLOTS);
       space <= 5'(DEPTH);
@@ -119,7 +133,9 @@ module hje_dispatch_bank_queue (
         end
       end
       if (send) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        for (int copy = 0; copy < SELECT_COPIES; copy++) begin
+          read_select[copy] <= {read_select[copy][DEPTH-2:0], read_select[copy][DEPTH-1]};
+        end
       end
       free <= write ? written_free : held_free;
       credits <= credits - {3'b0, send} + {3'b0, credit_return};
@@ -131,7 +147,9 @@ module hje_dispatch_bank_queue (
   always_comb begin
     head = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      head = head | ({ENTRY_BITS{read_select[entry]}} & entries[entry]);
+      for (int bit_index = 0; bit_index < ENTRY_BITS; bit_index++) begin
+        head[bit_index] = head[bit_index] | (read_select[bit_index / SELECT_BITS][entry] && entries[entry][bit_index]);
+      end
     end
   end
 

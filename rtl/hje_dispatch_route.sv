@@ -4,18 +4,22 @@ module hje_dispatch_route (
   input  logic rst_n,
 
   // Beat from the hash lanes
-  input  logic                               product_valid,
-  input  logic [hje_pkg::LANES-1:0]          product_tuple,
-  input  logic [hje_pkg::LANES-1:0][31:0]    product_key,
-  input  logic [hje_pkg::LANES-1:0][31:0]    product_row,
-  input  logic [hje_pkg::LANES-1:0][31:0]    hash,
+  input  logic                               hash_valid,
+  input  logic [hje_pkg::LANES-1:0]          hash_tuple,
+  input  logic [hje_pkg::LANES-1:0][31:0]    hash_key,
+  input  logic [hje_pkg::LANES-1:0][31:0]    hash_row,
+  // The lowest bit of the top half is unused with four sub-banks
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [hje_pkg::LANES-1:0][15:0]    hash_top,
+  // verilator lint_on UNUSEDSIGNAL
 
   // Routed beat
   output logic                                                  hashed_valid,
   output logic                                                  route_valid,
   output logic [hje_pkg::SUB_BANK_COUNT-1:0][hje_pkg::LANES-1:0] route_lanes,
   output logic [hje_pkg::SUB_BANK_COUNT-1:0][3:0]                route_count,
-  output logic [hje_pkg::LANES-1:0][2:0]                         route_offset,
+  // Each sub-bank queue takes its own copy of the offsets
+  output logic [hje_pkg::SUB_BANK_COUNT-1:0][hje_pkg::LANES-1:0][2:0] route_offset,
   output logic [hje_pkg::LANES-1:0][31:0]                        route_key,
   output logic [hje_pkg::LANES-1:0][31:0]                        route_row,
   output logic [hje_pkg::LANES-1:0][hje_pkg::SLOT_BITS-1:0]      route_slot
@@ -23,8 +27,6 @@ module hje_dispatch_route (
 
   import hje_pkg::*;
 
-  logic [LANES-1:0][SUB_BANK_BITS-1:0] lane_index;
-  logic [LANES-1:0]                     lane_taken;
   logic [LANES-1:0][SUB_BANK_COUNT-1:0] lane_bank;
   logic [LANES-1:0][31:0]               hashed_key;
   logic [LANES-1:0][31:0]               hashed_row;
@@ -33,32 +35,23 @@ module hje_dispatch_route (
   logic [LANES-1:0][2:0]                lane_offset;
   logic [LANES-1:0][SLOT_BITS-1:0]      lane_slot;
 
-  // Register the sub-bank and home slot of each lane: the add and the decode do not fit one
-  // cycle together
+  // Register the decoded sub-bank and the home slot of each lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hashed_valid <= 1'b0;
     end else begin
-      hashed_valid <= product_valid;
+      hashed_valid <= hash_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_index[lane] <= hash[lane][31 -: SUB_BANK_BITS];
-      lane_slot[lane] <= hash[lane][31-SUB_BANK_BITS -: SLOT_BITS];
+      lane_bank[lane] <= '0;
+      lane_bank[lane][hash_top[lane][15 -: SUB_BANK_BITS]] <= hash_tuple[lane] && hash_valid;
+      lane_slot[lane] <= hash_top[lane][15-SUB_BANK_BITS -: SLOT_BITS];
     end
-    lane_taken <= product_tuple & {LANES{product_valid}};
-    hashed_key <= product_key;
-    hashed_row <= product_row;
-  end
-
-  // Decode the sub-banks
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_bank[lane] = '0;
-      lane_bank[lane][lane_index[lane]] = lane_taken[lane];
-    end
+    hashed_key <= hash_key;
+    hashed_row <= hash_row;
   end
 
   // Count the tuples of each sub-bank
@@ -94,7 +87,7 @@ module hje_dispatch_route (
   always_ff @(posedge clk) begin
     route_lanes <= bank_lanes;
     route_count <= bank_count;
-    route_offset <= lane_offset;
+    route_offset <= {SUB_BANK_COUNT{lane_offset}};
     route_key <= hashed_key;
     route_row <= hashed_row;
     route_slot <= lane_slot;
