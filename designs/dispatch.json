@@ -39,6 +39,7 @@
       "rtl/hje_east_stage.sv",
       "rtl/hje_engine.sv",
       "rtl/hje_fifo.sv",
+      "rtl/hje_north_lane.sv",
       "rtl/hje_north_stage.sv",
       "rtl/hje_overflow_table.sv",
       "rtl/hje_rank_stage.sv",

@@ -22,6 +22,7 @@
     "rtl/hje_engine.sv",
     "rtl/hje_fifo.sv",
     "rtl/hje_hash_lane.sv",
+    "rtl/hje_north_lane.sv",
     "rtl/hje_north_stage.sv",
     "rtl/hje_overflow_table.sv",
     "rtl/hje_rank_stage.sv",

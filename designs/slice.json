@@ -42,6 +42,7 @@
       "rtl/hje_east_stage.sv",
       "rtl/hje_engine.sv",
       "rtl/hje_hash_lane.sv",
+      "rtl/hje_north_lane.sv",
       "rtl/hje_north_stage.sv",
       "rtl/hje_overflow_table.sv",
       "rtl/hje_result_packer.sv",

@@ -25,94 +25,67 @@ module hje_north_stage (
 
   import hje_pkg::*;
 
-  localparam int SKID_SLOTS = NORTH_SLOTS - 1;
-  localparam int SKID_POINTER_BITS = $clog2(SKID_SLOTS);
+  // Each result lane has its own copy of the landing register, skid slots, pointers and output
+  // register, so that no select crosses the strip. Lane 0 also carries the count and tlast.
+  localparam int LANE_BITS = 65;
+  localparam int FIRST_BITS = LANE_BITS + 5;
 
-  // Local copy of the reset, since the stage stands in the north strip away from the packer
+  // Only lane 0's valid drives the port, the other copies serve their own lane
+  // verilator lint_off UNUSEDSIGNAL
+  logic [LANES-1:0] lane_valid;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [FIRST_BITS-1:0] first_data;
+  logic [LANES-1:0][LANE_BITS-1:0] lane_data;
+  logic [3:0] output_count;
+
+  hje_north_lane #(
+    .WIDTH(FIRST_BITS)
+  ) u_lane_0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .beat_valid(beat_valid),
+    .beat_data({beat_last, beat_count, beat_count != 4'd0, beat_data[63:0]}),
+    .ready(m_axis_tready),
+    .valid(lane_valid[0]),
+    .data(first_data)
+  );
+
+  assign lane_data[0] = first_data[LANE_BITS-1:0];
+  assign output_count = first_data[LANE_BITS +: 4];
+  assign m_axis_tlast = first_data[LANE_BITS + 4];
+
+  for (genvar lane = 1; lane < LANES; lane++) begin : g_lane
+    hje_north_lane #(
+      .WIDTH(LANE_BITS)
+    ) u_lane (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .beat_valid(beat_valid),
+      .beat_data({4'(lane) < beat_count, beat_data[64 * lane +: 64]}),
+      .ready(m_axis_tready),
+      .valid(lane_valid[lane]),
+      .data(lane_data[lane])
+    );
+  end
+
+  // Drive the port from lane 0's flags
+  logic accepted;
+
+  assign m_axis_tvalid = lane_valid[0];
+  assign accepted = m_axis_tvalid && m_axis_tready;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_port
+    assign m_axis_tdata[64 * lane +: 64] = lane_data[lane][63:0];
+    assign m_axis_tkeep[8 * lane +: 8] = {8{lane_data[lane][64]}};
+  end
+
+  // Local copy of the reset for the reports
   logic reset_n;
 
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
-  end
-
-  // Skid slots, written at the write slot whenever a beat arrives, through a gate that the arriving
-  // beat opens. The pointers decide whether the write counts, so m_axis_tready never steers the data
-  // registers.
-  logic skid_clk;
-
-  clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(beat_valid),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  logic [511:0] skid_data [SKID_SLOTS];
-  logic [3:0]   skid_count [SKID_SLOTS];
-  logic         skid_last [SKID_SLOTS];
-  logic [SKID_SLOTS-1:0] skid_valid;
-  logic [SKID_POINTER_BITS-1:0] skid_write;
-  logic [SKID_POINTER_BITS-1:0] skid_read;
-
-  always_ff @(posedge skid_clk) begin
-    skid_data[skid_write] <= beat_data;
-    skid_count[skid_write] <= beat_count;
-    skid_last[skid_write] <= beat_last;
-  end
-
-  // Output register, loaded from the oldest skid slot or straight from the arriving beat
-  logic       accepted;
-  logic       output_load;
-  logic       from_skid;
-  logic [3:0] output_count;
-
-  assign accepted = m_axis_tvalid && m_axis_tready;
-  assign from_skid = skid_valid[skid_read];
-  assign output_load = (!m_axis_tvalid || m_axis_tready) && (from_skid || beat_valid);
-
-  // Clock the output register through a gate of its own. m_axis_tready arrives late from the pin,
-  // and as a gate enable it meets one latch instead of the load muxes of 520 flops.
-  logic output_clk;
-
-  clock_gate u_output_gate (
-    .clk(clk),
-    .enable(output_load),
-    .test_enable(scan_en),
-    .gated_clk(output_clk)
-  );
-
-  always_ff @(posedge output_clk) begin
-    m_axis_tdata <= from_skid ? skid_data[skid_read] : beat_data;
-    output_count <= from_skid ? skid_count[skid_read] : beat_count;
-    m_axis_tlast <= from_skid ? skid_last[skid_read] : beat_last;
-  end
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_keep
-    assign m_axis_tkeep[8 * lane +: 8] = {8{4'(lane) < output_count}};
-  end
-
-  // Valid flags and pointers
-  logic beat_to_skid;
-
-  assign beat_to_skid = beat_valid && !(output_load && !from_skid);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      m_axis_tvalid <= 1'b0;
-      skid_valid <= '0;
-      skid_write <= '0;
-      skid_read <= '0;
-    end else begin
-      m_axis_tvalid <= output_load || (m_axis_tvalid && !m_axis_tready);
-      if (beat_to_skid) begin
-        skid_valid[skid_write] <= 1'b1;
-        skid_write <= (skid_write == SKID_POINTER_BITS'(SKID_SLOTS - 1)) ? '0 : skid_write + 1'b1;
-      end
-      if (output_load && from_skid) begin
-        skid_valid[skid_read] <= 1'b0;
-        skid_read <= (skid_read == SKID_POINTER_BITS'(SKID_SLOTS - 1)) ? '0 : skid_read + 1'b1;
-      end
-    end
   end
 
   // Report accepted beats and return their slots

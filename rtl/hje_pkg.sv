@@ -32,7 +32,7 @@ package hje_pkg;
   localparam int TUPLE_SLOTS = 8;
   localparam int RESULT_SLOTS = 8;
   localparam int OVERFLOW_SLOTS = 4;
-  localparam int NORTH_SLOTS = 4;
+  localparam int NORTH_SLOTS = 5;
 
   // Scan chains of each level
   localparam int SLICE_CHAINS = 6;
