@@ -108,6 +108,10 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Buffer every port. Sign-off wants a buffer between each port and its logic, and placement
+# leaves some ports without one.
+buffer_ports -inputs -outputs
+
 # Repair setup and hold at both corners
 repair_timing -setup_margin 0 -hold_margin $HOLD_MARGIN {*}[tool_args repair_timing]
 detailed_placement
