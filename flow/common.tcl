@@ -23,7 +23,7 @@ proc tool_args {command} {
 # belong to that corner of a session that holds several.
 proc read_libraries {{corner slow} {scene ""}} {
   set lib_dir $::platform_dir/lib/NLDM
-  set tag [dict get {slow SS fast FF} $corner]
+  set tag [dict get {slow SS typical TT fast FF} $corner]
   set scope [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $::VT_LIST {
     foreach {group file} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz

@@ -14,9 +14,9 @@ check_placement -verbose -report_file_name $reports/final_check.rpt
 save_stage final
 write_verilog $build_dir/final.v
 
-# Extract once; the platform's rules hold one model, so both corners take the same parasitics
+# Extract once; the platform's rules hold one model, so every corner takes the same parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   write_spef $build_dir/final_$corner.spef
 }
 foreach corner {slow fast} {

@@ -85,6 +85,10 @@ build/$(1)/views/$(LAYOUT_CELL_$(1))_slow.lib build/$(1)/views/$(LAYOUT_CELL_$(1
 build/$(1)/views/$(LAYOUT_CELL_$(1))_fast.lib: build/$(1)/final.odb build/$(1)/views/view.sdc flow/views.tcl
 	@echo "Layout: $(1) views, fast corner"
 	@$$(call layout_run,$(1),views,views_fast,VIEW_CORNER=fast)
+
+build/$(1)/views/$(LAYOUT_CELL_$(1))_typical.lib: build/$(1)/final.odb build/$(1)/views/view.sdc flow/views.tcl
+	@echo "Layout: $(1) views, typical corner"
+	@$$(call layout_run,$(1),views,views_typical,VIEW_CORNER=typical)
 endef
 $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level))))
 
@@ -102,7 +106,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval floorplan-$(level): build/$(level)/6_sca
 $(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): build/$(level)/place.png))
 place: $(addprefix place-,$(LAYOUT_LEVELS))
 views: $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(LAYOUT_CELL_$(level)).lef \
-	build/$(level)/views/$(LAYOUT_CELL_$(level))_fast.lib)
+	build/$(level)/views/$(LAYOUT_CELL_$(level))_fast.lib build/$(level)/views/$(LAYOUT_CELL_$(level))_typical.lib)
 
 # Floorplan check of every placed level, and of a bad case that must fail
 .PHONY: check-floorplan check-floorplan-bad
@@ -141,7 +145,8 @@ layout_stage = mkdir -p build/$(1)/logs && \
 	|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }; \
 	tail -n 1 build/$(1)/logs/$(3).log
 
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,cts global_route route final,build/$(level)/$(stage).odb))
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,cts global_route route final,build/$(level)/$(stage).odb) \
+	$(addprefix build/$(level)/,final.def final.v final_slow.spef final_typical.spef final_fast.spef))
 
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
@@ -172,7 +177,7 @@ build/%/final.odb: build/%/route.odb flow/finish.tcl
 	@$(call layout_stage,$*,finish,final)
 	@cat build/$*/reports/final_slack.rpt
 
-build/%/final.def build/%/final.v build/%/final_slow.spef build/%/final_fast.spef: build/%/final.odb
+build/%/final.def build/%/final.v build/%/final_slow.spef build/%/final_typical.spef build/%/final_fast.spef: build/%/final.odb
 	@test -f $@
 
 # GDS of a routed level, with the partitions' own GDS at the engine
