@@ -392,6 +392,30 @@ reset is asserted, because flops behind a closed gate would never see a synchron
 test enable is ``scan_en``. At idle the root gates close, so the trunk below them stops, not only the
 leaves.
 
+Clock tree
+~~~~~~~~~~
+
+The engine's tree runs from the ``clk`` pin at the south edge through the channels to the
+partitions' clock pins, the top's registers and the divider. Each partition's tree starts at its
+clock pin, where its root gate stands. The top tree is balanced with the insertion delay that each
+partition's timing view gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - insertion delay from the ``clk`` pin to a register
+     - 645 ps, or 765 ps through the divider
+   * - top tree, ``clk`` pin to a partition's clock pin
+     - 300 ps
+   * - inside a partition, its clock pin to a register
+     - 300 ps
+   * - skew between registers of one partition
+     - 60 ps
+   * - skew between registers of different levels
+     - 120 ps
+
 Floorplan
 ---------
 
