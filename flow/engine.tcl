@@ -57,3 +57,15 @@ set PLACE_DENSITY 0.6
 
 # Scan: the reset synchronizers keep their asynchronous flops
 set RESET_SYNC_PATTERN {u_*_reset.stage_*}
+
+# Clock tree: from the south clock pin through the channels to the partitions' clock pins, whose
+# insertion the timing views give
+set CTS_BUFFERS BUFx12_ASAP7_75t_SL
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
+set CTS_CLUSTER_SIZE 32
+set CTS_MAX_SLEW 50
+set CTS_MAX_SKEW 100
+set HOLD_MARGIN 10
+
+# Global route: capacity kept back on each layer range
+set GRT_LAYER_ADJUSTMENTS {M2-M7 0.25}

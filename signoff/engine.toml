@@ -36,14 +36,18 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
-# Hardened partitions, with the abstracts that their own layouts write
+# Hardened partitions, with the abstracts, timing views and GDS that their own routed layouts write
 [[macro]]
 name = "hje_slice"
 lef = "build/slice/views/hje_slice.lef"
+gds = "build/slice/final.gds"
+lib = { slow = "build/slice/views/hje_slice_slow.lib", typical = "build/slice/views/hje_slice_typical.lib", fast = "build/slice/views/hje_slice_fast.lib" }
 
 [[macro]]
 name = "hje_dispatch"
 lef = "build/dispatch/views/hje_dispatch.lef"
+gds = "build/dispatch/final.gds"
+lib = { slow = "build/dispatch/views/hje_dispatch_slow.lib", typical = "build/dispatch/views/hje_dispatch_typical.lib", fast = "build/dispatch/views/hje_dispatch_fast.lib" }
 
 # Resets
 [[crossing]]
