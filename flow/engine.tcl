@@ -26,19 +26,41 @@ set MACRO_HALO {1.08 1.08}
 set MACRO_GRID {0.432 2.16}
 set OVERFLOW_PATTERN {u_overflow}
 set UNIT_FENCE_NORTH {u_result_packer.u_north_stage.*}
+# Result lanes under their stretches of the north edge (the netlist escapes the brackets of the lane index)
+set NORTH_LANE_FENCES {
+  u_result_packer.u_north_stage.u_lane_0.* 0.02 0.12
+  u_result_packer.u_north_stage.g_lane*1*.u_lane.* 0.12 0.22
+  u_result_packer.u_north_stage.g_lane*2*.u_lane.* 0.22 0.32
+  u_result_packer.u_north_stage.g_lane*3*.u_lane.* 0.32 0.42
+  u_result_packer.u_north_stage.g_lane*4*.u_lane.* 0.45 0.55
+  u_result_packer.u_north_stage.g_lane*5*.u_lane.* 0.55 0.65
+  u_result_packer.u_north_stage.g_lane*6*.u_lane.* 0.65 0.75
+  u_result_packer.u_north_stage.g_lane*7*.u_lane.* 0.75 0.85
+}
 set UNIT_FENCE_EAST {u_east_stage.*}
-set UNIT_FENCE_SOUTH {u_axil_regs.*}
+set UNIT_FENCE_SOUTH {u_axil_regs.* u_*_reset.* u_clock_divider.* u_clock_mux.*}
 
 # Taps
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
 
-# Pins: east stream on the east edge, results north over the upper slices, the rest south
+# Pins: east stream on the east edge, results north over the upper slices, the rest south. Each
+# result lane has its own stretch of the north edge, so that its output registers stay together, and
+# the handshake stands in the middle, since m_axis_tready reaches every lane.
 set IO_PLACER_H M4
 set IO_PLACER_V M5
 set PIN_SIDES {
   right 0.2 0.8 {s_axis_*}
-  top 0.02 0.85 {m_axis_*}
+  top 0.02 0.12 {m_axis_tdata[0:63] m_axis_tkeep[0:7]}
+  top 0.12 0.22 {m_axis_tdata[64:127] m_axis_tkeep[8:15]}
+  top 0.22 0.32 {m_axis_tdata[128:191] m_axis_tkeep[16:23]}
+  top 0.32 0.42 {m_axis_tdata[192:255] m_axis_tkeep[24:31]}
+  top 0.45 0.55 {m_axis_tdata[256:319] m_axis_tkeep[32:39]}
+  top 0.55 0.65 {m_axis_tdata[320:383] m_axis_tkeep[40:47]}
+  top 0.65 0.75 {m_axis_tdata[384:447] m_axis_tkeep[48:55]}
+  top 0.75 0.85 {m_axis_tdata[448:511] m_axis_tkeep[56:63]}
+  top 0.42 0.45 {m_axis_*}
+  bottom 0.44 0.46 {rst_n s_axil_aresetn}
   bottom 0.02 0.88 {*}
 }
 
@@ -54,6 +76,13 @@ set MIN_CLK_ROUTING_LAYER M4
 
 # Placement
 set PLACE_DENSITY 0.6
+
+# Reset synchronizers held at their pins during global placement, one row for each pin. The two
+# reset pins stand together because the divider's synchronizer takes both.
+set RESET_ANCHORS {
+  rst_n {u_core_reset.stage_* u_divider_reset.stage_*}
+  s_axil_aresetn {u_counter_reset.stage_* u_axil_reset.stage_*}
+}
 
 # Scan: the reset synchronizers keep their asynchronous flops
 set RESET_SYNC_PATTERN {u_*_reset.stage_*}
