@@ -111,9 +111,10 @@ proc report_timing_summary {stage} {
   foreach corner [lmap scene [sta::scenes] {$scene name}] {
     set scene [sta::find_scene $corner]
     foreach {check side} {setup max hold min} {
-      set wns [expr {min(0.0, [sta::worst_slack_scene $scene $side]) * 1e12}]
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
       set tns [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
-      lappend lines [format "%s: %s %s WNS %.2f ps TNS %.2f ps" $stage $corner $check $wns $tns]
+      lappend lines [format "%s: %s %s worst slack %.2f ps, WNS %.2f ps, TNS %.2f ps" \
+        $stage $corner $check $worst [expr {min(0.0, $worst)}] $tns]
     }
     report_checks -path_delay max -scenes $corner -group_path_count 20 -format summary \
       > $::build_dir/reports/${stage}_${corner}_setup.rpt
