@@ -38,7 +38,9 @@ foreach macro $MACRO_CELLS {
 puts "Clock tree: [expr {[llength $macro_clocks] / 2}] macro clock pins held off the tree"
 
 # Build the tree
-set_max_transition -clock_path $CTS_MAX_SLEW [all_clocks]
+if {[info exists CTS_MAX_SLEW]} {
+  set_max_transition -clock_path $CTS_MAX_SLEW [all_clocks]
+}
 set_cts_config -buf_list $CTS_BUFFERS -root_buf $CTS_ROOT_BUFFER -apply_ndr none
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE {*}[tool_args clock_tree_synthesis]
 

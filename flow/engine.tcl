@@ -92,7 +92,8 @@ set RESET_SYNC_PATTERN {u_*_reset.stage_*}
 set CTS_BUFFERS BUFx12_ASAP7_75t_SL
 set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
 set CTS_CLUSTER_SIZE 32
-set CTS_MAX_SLEW 50
+# No clock slew limit beyond the libraries' own: the builder still aims at sharp edges on the
+# registers, and the trunks to the far strips need fewer buffers.
 set CTS_MAX_SKEW 100
 set HOLD_MARGIN 10
 
