@@ -21,8 +21,11 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [list [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
   [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-# Show the wires of a routed level only
-if {![info exists ::env(PICTURE_NETS)]} {
+# Show the signal wires of a routed level only, without the grid that would hide them
+if {[info exists ::env(PICTURE_NETS)]} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+} else {
   gui::set_display_controls "Nets/*" visible false
 }
 gui::set_display_controls "Misc/Scale bar" visible true
