@@ -214,3 +214,18 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): build/$(level)/cts.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval global-route-$(level): build/$(level)/congestion.png))
 $(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): build/$(level)/final.odb))
 $(foreach level,$(LAYOUT_LEVELS),$(eval gds-$(level): build/$(level)/final.gds build/$(level)/final.png))
+
+# GDS merge of a bad case, whose R cell has no GDS among the cells given, which must fail
+.PHONY: check-gds-bad
+check-gds-bad:
+	@mkdir -p build/ci
+	@if $(LAYOUT_PYTHON) flow/gds.py --def tests/cases/gds_bad.def --top gds_bad \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
+		--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--out build/ci/gds_bad.gds > build/ci/gds_bad.log 2>&1; then \
+		cat build/ci/gds_bad.log; echo "check-gds-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -q "^GDS merge: INVx1_ASAP7_75t_R has no GDS" build/ci/gds_bad.log \
+		|| { cat build/ci/gds_bad.log; echo "check-gds-bad: the merge did not find the missing cell"; exit 1; }
+	@grep "^GDS merge: .* \(has no GDS\|stays empty\)" build/ci/gds_bad.log
+	@echo "check-gds-bad: the bad case failed as it must"
