@@ -1,9 +1,12 @@
 Runs
 ====
 
-One row for each run of a level that decided something. Slack is at the slow corner (SS, 714 ps)
-with placement parasitics and ideal clocks. Area is standard-cell area, macros and partitions aside.
-Hold, global-route overflow and DRC come from stages that have not run yet.
+One row for each run of a level that decided something. Slack is at the slow corner (SS, 714 ps).
+Up to placement it is read with placement parasitics and ideal clocks, and in the routed rows with
+the clock tree and extracted parasitics, where hold is the worst slack at the fast corner (FF).
+Overflow counts the global-route edges over the adjusted capacity, all of which kept free tracks,
+and DRC counts the router's violations. Area is standard-cell area, fill, macros and partitions
+aside.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +101,36 @@ Hold, global-route overflow and DRC come from stages that have not run yet.
      - not run
      - 89,421
      - 11,951.0
+   * - routed (54bd90a)
+     - slice
+     - GDS
+     - 0.00
+     - 0.00
+     - +10.26
+     - 1
+     - 0
+     - 41,714
+     - 6,025.5
+   * - routed (54bd90a)
+     - dispatch
+     - GDS
+     - 0.00
+     - 0.00
+     - +8.03
+     - 3,357
+     - 0
+     - 149,727
+     - 21,416.1
+   * - routed (54bd90a)
+     - engine
+     - GDS
+     - -105.00
+     - -625.21
+     - -29.31
+     - 1,477
+     - 0
+     - 92,794
+     - 12,859.5
 
 In the CI run of 6354dae synthesis gave 32,214 cells for the slice, 116,882 for the dispatch and
 45,864 for the engine's own logic, 291,602 in all. Placement added taps, port buffers and the
@@ -111,7 +144,8 @@ The CI run of 20657da, with the same RTL and flow and a longer testbench, placed
 the same figures.
 
 The records behind the rows are Placed timing of the trial netlist (every placement round), First
-synthesis and the choice of SUB_BANKS, and Reference model check.
+synthesis and the choice of SUB_BANKS, Reference model check, and Clock trees, routing and GDS (the
+routed rows).
 
 The dispatch's worst path is the same in rounds 4 and the CI run (the final add of a hash lane into
 the routing register), but its slack moved from -34.20 to -104.89 ps between two placements of the
