@@ -294,6 +294,10 @@ module hje_result_packer
     end
   end
 
+  logic       north_flush_done;
+  logic       north_beat_sent;
+  logic [3:0] north_beat_results;
+
   hje_north_stage u_north_stage (
     .clk(clk),
     .rst_n(rst_n),
@@ -303,15 +307,30 @@ module hje_result_packer
     .beat_count(transit_count),
     .beat_last(transit_last),
     .beat_credit(north_credit),
-    .flush_done(flush_done),
-    .beat_sent(beat_sent),
-    .beat_results(beat_results),
+    .flush_done(north_flush_done),
+    .beat_sent(north_beat_sent),
+    .beat_results(north_beat_results),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tkeep(m_axis_tkeep),
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tready(m_axis_tready)
   );
+
+  // Relay the north stage's reports
+  // The north strip lies two cycles of wire from the sequencer, so the reports take a register in
+  // the spine on their way.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_done <= 1'b0;
+      beat_sent <= 1'b0;
+      beat_results <= '0;
+    end else begin
+      flush_done <= north_flush_done;
+      beat_sent <= north_beat_sent;
+      beat_results <= north_beat_results;
+    end
+  end
 
   // Return the slices' credits
   always_ff @(posedge clk) begin
