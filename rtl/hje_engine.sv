@@ -96,6 +96,7 @@ module hje_engine (
   logic              sequencer_reset_n;
   logic              overflow_reset_n;
   logic              packer_reset_n;
+  logic              north_reset_n;
   logic              dispatch_reset_n;
   logic [SLICES-1:0] slice_reset_n;
 
@@ -104,6 +105,7 @@ module hje_engine (
     sequencer_reset_n <= core_reset_n;
     overflow_reset_n <= core_reset_n;
     packer_reset_n <= core_reset_n;
+    north_reset_n <= core_reset_n;
     dispatch_reset_n <= core_reset_n;
     slice_reset_n <= {SLICES{core_reset_n}};
   end
@@ -147,6 +149,25 @@ module hje_engine (
   logic [31:0] probe_tuples;
   logic [31:0] results;
 
+  // Copy the counters beside the register file
+  // The counters count in the spine, a cycle of wire from the register file's read mux, so a read
+  // takes the copy that the south strip made one cycle earlier.
+  logic [31:0] build_tuples_copy;
+  logic [31:0] refused_copy;
+  logic [31:0] spilled_copy;
+  logic [31:0] dropped_copy;
+  logic [31:0] probe_tuples_copy;
+  logic [31:0] results_copy;
+
+  always_ff @(posedge clk) begin
+    build_tuples_copy <= build_tuples;
+    refused_copy <= refused;
+    spilled_copy <= spilled;
+    dropped_copy <= dropped;
+    probe_tuples_copy <= probe_tuples;
+    results_copy <= results;
+  end
+
   hje_axil_regs u_axil_regs (
     .axil_clk(axil_clk),
     .rst_n(axil_reset_n),
@@ -179,12 +200,12 @@ module hje_engine (
     .event_overflow_full(event_overflow_full),
     .event_keep(event_keep),
     .event_command(event_command),
-    .build_tuples(build_tuples),
-    .refused(refused),
-    .spilled(spilled),
-    .dropped(dropped),
-    .probe_tuples(probe_tuples),
-    .results(results)
+    .build_tuples(build_tuples_copy),
+    .refused(refused_copy),
+    .spilled(spilled_copy),
+    .dropped(dropped_copy),
+    .probe_tuples(probe_tuples_copy),
+    .results(results_copy)
   );
 
   // East input stage
@@ -414,6 +435,7 @@ module hje_engine (
   hje_result_packer u_result_packer (
     .clk(clk),
     .rst_n(packer_reset_n),
+    .north_rst_n(north_reset_n),
     .scan_en(scan_en),
     .res_valid(result_valid),
     .res_data(result_data),

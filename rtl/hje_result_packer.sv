@@ -4,6 +4,7 @@ module hje_result_packer
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         north_rst_n,
   input  logic                         scan_en,
   input  logic [SUB_BANK_COUNT-1:0]    res_valid,
   input  logic [64*SUB_BANK_COUNT-1:0] res_data,
@@ -300,7 +301,7 @@ module hje_result_packer
 
   hje_north_stage u_north_stage (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(north_rst_n),
     .scan_en(scan_en),
     .beat_valid(transit_valid),
     .beat_data(transit_data),
