@@ -5,29 +5,15 @@ load_stage 7_global
 set reports $build_dir/reports
 file mkdir $reports
 
-# Give each buffer that placement repair left inside a fence the fence's group. Legalization would
-# otherwise push it out of the fence, far from the cells that it serves.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  set joined 0
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr joined
-      }
-    }
-  }
-  puts "Detailed placement: $joined placed cells joined the fence [$region getName]"
-}
-
 detailed_placement
 optimize_mirroring
+
+# Size and buffer the paths that placement left short of the clock
+# Long wires dominate what is left once the logic is pipelined, and they need buffers and drive
+# strength rather than registers. Thresholds stay as synthesis chose them, to hold the SLVT share.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -skip_vt_swap
+detailed_placement
 check_placement -verbose -report_file_name $reports/place_check.rpt
 puts "Placement: check_placement found no fault"
 

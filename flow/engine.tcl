@@ -25,7 +25,7 @@ set MACRO_PLACEMENT_TCL $::env(FLOW_DIR)/engine_macros.tcl
 set MACRO_HALO {1.08 1.08}
 set MACRO_GRID {0.432 2.16}
 set OVERFLOW_PATTERN {u_overflow}
-set UNIT_FENCE_NORTH {u_result_packer.u_north_stage.*}
+set UNIT_FENCE_NORTH {u_result_packer.u_north_stage.* north_reset_n*}
 # Result lanes under their stretches of the north edge (the netlist escapes the brackets of the lane index)
 set NORTH_LANE_FENCES {
   u_result_packer.u_north_stage.u_lane_0.* 0.02 0.12
@@ -38,7 +38,9 @@ set NORTH_LANE_FENCES {
   u_result_packer.u_north_stage.g_lane*7*.u_lane.* 0.75 0.85
 }
 set UNIT_FENCE_EAST {u_east_stage.*}
-set UNIT_FENCE_SOUTH {u_axil_regs.* u_*_reset.* u_clock_divider.* u_clock_mux.*}
+set UNIT_FENCE_SPINE {u_result_packer.* u_overflow_table.* u_sequencer.*}
+set UNIT_FENCE_SOUTH {u_axil_regs.* u_*_reset.* u_clock_divider.* u_clock_mux.* build_tuples_copy* refused_copy*
+  spilled_copy* dropped_copy* probe_tuples_copy* results_copy*}
 
 # Taps
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R

@@ -21,15 +21,18 @@ foreach name {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_dispatch overflow} {
 }
 
 # Fence the units that belong beside a pin edge: the north output stage in the north strip, the east
-# input stage in the east region, and the register file, clocking and reset synchronizers in the south
-# strip. The fences are inclusive, so that the buffers which placement repair adds to their nets can
-# stand among their members.
+# input stage in the east region, the register file, clocking and reset synchronizers in the south
+# strip, and the packer, overflow table and sequencer in the spine west of the dispatch. The fences
+# bind global placement only, which releases them once their members stand in place.
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set west_right [expr {$core_left + [dict get $plan west_width]}]
 set upper_top [expr {$core_bottom + [lindex [dict get $plan u_slice_0] 1] + [dict get $plan slice_height]}]
 set lower_bottom [expr {$core_bottom + [lindex [dict get $plan u_slice_2] 1]}]
 set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set spine_bottom [expr {$core_bottom + [lindex [dict get $plan u_slice_2] 1] + [dict get $plan slice_height]}]
+set spine_top [expr {$core_bottom + [lindex [dict get $plan u_slice_0] 1]}]
+set spine_right [expr {$core_left + [lindex [dict get $plan u_dispatch] 0]}]
 
 # Each result lane gets its own part of the north strip under its pins, and the rest of the north
 # stage takes the gaps between them
@@ -58,7 +61,8 @@ if {$x < $west_right} {
 lappend fences \
   north_strip $UNIT_FENCE_NORTH $gaps \
   east_region $UNIT_FENCE_EAST [list [list $west_right $core_bottom $core_right $core_top]] \
-  south_strip $UNIT_FENCE_SOUTH [list [list $core_left $core_bottom $west_right $lower_bottom]]
+  south_strip $UNIT_FENCE_SOUTH [list [list $core_left $core_bottom $west_right $lower_bottom]] \
+  spine $UNIT_FENCE_SPINE [list [list $core_left $spine_bottom $spine_right $spine_top]]
 
 foreach {fence_name patterns boxes} $fences {
   set region [odb::dbRegion_create $block $fence_name]

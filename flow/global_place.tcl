@@ -41,6 +41,17 @@ foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
 
+# Release the fences
+# Global placement has put their members where the floorplan wants them. Repair buffers join no fence
+# and would be pushed out of a fenced area, far from the cells that they serve, so from here on every
+# cell may stand anywhere.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # Repair slew and load
 estimate_parasitics -placement
 repair_design

@@ -29,10 +29,13 @@ set BITMAP_PATTERN {u_(even|odd)}
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
 set TAP_DISTANCE 25
 
-# Pins: the port edge is south, clock included
+# Pins: the port edge is south, clock included. Results and overflow requests take the west part,
+# which lies nearer the spine in every column, and tuples from the dispatch the east part.
 set IO_PLACER_H M4
 set IO_PLACER_V M5
 set PIN_SIDES {
+  bottom 0.0 0.64 {res_* ovf_*}
+  bottom 0.64 1.0 {in_*}
   bottom 0.0 1.0 {*}
 }
 
