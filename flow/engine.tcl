@@ -25,7 +25,7 @@ set MACRO_PLACEMENT_TCL $::env(FLOW_DIR)/engine_macros.tcl
 set MACRO_HALO {1.08 1.08}
 set MACRO_GRID {0.432 2.16}
 set OVERFLOW_PATTERN {u_overflow}
-set UNIT_FENCE_NORTH {u_result_packer.u_north_stage.* north_reset_n*}
+set UNIT_FENCE_NORTH {u_result_packer.u_north_stage.*}
 # Result lanes under their stretches of the north edge (the netlist escapes the brackets of the lane index)
 set NORTH_LANE_FENCES {
   u_result_packer.u_north_stage.u_lane_0.* 0.02 0.12
@@ -39,6 +39,9 @@ set NORTH_LANE_FENCES {
 }
 set UNIT_FENCE_EAST {u_east_stage.*}
 set UNIT_FENCE_SPINE {u_result_packer.* u_overflow_table.* u_sequencer.*}
+set UNIT_FENCE_SPINE_TOP {u_result_packer.beat_sent* u_result_packer.flush_done* u_result_packer.beat_results*
+  north_reset_n*}
+set SPINE_TOP_HEIGHT 10.8
 set UNIT_FENCE_SOUTH {u_axil_regs.* u_*_reset.* u_clock_divider.* u_clock_mux.* build_tuples_copy* refused_copy*
   spilled_copy* dropped_copy* probe_tuples_copy* results_copy*}
 

@@ -22,8 +22,10 @@ foreach name {u_slice_0 u_slice_1 u_slice_2 u_slice_3 u_dispatch overflow} {
 
 # Fence the units that belong beside a pin edge: the north output stage in the north strip, the east
 # input stage in the east region, the register file, clocking and reset synchronizers in the south
-# strip, and the packer, overflow table and sequencer in the spine west of the dispatch. The fences
-# bind global placement only, which releases them once their members stand in place.
+# strip, and the packer, overflow table and sequencer in the spine west of the dispatch. The registers
+# that relay signals between the spine and the north strip stand at the spine's top edge, so that
+# neither of their wires crosses more than a slice. The fences bind global placement only, which
+# releases them once their members stand in place.
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 set west_right [expr {$core_left + [dict get $plan west_width]}]
@@ -62,7 +64,8 @@ lappend fences \
   north_strip $UNIT_FENCE_NORTH $gaps \
   east_region $UNIT_FENCE_EAST [list [list $west_right $core_bottom $core_right $core_top]] \
   south_strip $UNIT_FENCE_SOUTH [list [list $core_left $core_bottom $west_right $lower_bottom]] \
-  spine $UNIT_FENCE_SPINE [list [list $core_left $spine_bottom $spine_right $spine_top]]
+  spine_top $UNIT_FENCE_SPINE_TOP [list [list $core_left [expr {$spine_top - $SPINE_TOP_HEIGHT}] $spine_right $spine_top]] \
+  spine $UNIT_FENCE_SPINE [list [list $core_left $spine_bottom $spine_right [expr {$spine_top - $SPINE_TOP_HEIGHT}]]]
 
 foreach {fence_name patterns boxes} $fences {
   set region [odb::dbRegion_create $block $fence_name]
