@@ -3,11 +3,13 @@ Placed timing of the trial netlist
 
 Each level was synthesized at full size and placed on its floorplan (``make place-LEVEL``), and
 timing was read at the slow corner (SS, 714 ps, 21 ps of uncertainty, 5% OCV, 10% on the fake macros)
-with placement parasitics and ideal clocks. The placement stages run no timing repair, so the figures
-show what the RTL allows. The target for this stage was a worst slack no worse than -36 ps at every
-level. The long paths were fixed in the RTL, never by the flow's settings. Four rounds decided the
-partitions' RTL, and six the engine's. The CI run of the submitted commit repeats every level; its
-figures are in the runs table.
+with placement parasitics and ideal clocks. The target for this stage was a worst slack no worse than
+-36 ps at every level. In rounds 1 to 5 and the first six engine runs the placement stages ran no
+timing repair, so those figures show what the RTL allows, and the long paths were fixed in the RTL.
+From commit f9463d7 on, detailed placement also sizes and buffers the paths that are still short,
+without changing any cell's threshold voltage. Five rounds decided the partitions' RTL, and the
+engine's runs are listed in their own section. The CI run of the submitted commit repeats every level;
+its figures are in the runs table.
 
 Round 1
 -------
@@ -89,6 +91,47 @@ Round 4
 The netlist of commit 2dba770 placed the dispatch at -34.20 ps (``u_route.route_offset[15]`` to a
 sub-bank queue entry), within the target.
 
+Round 5
+-------
+
+The CI run of 20657da placed the dispatch at -104.89 ps (TNS -233.22 ps): the final add of a hash
+lane, a 32-bit carry chain that synthesis built from full adders, into the sub-bank register. Each fix
+below was placed before the next, with the local runs' figures (THREADS = 8, as in CI):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - WNS / TNS (ps)
+     - worst path and cause
+     - fix that followed
+   * - the add split over two stages (16-bit carry, then the top half)
+     - -71.68 / -842.98
+     - ``g_bank[5].u_queue.free[0]`` to ``space[4]``: the queue's count update was a ripple of full
+       adders behind the late send decision
+     - counts plus 0, 1 and 2 formed from the registers, send and the extra entry only select
+   * - with four product rows registered
+     - -49.97 / -1,560.49
+     - ``high_sum[0]`` to ``u_route.lane_bank[40]``: the 16-bit top half, again a ripple
+     - each byte added for either carry in, the next stage selects by the carries
+   * - byte-wise carry select
+     - -43.30 / -913.78
+     - ``u_route.route_offset[13]`` to a queue entry and ``read_select[14]`` to ``out_row[243]``: the
+       offsets reach 128 compare sites, and one read pointer bit selects 77 bits of the head
+     - a copy of the offsets for each sub-bank queue, one read pointer for each 16 bits of the head
+   * - 74fc0fb
+     - -10.53 / -17.26
+     - ``free[2]`` to ``space[3]`` of sub-bank 4, within the target
+     - none needed
+   * - 74fc0fb with placement repair (f9463d7)
+     - 0.00 / 0.00
+     -
+     -
+
+The hash lane now takes three stages (partial products to four rows, byte sums for either carry in,
+carry select and sub-bank decode), one more than before, so a tuple reaches its sub-bank queue a cycle
+later. The workload still gives 7.301 probe tuples a cycle.
+
 Engine rounds
 -------------
 
@@ -128,11 +171,94 @@ The engine places the partitions as blocks with their slow timing views. Its run
        length only
      - open
 
-The north stage now stands in the north strip (760 um2 of its cells in the region), and each path to
-it starts at a register in the spine. What is left is wire: about 300 um from the spine to the north
-strip, which the placement stages buffer with chains of BUFx2 and BUFx3 cells for slew and length,
-at 60 to 100 ps a buffer. No timing repair runs before the clock tree, so the engine's placed slack
-stays open in ``signoff/pending`` as ``engine_placed_slack``.
+The runs that followed, with the RTL of 4dcbb9f on (each result lane of the north stage with its own
+landing register, skid slots, pointers and output register), and from 5223e92 the north stage's
+reports relayed through the spine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow
+     - WNS / TNS (ps)
+     - worst path and cause
+     - fix that followed
+   * - reset synchronizers held at their pins, north strip one fence
+     - -694.27 / -125,896.78
+     - inside lane 4: its cells spread over 100 um of the strip, east of its pins, because the pin
+       placer had scattered the lanes' pins along the edge
+     - each lane's pins on a stretch of their own
+   * - lanes' pins grouped
+     - -568.36 / -245,537.35
+     - still inside lane 4: the lanes' cells stayed mixed along the strip
+     - one exclusive fence for each lane under its pins
+   * - lane fences, exclusive
+     - -963.96 / -234,933.14
+     - repair buffers of lane nets legalized outside the strip, in the channel 130 um below
+     - fences inclusive
+   * - lane fences, inclusive
+     - -871.40 / -221,104.38
+     - the lanes' logic cells were in no fence: synthesis names only registers after their unit
+     - logic whose every load lies in one fence joins that fence
+   * - logic joins its registers' fences
+     - -462.29 / -24,692.23
+     - ``m_axis_tready`` from its pin at the east end of the strip to lanes 200 um away
+     - handshake pins in the middle of the north edge
+   * - handshake pins in the middle
+     - -211.73 / -8,169.48
+     - the north stage's reports to the sequencer, 630 um south
+     - reports relayed through a register in the spine (5223e92)
+   * - relay, packer unfenced
+     - -298.11 / -15,006.66
+     - the packer's queues to its staged and transit registers, spread between the spine and the
+       channel above it
+     - packer, overflow table and sequencer fenced to the spine
+   * - spine fence
+     - -728.71 / -47,459.82
+     - a slice's overflow request through 14 repair buffers that legalization had pushed out of the
+       fences
+     - fences released after global placement, and placement repair (f9463d7)
+   * - fences released, placement repair
+     - -44.78 / -210.13
+     - the overflow table's credit to slice 1, whose port edge faces the dispatch, 100 um from the
+       spine
+     - the slice's result and overflow pins on the west part of its port edge
+   * - slice pins moved
+     - -101.10 / -567.98
+     - the packer's reset copy to the north lanes' reset copies, 300 um; the counters to the register
+       file's read mux, 250 um
+     - counter copies beside the register file and a reset copy of the north stage's own (bf0f722)
+   * - bf0f722, f9463d7
+     - -121.51 / -999.27
+     - the relay registers placed beside the sequencer at the spine's south end, 500 um from the north
+       strip
+     - relay registers and the north reset copy fenced to the spine's top edge (84eaa95)
+   * - 84eaa95
+     - -109.27 / -933.61
+     - the north stage's credit return to the packer's credit count and the sequencer's phase copies
+       to slices 0 and 1: single wires of about 250 um over a slice, where no buffer can stand
+     - open
+
+Every path that is left is a single wire from one register to the next across a slice. The
+placement estimate gives every wire the platform's mean resistance (32 ohm/um), while the router
+takes long nets of the engine to M6 and M7 (12 to 13 ohm/um) over the slices. The same database read
+with the resistance and capacitance of one layer gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire estimate
+     - WNS / TNS (ps)
+   * - platform mean (the flow's)
+     - -109.27 / -933.61
+   * - M3
+     - -105.50 / -635.28
+   * - M5
+     - -63.91 / -360.50
+   * - M7
+     - -18.42 / -61.46
+
+The engine's placed slack stays open in ``signoff/pending`` as ``engine_placed_slack`` until a
+routed run shows the real wires.
 
 Figures
 -------
@@ -145,17 +271,18 @@ Figures
      - last round WNS / TNS (ps)
    * - slice
      - -64.10 / -1,087.73
-     - 0.00 / 0.00 (round 3)
+     - 0.00 / 0.00 (84eaa95)
    * - dispatch
      - -126.85 / -11,868.13
-     - -34.20 / -745.08 (round 4)
+     - 0.00 / 0.00 (84eaa95); -10.53 / -17.26 without placement repair (74fc0fb)
    * - engine
      - -962.64 / -393,238.87
-     - -515.85 / -242,810.05 (aafaf9f)
+     - -109.27 / -933.61 (84eaa95)
 
 Not checked here
 ----------------
 
 These runs have no clock tree, no hold analysis, no routing and no extracted parasitics. Port
 budgets at the partitions' pins count on the port registers standing near their pins, which the
-placement does not force yet.
+placement does not force. The runs of this record after 20657da are local runs at eight threads, as
+in CI; the CI run of the submitted commit gives the runs table's figures.
