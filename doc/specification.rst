@@ -159,19 +159,23 @@ Dispatch
    * - beat register
      - the beat that enters the hash lanes
    * - hash 1
-     - key x salt from the radix-4 recoded salt, reduced to three rows in carry-save form
+     - key x salt from the radix-4 recoded salt, reduced to four rows in carry-save form
    * - hash 2
-     - the final add to h; sub-bank and home slot registered
+     - the rows reduced to two; each byte of the top half added for either carry in, and the carries
+       out of the two low bytes
+   * - hash 3
+     - the top bytes selected by their carries; one-hot sub-bank and home slot registered
    * - route
-     - one-hot sub-bank of each lane, the tuples of the beat for each sub-bank, and each lane's offset
-       among them
+     - the tuples of the beat for each sub-bank, and each lane's offset among them
    * - crossbar
      - the beat is written into the sub-bank queues, up to eight tuples a queue a cycle, in lane order
    * - queue read and output register
      - one tuple a sub-bank a cycle while the sub-bank has a credit
 
 The salt is static during a job, so it is recoded once into radix-4 digits in each lane, and the
-partial products need no adder. A stall holds the hash pipeline through a clock gate of its own, so
+partial products need no adder. Only the top 16 bits of h are used, and no carry ripples through more
+than a byte in one stage. Each sub-bank queue takes its own copy of the lane offsets and keeps one read
+pointer for each 16 bits of its head, which keeps every select near the bits it steers. A stall holds the hash pipeline through a clock gate of its own, so
 the late stall decision meets one latch instead of the load muxes of every pipeline register.
 
 Each sub-bank queue holds 16 tuples. A beat is written only when every queue has room for all of its
@@ -246,10 +250,14 @@ Each sub-bank's results land in an 8-entry queue at the packer, which returns on
 for each result it takes. Each cycle the packer takes the head of every queue and the overflow result,
 up to nine, reserves their slots in a 24-entry buffer, and writes them in the next cycle. When eight
 results are stored, a beat leaves through a transit register to the north output stage, which stands
-in the north strip beside the ``m_axis`` pins, a cycle of wire away. The output stage holds the output
-register and a three-beat skid, and the packer holds one credit for each of its four slots, which
-covers the four-cycle credit loop at a beat a cycle. ``m_axis_tready`` only opens the clock gate of the
-output register and moves the skid's pointers, so it never steers the 520 data registers. When the
+in the north strip beside the ``m_axis`` pins, a cycle of wire away. The output stage is built as
+eight lanes, one for each 64-bit result and its keep bit, and each lane has its own landing register,
+four-beat skid, pointers and output register, so no select crosses the strip. The beat is registered in
+the landing register before any logic, and the packer holds one credit for each of the five slots,
+which covers the five-cycle credit loop at a beat a cycle. ``m_axis_tready`` only opens each lane's
+output clock gate and moves its pointers, so it never steers the data registers. The output stage's
+reports (beats sent, results, end of stream) pass a register in the spine on their way to the
+sequencer. When the
 stream has ended the packer sends the rest with ``tlast``.
 
 Memories
@@ -423,8 +431,12 @@ four dense macros, the west column mirrored (MY), so both columns' pins face a l
 them, where the compare lanes sit. The two bitmap macros and the rank logic sit at the port end of the
 channel. Channels between blocks at the top are at most 12 um wide.
 
-Three units are fenced to their edge: the north output stage to the north strip, the east input
-stage to the east region and the register file to the south strip. Every signal that crosses the
+Units are fenced to their part of the floorplan during global placement: each lane of the north
+output stage to the stretch of the north strip under its pins, the east input stage to the east
+region, the register file, clocking, reset synchronizers and the counter copies to the south strip,
+and the packer, overflow table and sequencer to the spine west of the dispatch, with the registers
+that relay to the north strip along the spine's top edge. The register file reads copies of the
+counters made in the south strip, a cycle behind the counters in the spine. Every signal that crosses the
 floorplan leaves a register at one end and enters one at the other. The sequencer registers every
 input from another unit or partition, and the partitions and top units each take their own register
 copy of the core reset and the phase.
