@@ -335,8 +335,10 @@ gates, which are held open during reset (2 cycles), and 2 cycles of margin, with
      - what it does
    * - ``rst_n`` alone
      - Aborts the job. Every pipeline and queue of the core and the in-flight count are emptied, the
-       phase returns to idle and the table is no longer valid. ``s_axis_tready`` and ``m_axis_tvalid``
-       are low from the second rising edge of ``clk`` after ``rst_n`` falls until the reset has ended.
+       phase returns to idle and the table is no longer valid. ``s_axis_tready`` is low from the third
+       rising edge of ``clk`` after ``rst_n`` falls and ``m_axis_tvalid`` from the fourth, since the
+       reset reaches each through the synchronizer, the top's reset copy and the unit's own copies,
+       and both stay low until the reset has ended.
        Every register value is kept, counters included, while ``BUSY``, ``PHASE`` and ``TABLE_VALID``
        read zero. ``STATUS.ABORTED`` is set if a job was running. The registers can be read and
        written throughout, and ``s_axil_aclk`` keeps running.
