@@ -73,3 +73,21 @@ proc scan_twin {master_name} {
   }
   return ""
 }
+
+# Evaluate an integer constant of the RTL package
+proc package_constant {name} {
+  set file [open [file join [file dirname $::env(FLOW_DIR)] rtl hje_pkg.sv]]
+  set text [read $file]
+  close $file
+  set values {}
+  foreach {- key expression} [regexp -all -inline {localparam\s+int\s+(\w+)\s*=\s*([^;]+);} $text] {
+    set expression [regsub -all {\m[A-Z][A-Z0-9_]*\M} $expression {[dict get $values &]}]
+    if {![catch {expr [subst $expression]} value]} {
+      dict set values $key $value
+    }
+  }
+  if {![dict exists $values $name]} {
+    error "the RTL package gives no value for $name"
+  }
+  return [dict get $values $name]
+}

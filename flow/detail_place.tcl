@@ -1,7 +1,7 @@
 # Detailed placement
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage 7_global
+load_stage 8_stitch
 set reports $build_dir/reports
 file mkdir $reports
 
@@ -11,6 +11,7 @@ check_placement -verbose -report_file_name $reports/place_check.rpt
 puts "Placement: check_placement found no fault"
 
 save_stage place
+write_verilog $build_dir/place.v
 
 # Report timing at the slow corner
 estimate_parasitics -placement

@@ -57,3 +57,9 @@ set PLACE_DENSITY 0.6
 
 # Scan: the reset synchronizers keep their asynchronous flops
 set RESET_SYNC_PATTERN {u_*_reset.stage_*}
+
+# Scan chains: the level's own count, as the RTL package declares it, the buffer of the scan_en tree,
+# and the AND gates that hold every scan_out at 0 outside test mode
+set SCAN_CHAIN_CONSTANT ENGINE_CHAINS
+set SCAN_TREE_BUFFER BUFx4f_ASAP7_75t_R
+set SCAN_OUT_GATE_PATTERN {*.u_gate.u_and}

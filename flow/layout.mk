@@ -22,7 +22,7 @@ layout_run = mkdir -p build/$(1)/logs && \
 
 LAYOUT_COMMON := flow/common.tcl flow/layout.mk
 
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_FLOORPLAN_STAGES) 7_global place,\
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_FLOORPLAN_STAGES) 7_global 8_stitch place,\
 	build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
 # Stage chain of every level
@@ -54,12 +54,20 @@ build/%/7_global.odb: build/%/6_scan.odb flow/global_place.tcl
 	@echo "Layout: $* global placement"
 	@$(call layout_run,$*,global_place,7_global)
 
-build/%/place.odb: build/%/7_global.odb flow/detail_place.tcl
+build/%/8_stitch.odb: build/%/7_global.odb flow/scan_stitch.tcl rtl/hje_pkg.sv
+	@echo "Layout: $* scan chains"
+	@$(call layout_run,$*,scan_stitch,8_stitch)
+	@grep -h "^Scan: .*\(flops on\|scan_en tree\)" build/$*/logs/8_stitch.log
+
+build/%/place.odb: build/%/8_stitch.odb flow/detail_place.tcl
 	@echo "Layout: $* detailed placement"
 	@$(call layout_run,$*,detail_place,place)
 	@cat build/$*/reports/place_summary.rpt
 
-build/%/place.def: build/%/place.odb
+build/%/place.def build/%/place.v: build/%/place.odb
+	@test -f $@
+
+build/%/reports/scan_chains.rpt: build/%/8_stitch.odb
 	@test -f $@
 
 # Level-specific inputs
@@ -70,6 +78,7 @@ build/engine/1_floorplan.odb: flow/engine_plan.tcl \
 build/engine/2_macros.odb: flow/engine_macros.tcl flow/engine_plan.tcl
 build/slice/5_power.odb build/dispatch/5_power.odb: flow/pdn_partition.tcl
 build/engine/5_power.odb: flow/pdn_engine.tcl
+build/engine/8_stitch.odb: build/slice/8_stitch.odb build/dispatch/8_stitch.odb
 
 # Partition views, one corner a session, without the drive of the slow library
 build/%/views/view.sdc: constraints/%.sdc
@@ -129,3 +138,4 @@ check-floorplan-bad:
 	@grep -q "^Floorplan check of slice: [0-9]* failed" build/slice/logs/check_floorplan_bad.log \
 		|| { echo "check-floorplan-bad: the check did not finish"; exit 1; }
 	@echo "check-floorplan-bad: the bad case failed as it must"
+

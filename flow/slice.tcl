@@ -47,3 +47,8 @@ set MIN_CLK_ROUTING_LAYER M4
 
 # Placement
 set PLACE_DENSITY 0.68
+
+# Scan chains: the level's own count, as the RTL package declares it, and the buffer of the scan_en
+# tree
+set SCAN_CHAIN_CONSTANT SLICE_CHAINS
+set SCAN_TREE_BUFFER BUFx4f_ASAP7_75t_R
