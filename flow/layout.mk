@@ -139,3 +139,34 @@ check-floorplan-bad:
 		|| { echo "check-floorplan-bad: the check did not finish"; exit 1; }
 	@echo "check-floorplan-bad: the bad case failed as it must"
 
+# Scan chain check of every placed level, and of a bad case that must fail
+.PHONY: check-scan check-scan-bad
+check_scan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_REPORT=$(3) CHECK_SETTINGS=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+	BUILD_ROOT=build $(OPENROAD) -exit -no_splash -no_init scripts/check_scan.tcl
+
+check-scan: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/place.def)
+	@failed=""; \
+	for level in $(LAYOUT_LEVELS); do \
+		$(call check_scan,$$level,build/$$level/place.def,build/$$level/reports/scan_chains.rpt,flow/$$level.tcl) \
+			> build/$$level/logs/check_scan.log 2>&1 || failed="$$failed $$level"; \
+		grep -E "^(Checking|Declared|PASS|FAIL|  |Scan check)" build/$$level/logs/check_scan.log; \
+	done; \
+	test -z "$$failed" || { echo "check-scan: failed at$$failed"; exit 1; }
+
+# Every rule must fail on the bad case, and the check must reach its verdict
+SCAN_BAD_RULES := chain_count chain_ports chain_length one_chain synchronizers scan_enable report
+
+check-scan-bad: tests/cases/bad_scan.py tests/cases/bad_scan.tcl
+	@mkdir -p build/scan_bad
+	@python3 tests/cases/bad_scan.py build/scan_bad
+	@if $(call check_scan,slice,build/scan_bad/bad_scan.def,build/scan_bad/scan_chains.rpt,tests/cases/bad_scan.tcl) \
+		> build/scan_bad/check_scan.log 2>&1; then \
+		cat build/scan_bad/check_scan.log; echo "check-scan-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -E "^(PASS|FAIL|  )" build/scan_bad/check_scan.log
+	@grep -q "^Scan check of slice: [0-9]* failed" build/scan_bad/check_scan.log \
+		|| { echo "check-scan-bad: the check did not finish"; exit 1; }
+	@for rule in $(SCAN_BAD_RULES); do \
+		grep -q "^FAIL $$rule:" build/scan_bad/check_scan.log || { echo "check-scan-bad: $$rule did not fail"; exit 1; }; \
+	done
+	@echo "check-scan-bad: the bad case failed on every rule, as it must"
