@@ -42,6 +42,10 @@ synth_summary = grep -h "FLOW-040" $(1)
 # Simulation of one run, compiled on the spot: $(call sim_run,CACHE,FILELIST,TOP) followed by the plusargs
 sim_run = $(SIM) sim --threads 4 --timescale 1ns/1ps --cache $(1) -f $(2) --top $(3) --seed 1
 
+# Gate-level run of netlists from X with the kit's cell models, without their timing:
+# $(call gate_sim_run,CACHE,FILELIST,TOP) followed by the plusargs
+gate_sim_run = $(SIM) sim --threads 4 --timescale 1ns/1ps -nospecify --cache $(1) -f $(2) --top $(3) --seed 1
+
 # Testbench build in Verilator, as the sign-off command builds it
 VERILATOR_BUILD = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal --output-groups 4 -j 4 \
 	-MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
