@@ -123,6 +123,54 @@ sim-four-state: $(SIM_DIR)/bench.inputs $(SIM_DIR)/runs.txt
 	@printf '%s\n' $(BENCH_FILES) > $(SIM_DIR)/bench.f
 	$(call run_bench,simulator,$(call sim_run,$(SIM_DIR)/simulator,$(SIM_DIR)/bench.f,hje_tb))
 
+# Gate-level runs take the kit's cell models, the project's macro models and generated models of the
+# other threshold voltages
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL_MODEL_DIR)/empty.v
+MACRO_MODELS := $(wildcard sim/fake*.sv)
+
+# Latest netlist of each level, with those of the partitions under the engine
+GATE_NETLIST_slice ?= $(BUILD)/slice/place.v
+GATE_NETLIST_dispatch ?= $(BUILD)/dispatch/place.v
+GATE_NETLIST_engine ?= $(BUILD)/engine/place.v
+gate_netlists = $(GATE_NETLIST_$(1)) $(if $(filter engine,$(1)),$(GATE_NETLIST_slice) $(GATE_NETLIST_dispatch))
+
+# Write the file list of a gate-level run: $(call gate_files,FOLDER,NETLISTS,TESTBENCH)
+gate_files = mkdir -p $(1) && \
+	python3 scripts/cell_models.py --models $(CELL_MODELS) --netlists $(2) --output $(1)/cell_models.v && \
+	printf '%s\n' $(CELL_MODELS) $(1)/cell_models.v $(MACRO_MODELS) rtl/hje_pkg.sv $(2) $(3) > $(1)/files.f
+
+# Shift through every chain of a netlist: $(call scan_shift,FOLDER,TOP,NETLISTS,REPORT). The log is
+# FOLDER/shift.log, and only a run in which every chain passes succeeds.
+scan_shift = $(call gate_files,$(1),$(3),tb/scan_shift_tb.sv) && \
+	ports=$$(sed -n 's/^ *input \[\([0-9]*\):0\] scan_in;$$/\1/p' $(firstword $(3))) && test -n "$$ports" && \
+	{ echo "+define+SCAN_TOP=$(2)"; echo "+define+SCAN_PORTS=$$((ports + 1))"; \
+	  if grep -q '^ *input test_mode;$$' $(firstword $(3)); then echo "+define+SCAN_TEST_MODE"; fi; } >> $(1)/files.f && \
+	start=$$SECONDS && status=0 && \
+	{ $(call gate_sim_run,$(1)/cache,$(1)/files.f,scan_shift_tb) +chains=$(4) > $(1)/shift.log 2>&1 || status=$$?; } && \
+	grep -E "^(shifting|chain [0-9]+:|shift:)" $(1)/shift.log; \
+	echo "shift simulation of $(2): exit $$status after $$((SECONDS - start)) s"; \
+	test $$status -eq 0 && grep -q "^SCAN SHIFT PASS$$" $(1)/shift.log
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS)) scan-shift-bad
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $$(call gate_netlists,$$*) $(BUILD)/%/reports/scan_chains.rpt \
+		tb/scan_shift_tb.sv scripts/cell_models.py
+	@echo "scan shift through $(call gate_netlists,$*)"
+	@$(call scan_shift,$(BUILD)/$*/scan_shift,$(TOP_$*),$(call gate_netlists,$*),$(BUILD)/$*/reports/scan_chains.rpt)
+
+# The bad case breaks the last link of the slice's chain 0, so exactly that chain must fail
+SCAN_BAD := $(BUILD)/scan_shift_bad
+scan-shift-bad: $(GATE_NETLIST_slice) $(BUILD)/slice/reports/scan_chains.rpt tb/scan_shift_tb.sv scripts/cell_models.py \
+		tests/cases/break_chain.py
+	@mkdir -p $(SCAN_BAD)
+	@python3 tests/cases/break_chain.py $(GATE_NETLIST_slice) $(BUILD)/slice/reports/scan_chains.rpt 0 $(SCAN_BAD)/place.v
+	@if $(call scan_shift,$(SCAN_BAD),hje_slice,$(SCAN_BAD)/place.v,$(BUILD)/slice/reports/scan_chains.rpt); then \
+		echo "scan-shift-bad: the broken chain passed"; exit 1; \
+	fi
+	@grep -q "^shift: 5 passed, 1 failed$$" $(SCAN_BAD)/shift.log && grep -Eq "^chain 0: .*, [1-9][0-9]* wrong$$" $(SCAN_BAD)/shift.log \
+		|| { echo "scan-shift-bad: the run did not end with chain 0 alone failing"; exit 1; }
+	@echo "scan-shift-bad: the broken chain failed as it must"
+
 # Sign-off checks that need only the sources
 signoff-bench:
 	@for level in $(LEVELS); do \
