@@ -171,6 +171,39 @@ scan-shift-bad: $(GATE_NETLIST_slice) $(BUILD)/slice/reports/scan_chains.rpt tb/
 		|| { echo "scan-shift-bad: the run did not end with chain 0 alone failing"; exit 1; }
 	@echo "scan-shift-bad: the broken chain failed as it must"
 
+# Reset of the engine from X, in its RTL and in its latest netlists. Outputs that the pending list names
+# (engine_reset_x_NAME) may stay unknown and are reported as open.
+RESET_OPEN = $(shell sed -n 's/^engine_reset_x_\([a-z_]*\) .*/\1/p' signoff/pending | paste -sd, -)
+RESET_RTL = $(call design_files,engine) $(wildcard sim/*.sv)
+
+# $(call reset_x,FOLDER,RUN) leaves FOLDER/reset.log and fails on an unknown output that is not pending
+reset_x = start=$$SECONDS && status=0 && \
+	{ $(2) +open=$(RESET_OPEN) > $(1)/reset.log 2>&1 || status=$$?; } && \
+	grep -E "^(holding|judging|[a-z_]+: (known|unknown|pending)|reset:|RESET X)" $(1)/reset.log; \
+	echo "reset simulation: exit $$status after $$((SECONDS - start)) s"; \
+	test $$status -eq 0 && grep -Eq "^RESET X (PASS|OPEN)$$" $(1)/reset.log
+
+.PHONY: sim-reset sim-reset-netlist sim-reset-bad
+sim-reset:
+	@mkdir -p $(BUILD)/engine/reset_rtl
+	@printf '%s\n' $(RESET_RTL) tb/reset_x_tb.sv > $(BUILD)/engine/reset_rtl/files.f
+	@$(call reset_x,$(BUILD)/engine/reset_rtl,$(call sim_run,$(BUILD)/engine/reset_rtl/cache,$(BUILD)/engine/reset_rtl/files.f,reset_x_tb))
+
+sim-reset-netlist: $(call gate_netlists,engine) tb/reset_x_tb.sv scripts/cell_models.py
+	@$(call gate_files,$(BUILD)/engine/reset_netlist,$(call gate_netlists,engine),tb/reset_x_tb.sv)
+	@$(call reset_x,$(BUILD)/engine/reset_netlist,$(call gate_sim_run,$(BUILD)/engine/reset_netlist/cache,$(BUILD)/engine/reset_netlist/files.f,reset_x_tb))
+
+# The bad case drops the reset of s_axil_bvalid, so that output alone must stay unknown
+sim-reset-bad: tests/cases/drop_reset.py tb/reset_x_tb.sv
+	@mkdir -p $(BUILD)/engine/reset_bad
+	@python3 tests/cases/drop_reset.py $(BUILD)/engine/reset_bad $(RESET_RTL) tb/reset_x_tb.sv
+	@if $(call reset_x,$(BUILD)/engine/reset_bad,$(call sim_run,$(BUILD)/engine/reset_bad/cache,$(BUILD)/engine/reset_bad/files.f,reset_x_tb)); then \
+		echo "sim-reset-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -q "^s_axil_bvalid: unknown at cycle" $(BUILD)/engine/reset_bad/reset.log && grep -Eq "^reset: [0-9]+ passed, 1 failed$$" $(BUILD)/engine/reset_bad/reset.log \
+		|| { echo "sim-reset-bad: the run did not end with s_axil_bvalid alone failing"; exit 1; }
+	@echo "sim-reset-bad: the bad case failed as it must"
+
 # Sign-off checks that need only the sources
 signoff-bench:
 	@for level in $(LEVELS); do \
