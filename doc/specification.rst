@@ -380,6 +380,34 @@ south edge. The counts below leave about 7% of room over the flops of the first 
 ``SCAN_CHAINS`` is 48. A chain starts at its ``scan_in`` bit and ends at the ``scan_out`` bit of the
 same number.
 
+The chains shift on each rising edge of ``clk`` while ``test_mode`` and ``scan_en`` are high. Every scan
+flop has ``QN`` only, and each ``SI`` takes the previous flop's ``QN``, so a ``scan_out`` bit is the bit
+that entered its ``scan_in`` a chain length earlier, inverted where the length is odd. The layout
+shares each level's flops out evenly among its chains by location, so the lengths follow from the
+flop counts. In the run of 8e460f2 they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - lengths
+     - odd chains
+   * - slice
+     - 8,207
+     - 1,368, but 1,367 on chain 5
+     - chain 5 of each slice (``scan_in`` bits 5, 11, 17 and 23)
+   * - dispatch
+     - 19,564
+     - 1,398 on chains 0, 1 and 10 to 13, 1,397 on chains 2 to 9
+     - chains 2 to 9 (bits 26 to 33)
+   * - engine
+     - 14,541
+     - 1,455 on bit 38, 1,454 on bits 39 to 47
+     - bit 38
+
+The longest chain holds 1,455 flops, so a full load or unload takes 1,455 shift cycles.
+
 Clock gating
 ~~~~~~~~~~~~
 

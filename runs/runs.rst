@@ -98,6 +98,36 @@ Hold, global-route overflow and DRC come from stages that have not run yet.
      - not run
      - 89,421
      - 11,951.0
+   * - scan chains (8e460f2, 4 threads)
+     - slice
+     - placement
+     - 0.00
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 39,121
+     - 5,743.5
+   * - scan chains (8e460f2, 4 threads)
+     - dispatch
+     - placement
+     - -105.78
+     - -766.13
+     - not run
+     - not run
+     - not run
+     - 141,885
+     - 20,042.3
+   * - scan chains (8e460f2, 4 threads)
+     - engine
+     - placement
+     - -586.98
+     - -255,824.16
+     - not run
+     - not run
+     - not run
+     - 87,990
+     - 11,827.6
 
 In the CI run of 6354dae synthesis gave 32,214 cells for the slice, 116,882 for the dispatch and
 45,864 for the engine's own logic, 291,602 in all. Placement added taps, port buffers and the
@@ -112,6 +142,14 @@ the same figures.
 
 The records behind the rows are Placed timing of the trial netlist (every placement round), First
 synthesis and the choice of SUB_BANKS, and Reference model check.
+
+The scan chain rows come from the first run with the stitch stage, on 4 threads where CI takes 8.
+The stage added the ``scan_en`` tree and some repair buffers (147 cells in the slice, 1,066 in the
+dispatch), and the engine was synthesized anew from the partitions' stitched views (45,893 cells of
+its own). Stitching first made the engine's worst path ``scan_in[0]`` into ``u_slice_0`` at -801.11
+ps, a path that is false while ``scan_en`` is low but that the timer still timed. 8e460f2 cuts it in
+func and capture mode, and the worst paths are then the known ones of the dispatch's hash lanes and
+the engine's north stage.
 
 The dispatch's worst path is the same in rounds 4 and the CI run (the final add of a hash lane into
 the routing register), but its slack moved from -34.20 to -104.89 ps between two placements of the
