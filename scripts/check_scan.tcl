@@ -172,7 +172,7 @@ judge chain_count [expr {$complete == $declared && $first_bit >= 0}] \
 judge chain_ports [expr {$wrong_end == 0}] "$wrong_end chains that do not end at the scan_out of their number"
 judge chain_length [expr {$longest <= $chain_limit}] "longest chain $longest flops, limit $chain_limit"
 
-# Judge the partitions' chains: each scan_in pin of each partition passed once
+# Judge that each scan_in pin of each partition is passed once
 if {$first_bit > 0} {
   set pins 0
   dict for {name used} $passes {

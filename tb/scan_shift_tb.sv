@@ -12,7 +12,7 @@ module scan_shift_tb;
   logic [PORTS-1:0] scan_in = '0;
   wire [PORTS-1:0] scan_out;
 
-  // Every other input floats: with scan_en high no flop takes its D
+  // Leave every other input floating, since no flop takes its D while scan_en is high
 `ifdef SCAN_TEST_MODE
   `SCAN_TOP dut (.clk(clk), .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out));
 `else

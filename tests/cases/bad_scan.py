@@ -50,14 +50,14 @@ add_chain(3, ["u_three.q[0]", "u_core_reset.stage_1", "u_three.q[1]"], 3)
 # Chain 4 is reported one flop longer than it is
 add_chain(4, [f"u_four.q[{index}]" for index in range(3)], 4)
 
-# Chain 5 is missing: its scan_out is tied low and its flop holds SI on its own QN
+# Leave chain 5 out, with its scan_out tied low, and hold one flop's SI on its own QN
 components.append(("u_tie", "TIELOx1_ASAP7_75t_R", 54000, 54000))
 connect("tie_low", ("u_tie", "L"))
 connect("tie_low", ("PIN", "scan_out[5]"))
 connect("scan_in[5]", ("PIN", "scan_in[5]"))
 add_flop("u_lonely.q", "u_lonely.q_qn")
 
-# Every flop but one takes scan_en on SE; that one is tied low
+# Tie one flop's SE low and give every other flop scan_en
 for name, master, _, _ in components:
     if master == flop:
         connect("tie_low" if name == "u_four.q[1]" else "scan_en", (name, "SE"))
