@@ -53,7 +53,8 @@ module hje_north_stage (
 
   assign lane_data[0] = first_data[LANE_BITS-1:0];
   assign output_count = first_data[LANE_BITS +: 4];
-  assign m_axis_tlast = first_data[LANE_BITS + 4];
+  // The data registers have no reset, so tlast is qualified by valid to be known from reset on
+  assign m_axis_tlast = first_data[LANE_BITS + 4] && lane_valid[0];
 
   for (genvar lane = 1; lane < LANES; lane++) begin : g_lane
     hje_north_lane #(
