@@ -363,7 +363,8 @@ Scan chains
 
 Every flop but those of the reset synchronizers is a scan flop. Chains hold at most 1,500 flops and
 stay within one level, and each chain has its own ``scan_in`` and ``scan_out`` port at the engine's
-south edge. The counts below leave about 7% of room over the flops of the first synthesis.
+south edge. The counts below leave room for 9% more flops in the slice, 12% in the dispatch and 13% in
+the engine's own logic.
 
 .. list-table::
    :header-rows: 1
@@ -377,22 +378,22 @@ south edge. The counts below leave about 7% of room over the flops of the first 
      - 4
      - 0 to 23
    * - dispatch
-     - 14
+     - 16
      - 1
-     - 24 to 37
+     - 24 to 39
    * - engine
-     - 10
+     - 12
      - 1
-     - 38 to 47
+     - 40 to 51
 
-``SCAN_CHAINS`` is 48. A chain starts at its ``scan_in`` bit and ends at the ``scan_out`` bit of the
+``SCAN_CHAINS`` is 52. A chain starts at its ``scan_in`` bit and ends at the ``scan_out`` bit of the
 same number.
 
 The chains shift on each rising edge of ``clk`` while ``test_mode`` and ``scan_en`` are high. Every scan
 flop has ``QN`` only, and each ``SI`` takes the previous flop's ``QN``, so a ``scan_out`` bit is the bit
 that entered its ``scan_in`` a chain length earlier, inverted where the length is odd. The layout
 shares each level's flops out evenly among its chains by location, so the lengths follow from the
-flop counts. In the run of 8e460f2 they are:
+flop counts. In the placement of the RTL with 52 chains (local run at eight threads) they are:
 
 .. list-table::
    :header-rows: 1
@@ -406,15 +407,15 @@ flop counts. In the run of 8e460f2 they are:
      - 1,368, but 1,367 on chain 5
      - chain 5 of each slice (``scan_in`` bits 5, 11, 17 and 23)
    * - dispatch
-     - 19,564
-     - 1,398 on chains 0, 1 and 10 to 13, 1,397 on chains 2 to 9
-     - chains 2 to 9 (bits 26 to 33)
+     - 21,349
+     - 1,335 on chains 0 and 10 to 13, 1,334 on the others
+     - chains 0 and 10 to 13 (bits 24 and 34 to 37)
    * - engine
-     - 14,541
-     - 1,455 on bit 38, 1,454 on bits 39 to 47
-     - bit 38
+     - 15,902
+     - 1,326 on bits 40 and 41, 1,325 on bits 42 to 51
+     - bits 42 to 51
 
-The longest chain holds 1,455 flops, so a full load or unload takes 1,455 shift cycles.
+The longest chain holds 1,368 flops, so a full load or unload takes 1,368 shift cycles.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -36,8 +36,8 @@ package hje_pkg;
 
   // Scan chains of each level
   localparam int SLICE_CHAINS = 6;
-  localparam int DISPATCH_CHAINS = 14;
-  localparam int ENGINE_CHAINS = 10;
+  localparam int DISPATCH_CHAINS = 16;
+  localparam int ENGINE_CHAINS = 12;
   localparam int SCAN_CHAINS = SLICES * SLICE_CHAINS + DISPATCH_CHAINS + ENGINE_CHAINS;
 
 endpackage
