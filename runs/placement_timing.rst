@@ -257,8 +257,11 @@ with the resistance and capacitance of one layer gives:
    * - M7
      - -18.42 / -61.46
 
-The engine's placed slack stays open in ``signoff/pending`` as ``engine_placed_slack`` until a
-routed run shows the real wires.
+With the scan chains stitched after global placement, which take the stitch stage's own repair of
+the scan-enable tree and change every level's placement, and with 16 chains in the dispatch and 12 in
+the engine, the same RTL and flow placed the engine at -33.96 ps (TNS -77.93 ps), the reset copy of
+slice 0 its worst path, and the dispatch at -2.25 ps (TNS -2.25 ps), within the target at every
+level. The two negative figures stand in ``signoff/pending`` until the clock tree stage's repair.
 
 Figures
 -------
@@ -271,13 +274,13 @@ Figures
      - last round WNS / TNS (ps)
    * - slice
      - -64.10 / -1,087.73
-     - 0.00 / 0.00 (84eaa95)
+     - 0.00 / 0.00 (with scan chains)
    * - dispatch
      - -126.85 / -11,868.13
-     - 0.00 / 0.00 (84eaa95); -10.53 / -17.26 without placement repair (74fc0fb)
+     - -2.25 / -2.25 (with scan chains); -10.53 / -17.26 without placement repair (74fc0fb)
    * - engine
      - -962.64 / -393,238.87
-     - -109.27 / -933.61 (84eaa95)
+     - -33.96 / -77.93 (with scan chains); -109.27 / -933.61 before them (84eaa95)
 
 Not checked here
 ----------------
