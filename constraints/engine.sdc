@@ -45,7 +45,8 @@ set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports test_mode]
 # Shift mode opens every clock gate and the scan path, func and capture hold both shut.
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 # Cut the scan inputs from setup outside shift mode, because neither the scan flops' SI checks nor
-# the partitions' scan_in arcs follow scan_en. Their hold checks stay.
+# the partitions' scan_in arcs follow scan_en. Their hold checks stay. The path is false because the
+# equivalence check, run with scan_en at 0, proves that no register or output depends on scan_in.
 if {$mode ne "shift"} {
   set_false_path -setup -from [get_ports scan_in*]
 }
