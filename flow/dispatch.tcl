@@ -49,3 +49,16 @@ set PLACE_DENSITY 0.66
 # tree
 set SCAN_CHAIN_CONSTANT DISPATCH_CHAINS
 set SCAN_TREE_BUFFER BUFx4f_ASAP7_75t_R
+
+# Clock tree: the root gate stands at the clock pin
+set CTS_ROOT_GATE u_root_gate.u_icg
+set CTS_ROOT_PORT clk
+set CTS_BUFFERS {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
+set CTS_CLUSTER_SIZE 24
+set CTS_MAX_SKEW 50
+# Hold at the partition's registers reads 4 to 6 ps worse in flat timing than alone
+set HOLD_MARGIN 10
+
+# Global route: capacity kept back on each layer range
+set GRT_LAYER_ADJUSTMENTS {M2-M5 0.25}

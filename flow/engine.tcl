@@ -97,3 +97,16 @@ set RESET_SYNC_PATTERN {u_*_reset.stage_*}
 set SCAN_CHAIN_CONSTANT ENGINE_CHAINS
 set SCAN_TREE_BUFFER BUFx4f_ASAP7_75t_R
 set SCAN_OUT_GATE_PATTERN {*.u_gate.u_and}
+
+# Clock tree: from the south clock pin through the channels to the partitions' clock pins, whose
+# insertion the timing views give
+set CTS_BUFFERS BUFx12_ASAP7_75t_SL
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
+set CTS_CLUSTER_SIZE 32
+# No clock slew limit beyond the libraries' own: the builder still aims at sharp edges on the
+# registers, and the trunks to the far strips need fewer buffers.
+set CTS_MAX_SKEW 100
+set HOLD_MARGIN 10
+
+# Global route: capacity kept back on each layer range
+set GRT_LAYER_ADJUSTMENTS {M2-M7 0.25}

@@ -87,13 +87,17 @@ build/%/views/view.sdc: constraints/%.sdc
 
 define layout_views
 build/$(1)/views/$(LAYOUT_CELL_$(1))_slow.lib build/$(1)/views/$(LAYOUT_CELL_$(1)).lef &: \
-		build/$(1)/place.odb build/$(1)/views/view.sdc flow/views.tcl
+		build/$(1)/final.odb build/$(1)/views/view.sdc flow/views.tcl
 	@echo "Layout: $(1) views, slow corner"
 	@$$(call layout_run,$(1),views,views_slow,VIEW_CORNER=slow)
 
-build/$(1)/views/$(LAYOUT_CELL_$(1))_fast.lib: build/$(1)/place.odb build/$(1)/views/view.sdc flow/views.tcl
+build/$(1)/views/$(LAYOUT_CELL_$(1))_fast.lib: build/$(1)/final.odb build/$(1)/views/view.sdc flow/views.tcl
 	@echo "Layout: $(1) views, fast corner"
 	@$$(call layout_run,$(1),views,views_fast,VIEW_CORNER=fast)
+
+build/$(1)/views/$(LAYOUT_CELL_$(1))_typical.lib: build/$(1)/final.odb build/$(1)/views/view.sdc flow/views.tcl
+	@echo "Layout: $(1) views, typical corner"
+	@$$(call layout_run,$(1),views,views_typical,VIEW_CORNER=typical)
 endef
 $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level))))
 
@@ -111,7 +115,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval floorplan-$(level): build/$(level)/6_sca
 $(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): build/$(level)/place.png))
 place: $(addprefix place-,$(LAYOUT_LEVELS))
 views: $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(LAYOUT_CELL_$(level)).lef \
-	build/$(level)/views/$(LAYOUT_CELL_$(level))_fast.lib)
+	build/$(level)/views/$(LAYOUT_CELL_$(level))_fast.lib build/$(level)/views/$(LAYOUT_CELL_$(level))_typical.lib)
 
 # Floorplan check of every placed level, and of a bad case that must fail
 .PHONY: check-floorplan check-floorplan-bad
@@ -170,3 +174,99 @@ check-scan-bad: tests/cases/bad_scan.py tests/cases/bad_scan.tcl
 		grep -q "^FAIL $$rule:" build/scan_bad/check_scan.log || { echo "check-scan-bad: $$rule did not fail"; exit 1; }; \
 	done
 	@echo "check-scan-bad: the bad case failed on every rule, as it must"
+
+# Clock tree, routing and hand-off
+
+# Run a stage like layout_run, and end its log with its wall time and peak memory
+layout_stage = mkdir -p build/$(1)/logs && \
+	LEVEL=$(1) BUILD_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
+	/usr/bin/time -f "Stage $(3): %e s wall, %M kB peak" \
+	$(PNR) -exit -no_splash flow/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
+	|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }; \
+	tail -n 1 build/$(1)/logs/$(3).log
+
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,cts global_route route final,build/$(level)/$(stage).odb) \
+	$(addprefix build/$(level)/,final.def final.v final_slow.spef final_typical.spef final_fast.spef))
+
+LAYOUT_HOOKS ?= tools/layout_hooks.tcl
+
+build/%/cts.odb: build/%/place.odb flow/cts.tcl $(LAYOUT_HOOKS)
+	@echo "Layout: $* clock tree and timing repair"
+	@$(call layout_stage,$*,cts,cts)
+	@cat build/$*/reports/cts_slack.rpt
+
+build/%/global_route.odb: build/%/cts.odb flow/global_route.tcl
+	@echo "Layout: $* global route"
+	@$(call layout_stage,$*,global_route,global_route)
+	@grep -h "overflow" build/$*/logs/global_route.log | tail -n 3 || true
+	@cat build/$*/reports/global_route_slack.rpt
+
+# Map of routing demand, with the edges that overflow in red
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+build/%/congestion.png: build/%/global_route.odb flow/congestion_map.py
+	@$(LAYOUT_PYTHON) flow/congestion_map.py --guides build/$*/global_route.guide \
+		--report build/$*/reports/congestion.rpt --def build/$*/global_route.def --out $@
+
+build/%/route.odb: build/%/global_route.odb flow/detail_route.tcl
+	@echo "Layout: $* detailed route"
+	@$(call layout_stage,$*,detail_route,route)
+	@cat build/$*/reports/route_drc_count.rpt
+
+build/%/final.odb: build/%/route.odb flow/finish.tcl
+	@echo "Layout: $* fill, final database and parasitics"
+	@$(call layout_stage,$*,finish,final)
+	@cat build/$*/reports/final_slack.rpt
+
+build/%/final.def build/%/final.v build/%/final_slow.spef build/%/final_typical.spef build/%/final_fast.spef: build/%/final.odb
+	@test -f $@
+
+# GDS of a routed level, with the partitions' own GDS at the engine
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The fake memories ship no GDS, so their cells stay empty.
+GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
+GDS_BLOCKS_engine := $(foreach level,$(LAYOUT_PARTITIONS),--block $(LAYOUT_CELL_$(level)) build/$(level)/final.gds)
+GDS_BLOCK_LEFS_engine := $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(LAYOUT_CELL_$(level)).lef)
+
+build/%/final.gds: build/%/final.def flow/gds.py
+	@echo "Layout: $* GDS merge"
+	@$(LAYOUT_PYTHON) flow/gds.py --def $< --top $(LAYOUT_CELL_$*) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(GDS_LEFS) $(GDS_BLOCK_LEFS_$*) --gds $(GDS_CELLS) \
+		$(GDS_BLOCKS_$*) \
+		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > build/$*/logs/gds.log 2>&1 \
+		|| { tail -n 20 build/$*/logs/gds.log; exit 1; }
+	@tail -n 1 build/$*/logs/gds.log
+build/engine/final.gds: $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/final.gds)
+
+# Picture of a routed level
+build/%/final.png: build/%/final.def flow/picture.tcl
+	@echo "Layout: $* routed picture"
+	@LEVEL=$* BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
+		PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash flow/picture.tcl > build/$*/logs/final_picture.log 2>&1 \
+		|| { tail -n 20 build/$*/logs/final_picture.log; exit 1; }
+
+# Targets
+.PHONY: $(foreach stage,cts global-route route gds,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
+$(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): build/$(level)/cts.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval global-route-$(level): build/$(level)/congestion.png))
+$(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): build/$(level)/final.odb))
+$(foreach level,$(LAYOUT_LEVELS),$(eval gds-$(level): build/$(level)/final.gds build/$(level)/final.png))
+
+# GDS merge of a bad case, whose R cell has no GDS among the cells given, which must fail
+.PHONY: check-gds-bad
+check-gds-bad:
+	@mkdir -p build/ci
+	@if $(LAYOUT_PYTHON) flow/gds.py --def tests/cases/gds_bad.def --top gds_bad \
+		--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) \
+		--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds --allow-empty '$(GDS_ALLOW_EMPTY)' \
+		--out build/ci/gds_bad.gds > build/ci/gds_bad.log 2>&1; then \
+		cat build/ci/gds_bad.log; echo "check-gds-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -q "^GDS merge: INVx1_ASAP7_75t_R has no GDS" build/ci/gds_bad.log \
+		|| { cat build/ci/gds_bad.log; echo "check-gds-bad: the merge did not find the missing cell"; exit 1; }
+	@grep "^GDS merge: .* \(has no GDS\|stays empty\)" build/ci/gds_bad.log
+	@echo "check-gds-bad: the bad case failed as it must"

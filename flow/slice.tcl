@@ -14,13 +14,15 @@ set PLACEMENT_GROWTH 1.05
 set CORE_MARGIN {2.16 2.16 1.08 1.08}
 set PLACE_SITE asap7sc7p5t
 set CORE_WIDTH 95.04
-set DENSE_CHANNEL 14.04
+set DENSE_CHANNEL 13.932
 set PORT_DEPTH 10.8
 
 # Macro placement
 set MACRO_PLACEMENT_TCL $::env(FLOW_DIR)/slice_macros.tcl
 set MACRO_HALO {1.08 1.08}
 set MACRO_GRID {0.054 2.16}
+# The macros' M4 obstructions are wide metal, which needs 0.072 um to the next macro's pins
+set MACRO_SPACING 0.072
 set SUB_BANK_PATTERN {g_bank\\?\[([0-9]+)\\?\]}
 set DENSE_PATTERN {g_macro\\?\[([0-9]+)\\?\]}
 set BITMAP_PATTERN {u_(even|odd)}
@@ -55,3 +57,16 @@ set PLACE_DENSITY 0.68
 # tree
 set SCAN_CHAIN_CONSTANT SLICE_CHAINS
 set SCAN_TREE_BUFFER BUFx4f_ASAP7_75t_R
+
+# Clock tree: the root gate stands at the clock pin
+set CTS_ROOT_GATE u_root_gate.u_icg
+set CTS_ROOT_PORT clk
+set CTS_BUFFERS BUFx12_ASAP7_75t_SL
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
+set CTS_CLUSTER_SIZE 24
+set CTS_MAX_SKEW 50
+# Hold at the partition's registers reads 4 to 6 ps worse in flat timing than alone
+set HOLD_MARGIN 10
+
+# Global route: capacity kept back on each layer range
+set GRT_LAYER_ADJUSTMENTS {M2-M5 0.25}
