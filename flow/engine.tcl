@@ -38,7 +38,12 @@ set NORTH_LANE_FENCES {
   u_result_packer.u_north_stage.g_lane*7*.u_lane.* 0.75 0.85
 }
 set UNIT_FENCE_EAST {u_east_stage.*}
-set UNIT_FENCE_SOUTH {u_axil_regs.* u_*_reset.* u_clock_divider.* u_clock_mux.*}
+set UNIT_FENCE_SPINE {u_result_packer.* u_overflow_table.* u_sequencer.*}
+set UNIT_FENCE_SPINE_TOP {u_result_packer.beat_sent* u_result_packer.flush_done* u_result_packer.beat_results*
+  north_reset_n*}
+set SPINE_TOP_HEIGHT 10.8
+set UNIT_FENCE_SOUTH {u_axil_regs.* u_*_reset.* u_clock_divider.* u_clock_mux.* build_tuples_copy* refused_copy*
+  spilled_copy* dropped_copy* probe_tuples_copy* results_copy*}
 
 # Taps
 set TAP_CELL_NAME TAPCELL_ASAP7_75t_R
@@ -86,6 +91,12 @@ set RESET_ANCHORS {
 
 # Scan: the reset synchronizers keep their asynchronous flops
 set RESET_SYNC_PATTERN {u_*_reset.stage_*}
+
+# Scan chains: the level's own count, as the RTL package declares it, the buffer of the scan_en tree,
+# and the AND gates that hold every scan_out at 0 outside test mode
+set SCAN_CHAIN_CONSTANT ENGINE_CHAINS
+set SCAN_TREE_BUFFER BUFx4f_ASAP7_75t_R
+set SCAN_OUT_GATE_PATTERN {*.u_gate.u_and}
 
 # Clock tree: from the south clock pin through the channels to the partitions' clock pins, whose
 # insertion the timing views give
