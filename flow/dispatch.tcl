@@ -60,5 +60,7 @@ set CTS_MAX_SKEW 50
 # Hold at the partition's registers reads 4 to 6 ps worse in flat timing than alone
 set HOLD_MARGIN 10
 
-# Global route: capacity kept back on each layer range
+# Global route: capacity kept back on each layer range, and setup slack kept for the detailed route,
+# which took 7 ps from the dispatch's input ports
+set SETUP_MARGIN 10
 set GRT_LAYER_ADJUSTMENTS {M2-M5 0.25}

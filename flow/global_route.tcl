@@ -18,10 +18,11 @@ report_timing_summary global_route_before
 set scenes [sta::scenes]
 set setup_slack [tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack_scene $scene max}]]
 set hold_slack [tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack_scene $scene min}]]
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Keep a margin of setup slack for what the detailed route takes
+if {$setup_slack < $SETUP_MARGIN * 1e-12 || $hold_slack < 0} {
   puts "Global route: repairing, worst setup [expr {$setup_slack * 1e12}] ps, hold [expr {$hold_slack * 1e12}] ps"
   global_route -start_incremental
-  repair_timing -setup_margin 0 -hold_margin $HOLD_MARGIN {*}[tool_args repair_timing]
+  repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN {*}[tool_args repair_timing]
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
