@@ -5,9 +5,9 @@ Each level was taken from its placed database through the clock tree, global and
 fill and extraction to its GDS (``make route-LEVEL gds-LEVEL``), the partitions first, then their
 views (``make views``) and the engine. Timing is read in every stage at the slow (SS) and the fast
 (FF) corner: 714 ps, 21 ps of setup and 8 ps of hold uncertainty, 5% OCV and 10% on the fake macros.
-The figures come from the flow of commit 54bd90a, with the RTL of 2466dc2, on 8 threads.
-The sign-off figures come from ``signoff run signoff/LEVEL.toml --only slack,electrical`` on the same
-databases.
+The figures below come from the flow and RTL of commit 926022c, with the scan chains stitched, on 8
+threads, unless a table names an earlier run. The sign-off figures come from ``signoff run
+signoff/LEVEL.toml --only slack,electrical`` on the same databases.
 
 Slice
 -----
@@ -37,7 +37,8 @@ Clock trees
 
 The first trees had a clock slew limit of 50 ps (``set_max_transition -clock_path``), which the
 builder met by spacing the trunk buffers closely. Without it the builder still held the registers'
-slew to about 37 ps, and the trees came out shallower:
+slew to about 37 ps, and the trees came out shallower. These runs had the RTL of 2466dc2, before the
+scan chains were stitched:
 
 .. list-table:: Insertion delay in the tree builder's report, slow corner, no derates
    :header-rows: 1
@@ -64,52 +65,88 @@ did not shorten the slice's tree: the builder rebuilt the port's net and put the
 buffers again.
 
 The engine's tree runs from the south pin to the partitions' clock pins and balances the top's
-registers with the partitions' insertion, so the top's registers are clocked 500 to 750 ps after the
-pin. The north stage's registers hang below the packer's clock gate in the spine, so their clock runs
-about 800 um, north to the spine and on to the north strip, and they are the latest sinks. Lowering
-``CTS_MAX_SKEW`` from 100 to 40 ps, and a buffer distance of 100 or 150 um, changed nothing in the
-tree. Its final figures, from the extracted parasitics at the slow corner with derates:
+registers with the partitions' insertion, so the top's registers are clocked about as late as the
+partitions' own. In the run of 2466dc2 the north stage's registers hung below the packer's clock gate
+in the spine, their clock ran about 800 um, north to the spine and on to the north strip, and they
+were the latest sinks. Lowering ``CTS_MAX_SKEW`` from 100 to 40 ps, a buffer distance of 100 or
+150 um, and letting the tree wait for late inputs changed nothing in the tree. Its final figures with the scan chains, from the extracted parasitics at the slow corner with
+derates:
 
 .. code-block:: text
 
-    255.63  network latency u_dispatch/clk
-            746.24 network latency u_result_packer.u_north_stage.g_lane[1].u_lane.data[48]$_DFF_P_/CLK
+    250.74  network latency u_dispatch/clk
+            718.54 network latency u_overflow_table.u_memory.u_macro/clk
 
-Neither the insertion delay nor the split of the specification's clock tree limits is met: the
-partitions' own trees take 292 to 374 ps of the 300 ps, and the engine's registers reach 746 ps of
-the 645 ps.
+Neither the insertion delay nor the split of the specification's clock tree limits is met. With the
+scan chains stitched, the partitions' own trees take 302 to 373 ps of the 300 ps, and the engine's
+latest sink, the overflow table's memory, is clocked 719 ps after the pin (slow corner, derated),
+against the 645 ps.
 
 Timing
 ------
 
-The partitions meet setup and hold at both corners. The engine does not:
+The partitions meet setup and hold at both corners on the flow's extraction, but for the dispatch's
+input ports: the global route left 10.47 ps of setup slack, and the routed wires from the east pins
+to ``in_data_q`` took 13 ps of it (-2.79 ps at ``in_data[195]``). The sign-off's own
+extraction and timing pass both partitions, all modes and corners, on slack and electrical:
+
+.. list-table:: Sign-off slack and electrical checks, flow of 926022c
+   :header-rows: 1
+
+   * - level
+     - setup, func SS (ps)
+     - hold, func FF (ps)
+     - electrical
+     - run time
+   * - slice
+     - +14.67
+     - +10.38
+     - 19 of 19 items pass
+     - about 7 minutes
+   * - dispatch
+     - +2.44
+     - +1.28
+     - 19 of 19 items pass
+     - 40 minutes, on a loaded machine
+   * - engine
+     - ENGINE_SETUP
+     - ENGINE_HOLD
+     - ENGINE_ELECTRICAL
+     - ENGINE_TIME
+
+The dispatch keeps 1.28 ps of hold at the fast corner, less than the 4 to 6 ps that hold inside a
+partition loses in flat timing.
+
+The engine misses at 18 endpoints of two kinds:
 
 .. code-block:: text
 
-    rst_n (input)           u_divider_reset.stage_2$_DFF_PP0_/RESETN  -104.17  (recovery, SS)
-    rst_n (input)           u_core_reset.stage_1$_DFF_PN0_/RESETN      -38.90  (removal, FF)
-    m_axis_tready (input)   u_result_packer.u_north_stage.u_lane_0.skid_valid[3]$_DFFE_PP_/D  -16.29
+    rst_n (input)           u_divider_reset.stage_2$_DFF_PP0_/RESETN    -60.70  (recovery, SS)
+    s_axil_aresetn (input)  u_counter_reset.stage_1$_DFF_PN0_/RESETN   -165.52  (removal, SS)
+    m_axis_tready (input)   u_result_packer.u_north_stage.g_lane[4].u_lane.skid_write[1]$_DFFE_PP_/D  -55.36
 
-Every other endpoint meets setup and hold at both corners on the extracted parasitics, but for two
-clock gate enables of the north stage from ``m_axis_tready`` (-7.71 and -0.03 ps at the slow corner).
-The 12 failing checks are the recovery and removal checks of the reset synchronizers' flops against
-``rst_n`` and ``s_axil_aresetn``. At the slow corner one synchronizer misses recovery by 105.00 ps
-and removal by 32.76 ps at once, so no shift of its clock can mend both. The south budget of 643 ps
+The 12 checks of the reset synchronizers' flops against ``rst_n`` and ``s_axil_aresetn`` fail on
+recovery and removal at once, so no shift of their clock can mend both. The south budget of 643 ps
 leaves 71 ps of the cycle, or 48 ps once the uncertainties (29 ps) and the flop's recovery (-28.8 ps)
-and removal (22.5 ps) times are counted. The 5% derates on about 700 ps of clock latency at both ends
-of the check take more than that. The
-checks need a shorter tree at the engine, or constraints that bound the reset inputs as
-asynchronous, which the sign-off's rules allow (``set_max_delay -ignore_clock_latency`` with
-``set_false_path -hold``). Neither was changed here.
+and removal (22.5 ps) times are counted. The 5% derates on about 600 ps of clock latency at both
+ends of the check take more than that. The checks need a shorter tree at the engine, or constraints
+that bound the reset inputs as asynchronous, which the sign-off's rules allow
+(``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``). Neither was changed here.
 
-The engine's first detailed route left 13 violations at the channel junction west of the dispatch's
-north corner, where the congestion map shows the spine's wires to the north strip crowding together.
-A second call from the standing wires closed them.
+``m_axis_tready`` reaches the skid registers of north lane 4 through two hold buffers (82 ps) and five
+gates. Those registers are clocked 100 ps before the register that its input delay counts from (580
+against 681 ps at the slow corner), so the 357 ps that the port keeps are 100 ps short. The tree
+builder's option to wait for late inputs changed nothing here.
+
+The engine's first detailed route, on the RTL of 2466dc2, left 13 violations at the channel junction
+west of the dispatch's north corner, where the congestion map shows the spine's wires to the north
+strip crowding together. A second call from the standing wires closed them, and the stage now makes
+that call whenever violations are left.
 
 Figures
 -------
 
-.. list-table:: Routed levels, extracted parasitics
+.. list-table:: Routed levels, extracted parasitics, flow of 926022c
    :header-rows: 1
 
    * - level
@@ -121,29 +158,29 @@ Figures
      - cells
      - cell area (um2)
    * - slice
-     - 292.4 to 306.2
-     - 1
+     - 301.7 to 321.2
+     - 8
      - 0
-     - +11.65
-     - +10.26
-     - 41,714
-     - 6,025.5
+     - +22.43
+     - +11.00
+     - 43,052
+     - 6,150.9
    * - dispatch
-     - 363.3 to 373.9
-     - 3,357
+     - 351.1 to 373.4
+     - 329
      - 0
-     - +6.37
-     - +8.03
-     - 149,727
-     - 21,416.1
+     - -2.79
+     - +6.83
+     - 154,994
+     - 22,170.2
    * - engine
-     - 302.5 to 753.3
-     - 1,477
+     - 287.6 to 677.7
+     - 928
      - 0
-     - -105.00
-     - -29.31
-     - 92,794
-     - 12,859.5
+     - -60.70
+     - -125.82
+     - 92,344
+     - 12,906.8
 
 Setup and hold are the worst slack of each check. Insertion is the tree builder's range over the
 registers, slow corner, without derates, and at the engine it includes the partitions' own insertion.
@@ -152,7 +189,7 @@ Cells and area exclude fill, and the engine's figures exclude the partitions and
 
 The stages ran on 8 threads while other jobs shared the machine, so the times are a guide only.
 
-.. list-table:: Run time and peak memory of each stage
+.. list-table:: Run time and peak memory of each stage, flow of 926022c
    :header-rows: 1
 
    * - level
@@ -161,20 +198,23 @@ The stages ran on 8 threads while other jobs shared the machine, so the times ar
      - detailed route
      - fill and extraction
    * - slice
-     - 26 s, 1.1 GB
-     - 16 s, 1.0 GB
-     - 36 s, 1.5 GB
-     - 8 s, 0.9 GB
+     - 26 s, 1.0 GB
+     - 24 s, 1.0 GB
+     - 34 s, 1.6 GB
+     - 8 s, 1.0 GB
    * - dispatch
-     - 94 s, 2.6 GB
-     - 60 s, 2.4 GB
-     - 162 s, 4.6 GB
-     - 26 s, 2.4 GB
+     - 131 s, 2.2 GB
+     - 130 s, 2.4 GB
+     - 168 s, 4.6 GB
+     - 34 s, 2.4 GB
    * - engine
-     - 137 s, 1.7 GB
-     - 53 s, 2.0 GB
-     - 283 s, 3.3 GB
-     - 19 s, 1.8 GB
+     - 122 s, 1.6 GB
+     - 81 s, 2.0 GB
+     - 298 s, 3.1 GB
+     - 30 s, 1.8 GB
+
+From the netlist to GDS the slice took about 4 minutes, the dispatch about 12 and the engine about
+14, synthesis and placement included; the GDS merge and the picture add a minute or two per level.
 
 Not checked here
 ----------------

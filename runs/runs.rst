@@ -161,6 +161,36 @@ aside.
      - 0
      - 92,794
      - 12,859.5
+   * - routed with scan chains (926022c)
+     - slice
+     - GDS
+     - 0.00
+     - 0.00
+     - +11.00
+     - 8
+     - 0
+     - 43,052
+     - 6,150.9
+   * - routed with scan chains (926022c)
+     - dispatch
+     - GDS
+     - -2.79
+     - -10.74
+     - +6.83
+     - 329
+     - 0
+     - 154,994
+     - 22,170.2
+   * - routed with scan chains (926022c)
+     - engine
+     - GDS
+     - -60.70
+     - -842.97
+     - -125.82
+     - 928
+     - 0
+     - 92,344
+     - 12,906.8
 
 In the CI run of 6354dae synthesis gave 32,214 cells for the slice, 116,882 for the dispatch and
 45,864 for the engine's own logic, 291,602 in all. Placement added taps, port buffers and the
