@@ -69,6 +69,6 @@ set CTS_MAX_SKEW 50
 set HOLD_MARGIN 10
 
 # Global route: capacity kept back on each layer range, and setup slack kept for the detailed route,
-# which took 7 ps from the dispatch's input ports
+# which took 7 to 13 ps from the dispatch's input ports
 set SETUP_MARGIN 10
 set GRT_LAYER_ADJUSTMENTS {M2-M5 0.25}
