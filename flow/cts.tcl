@@ -112,7 +112,37 @@ estimate_parasitics -placement
 
 # Buffer every port. Sign-off wants a buffer between each port and its logic, and placement
 # leaves some ports without one.
-buffer_ports -inputs -outputs
+set port_buffer BUFx3_ASAP7_75t_SL
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Buffer the ports that buffer_ports leaves out because func mode holds them constant, such as the
+# gated scan outputs, since they switch in the test modes
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set added 0
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$name in $clock_ports || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pins [$net getITerms]
+  if {[llength $pins] != 1 || [regexp {^BUF} [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer -net_name port_net
+  } else {
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+  }
+  incr added
+}
+puts "Clock tree: $added constant ports buffered"
 
 # Repair setup and hold at both corners
 repair_timing -setup_margin 0 -hold_margin $HOLD_MARGIN {*}[tool_args repair_timing]
