@@ -136,10 +136,13 @@ foreach port [get_ports *] {
     continue
   }
   if {[$bterm getIoType] eq "OUTPUT"} {
-    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer -net_name port_net
+    set cell [insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer \
+      -net_name port_net]
   } else {
-    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer -net_name port_net
+    set cell [insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_buffer \
+      -net_name port_net]
   }
+  set_dont_touch $cell
   incr added
 }
 puts "Clock tree: $added constant ports buffered"
