@@ -112,3 +112,6 @@ set HOLD_MARGIN 10
 # which took 7 to 13 ps from the dispatch's input ports
 set SETUP_MARGIN 10
 set GRT_LAYER_ADJUSTMENTS {M2-M7 0.25}
+# Repair at global route touches only the failing paths. The reset synchronizers' misses are out of
+# its reach, and sizing every cell around them crowded the channel junction past routing.
+set GRT_REPAIR_FAILING_ONLY 1

@@ -22,7 +22,8 @@ set hold_slack [tcl::mathfunc::min {*}[lmap scene $scenes {sta::worst_slack_scen
 if {$setup_slack < $SETUP_MARGIN * 1e-12 || $hold_slack < 0} {
   puts "Global route: repairing, worst setup [expr {$setup_slack * 1e12}] ps, hold [expr {$hold_slack * 1e12}] ps"
   global_route -start_incremental
-  repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN {*}[tool_args repair_timing]
+  repair_timing -setup_margin $SETUP_MARGIN -hold_margin $HOLD_MARGIN \
+    {*}[tool_args global_route:repair_timing]
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
