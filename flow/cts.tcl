@@ -147,6 +147,11 @@ foreach port [get_ports *] {
 }
 puts "Clock tree: $added constant ports buffered"
 
+# Repair slew and load on the wires that now run from the gates to those buffers at the pins
+if {$added} {
+  repair_design
+}
+
 # Repair setup and hold at both corners
 repair_timing -setup_margin 0 -hold_margin $HOLD_MARGIN {*}[tool_args repair_timing]
 detailed_placement
