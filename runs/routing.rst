@@ -5,7 +5,7 @@ Each level was taken from its placed database through the clock tree, global and
 fill and extraction to its GDS (``make route-LEVEL gds-LEVEL``), the partitions first, then their
 views (``make views``) and the engine. Timing is read in every stage at the slow (SS) and the fast
 (FF) corner: 714 ps, 21 ps of setup and 8 ps of hold uncertainty, 5% OCV and 10% on the fake macros.
-The figures below come from the flow and RTL of commit 926022c, with the scan chains stitched, on 8
+The figures below come from the flow and RTL of commit ce5b89a, with the scan chains stitched, on 8
 threads, unless a table names an earlier run. The sign-off figures come from ``signoff run
 signoff/LEVEL.toml --only slack,electrical`` on the same databases.
 
@@ -74,12 +74,12 @@ derates:
 
 .. code-block:: text
 
-    250.74  network latency u_dispatch/clk
-            718.54 network latency u_overflow_table.u_memory.u_macro/clk
+    252.88  network latency u_dispatch/clk
+            722.61 network latency u_overflow_table.u_memory.u_macro/clk
 
 Neither the insertion delay nor the split of the specification's clock tree limits is met. With the
 scan chains stitched, the partitions' own trees take 302 to 373 ps of the 300 ps, and the engine's
-latest sink, the overflow table's memory, is clocked 719 ps after the pin (slow corner, derated),
+latest sink, the overflow table's memory, is clocked 723 ps after the pin (slow corner, derated),
 against the 645 ps.
 
 Timing
@@ -90,7 +90,7 @@ input ports: the global route left 10.47 ps of setup slack, and the routed wires
 to ``in_data_q`` took 13 ps of it (-2.79 ps at ``in_data[195]``). The sign-off's own
 extraction and timing pass both partitions, all modes and corners, on slack and electrical:
 
-.. list-table:: Sign-off slack and electrical checks, flow of 926022c
+.. list-table:: Sign-off slack and electrical checks, flow of ce5b89a
    :header-rows: 1
 
    * - level
@@ -109,21 +109,22 @@ extraction and timing pass both partitions, all modes and corners, on slack and 
      - 19 of 19 items pass
      - 40 minutes, on a loaded machine
    * - engine
-     - ENGINE_SETUP
-     - ENGINE_HOLD
-     - ENGINE_ELECTRICAL
-     - ENGINE_TIME
+     - -52.90 (recovery), -36.75 (setup)
+     - -155.30 (removal, SS), -119.72 (removal, FF)
+     - 19 of 19 items pass
+     - about 10 minutes
 
 The dispatch keeps 1.28 ps of hold at the fast corner, less than the 4 to 6 ps that hold inside a
 partition loses in flat timing.
 
-The engine misses at 18 endpoints of two kinds:
+The engine misses at 46 endpoints of three kinds, in the sign-off's words:
 
 .. code-block:: text
 
-    rst_n (input)           u_divider_reset.stage_2$_DFF_PP0_/RESETN    -60.70  (recovery, SS)
-    s_axil_aresetn (input)  u_counter_reset.stage_1$_DFF_PN0_/RESETN   -165.52  (removal, SS)
-    m_axis_tready (input)   u_result_packer.u_north_stage.g_lane[4].u_lane.skid_write[1]$_DFFE_PP_/D  -55.36
+    recovery/func/SS: -0.052901 ns, rst_n to u_divider_reset.stage_2$_DFF_PP0_/RESETN; 4 of 8 endpoints miss
+    removal/func/SS: -0.1553 ns, s_axil_aresetn to u_counter_reset.stage_1$_DFF_PN0_/RESETN; 6 of 8 endpoints miss
+    setup/func/SS: -0.036751 ns, m_axis_tready to u_result_packer.u_north_stage.g_lane[4].u_lane.skid_valid[2]$_DFFE_PP_/D; 35 of 33132 endpoints miss
+    hold/shift/FF: -0.052534 ns, s_axil_aresetn to u_clock_divider.phase$_DFF_P_/D; 1 of 33184 endpoints miss
 
 The 12 checks of the reset synchronizers' flops against ``rst_n`` and ``s_axil_aresetn`` fail on
 recovery and removal at once, so no shift of their clock can mend both. The south budget of 643 ps
@@ -133,20 +134,35 @@ ends of the check take more than that. The checks need a shorter tree at the eng
 that bound the reset inputs as asynchronous, which the sign-off's rules allow
 (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``). Neither was changed here.
 
-``m_axis_tready`` reaches the skid registers of north lane 4 through two hold buffers (82 ps) and five
-gates. Those registers are clocked 100 ps before the register that its input delay counts from (580
-against 681 ps at the slow corner), so the 357 ps that the port keeps are 100 ps short. The tree
-builder's option to wait for late inputs changed nothing here.
+In the test modes ``s_axil_aresetn`` passes the reset bypass to the divider's phase register, a path
+that func mode's case analysis holds still, so the flow, which repairs in func mode, leaves its hold
+miss. A second hold repair with the constraints read in shift mode was tried at the clock tree
+stage: it mended that path, but its 865 buffers went onto AXI4-Lite inputs that shift mode times
+against ``clk``, and func setup fell to -697 ps. It was taken out again.
+
+``m_axis_tready`` reaches the skid registers of north lane 4 through two hold buffers (62 ps) and
+a few gates. Those registers are clocked 97 ps before the register that its input delay counts from
+(584 against 681 ps at the slow corner), so the 357 ps that the port keeps are that much short. The
+tree builder's option to wait for late inputs changed nothing here.
 
 The engine's first detailed route, on the RTL of 2466dc2, left 13 violations at the channel junction
 west of the dispatch's north corner, where the congestion map shows the spine's wires to the north
 strip crowding together. A second call from the standing wires closed them, and the stage now makes
-that call whenever violations are left.
+that call whenever violations are left. With the scan chains, the repair at global route once ended
+by sizing every cell against the reset synchronizers' misses and added 21,384 buffers. The detailed
+route then left 6,977 violations at the same junction, and extraction stopped on the shorts. At the
+engine that repair now changes only the cells of failing paths, and it added no setup buffers.
+
+The engine's first sign-off run found its 52 scan outputs meeting the gates that AND them with
+``test_mode`` with no buffer, because ``buffer_ports`` leaves out the ports that func mode holds
+constant. The clock tree stage buffers them now, and the next run found 328 ps of slew at one of
+those buffers, at the end of a wire from its gate to the pin; the stage repairs slew and load after
+adding them.
 
 Figures
 -------
 
-.. list-table:: Routed levels, extracted parasitics, flow of 926022c
+.. list-table:: Routed levels, extracted parasitics, flow of ce5b89a
    :header-rows: 1
 
    * - level
@@ -175,12 +191,12 @@ Figures
      - 22,170.2
    * - engine
      - 287.6 to 677.7
-     - 928
+     - 993
      - 0
-     - -60.70
-     - -125.82
-     - 92,344
-     - 12,906.8
+     - -56.19
+     - -124.97
+     - 91,858
+     - 12,520.9
 
 Setup and hold are the worst slack of each check. Insertion is the tree builder's range over the
 registers, slow corner, without derates, and at the engine it includes the partitions' own insertion.
@@ -189,7 +205,7 @@ Cells and area exclude fill, and the engine's figures exclude the partitions and
 
 The stages ran on 8 threads while other jobs shared the machine, so the times are a guide only.
 
-.. list-table:: Run time and peak memory of each stage, flow of 926022c
+.. list-table:: Run time and peak memory of each stage, flow of ce5b89a
    :header-rows: 1
 
    * - level
@@ -198,22 +214,23 @@ The stages ran on 8 threads while other jobs shared the machine, so the times ar
      - detailed route
      - fill and extraction
    * - slice
-     - 26 s, 1.0 GB
-     - 24 s, 1.0 GB
-     - 34 s, 1.6 GB
-     - 8 s, 1.0 GB
+     - 28 s, 1.0 GB
+     - 22 s, 1.0 GB
+     - 38 s, 1.6 GB
+     - 9 s, 1.0 GB
    * - dispatch
-     - 131 s, 2.2 GB
-     - 130 s, 2.4 GB
-     - 168 s, 4.6 GB
-     - 34 s, 2.4 GB
+     - 57 s, 2.2 GB
+     - 62 s, 2.4 GB
+     - 67 s, 4.6 GB
+     - 18 s, 2.5 GB
    * - engine
-     - 122 s, 1.6 GB
-     - 81 s, 2.0 GB
-     - 298 s, 3.1 GB
-     - 30 s, 1.8 GB
+     - 60 s, 1.7 GB
+     - 30 s, 1.9 GB
+     - 163 s, 2.9 GB
+     - 16 s, 1.8 GB
 
-From the netlist to GDS the slice took about 4 minutes, the dispatch about 12 and the engine about
+On a machine loaded by other jobs the same stages took up to twice as long (the dispatch's detailed
+route 168 s, the engine's 298 s). From the netlist to GDS the slice took about 4 minutes, the dispatch about 12 and the engine about
 14, synthesis and placement included; the GDS merge and the picture add a minute or two per level.
 
 Not checked here

@@ -161,7 +161,7 @@ aside.
      - 0
      - 92,794
      - 12,859.5
-   * - routed with scan chains (926022c)
+   * - routed with scan chains (ce5b89a)
      - slice
      - GDS
      - 0.00
@@ -171,7 +171,7 @@ aside.
      - 0
      - 43,052
      - 6,150.9
-   * - routed with scan chains (926022c)
+   * - routed with scan chains (ce5b89a)
      - dispatch
      - GDS
      - -2.79
@@ -181,16 +181,16 @@ aside.
      - 0
      - 154,994
      - 22,170.2
-   * - routed with scan chains (926022c)
+   * - routed with scan chains (ce5b89a)
      - engine
      - GDS
-     - -60.70
-     - -842.97
-     - -125.82
-     - 928
+     - -56.19
+     - -1,014.90
+     - -124.97
+     - 993
      - 0
-     - 92,344
-     - 12,906.8
+     - 91,858
+     - 12,520.9
 
 In the CI run of 6354dae synthesis gave 32,214 cells for the slice, 116,882 for the dispatch and
 45,864 for the engine's own logic, 291,602 in all. Placement added taps, port buffers and the
