@@ -99,10 +99,10 @@ extraction and timing pass both partitions, all modes and corners, on slack and 
      - electrical
      - run time
    * - slice
-     - +14.67
-     - +10.38
+     - +22.19
+     - +10.50
      - 19 of 19 items pass
-     - about 7 minutes
+     - about 4 minutes
    * - dispatch
      - +2.44
      - +1.28
