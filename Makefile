@@ -76,9 +76,9 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synth_summary,$(@D)/synth.log)
 
-# Equivalence of each level's latest netlist with its RTL, which is the placed netlist with its scan
-# chains once the layout has written one
-$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(firstword $(wildcard $(BUILD)/$(level)/place.v) $(BUILD)/$(level)/synth.v)))
+# Equivalence of each level's last netlist with its RTL: the routed netlist, with its scan chains, clock
+# trees and repairs
+$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/final.v))
 
 equiv: $(addprefix equiv-,$(LEVELS))
 
@@ -130,9 +130,9 @@ CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CEL
 MACRO_MODELS := $(wildcard sim/fake*.sv)
 
 # Latest netlist of each level, with those of the partitions under the engine
-GATE_NETLIST_slice ?= $(BUILD)/slice/place.v
-GATE_NETLIST_dispatch ?= $(BUILD)/dispatch/place.v
-GATE_NETLIST_engine ?= $(BUILD)/engine/place.v
+GATE_NETLIST_slice ?= $(BUILD)/slice/final.v
+GATE_NETLIST_dispatch ?= $(BUILD)/dispatch/final.v
+GATE_NETLIST_engine ?= $(BUILD)/engine/final.v
 gate_netlists = $(GATE_NETLIST_$(1)) $(if $(filter engine,$(1)),$(GATE_NETLIST_slice) $(GATE_NETLIST_dispatch))
 
 # Write the file list of a gate-level run: $(call gate_files,FOLDER,NETLISTS,TESTBENCH)
