@@ -231,6 +231,23 @@ check-slack-bad:
 	@cat $(BUILD)/check_slack_bad.log
 	@echo "check-slack-bad: the bad case failed as it must"
 
+# Routed slack and router violations of each level against the pending list, and a bad case that
+# must fail
+.PHONY: check-route check-route-bad
+check-route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@tclsh scripts/check_route.tcl signoff/pending $(foreach level,$(LEVELS),$(level):$(BUILD)/$(level)/reports)
+
+check-route-bad:
+	@if tclsh scripts/check_route.tcl tests/cases/route_bad/pending slice:tests/cases/route_bad \
+		> $(BUILD)/check_route_bad.log 2>&1; then \
+		cat $(BUILD)/check_route_bad.log; echo "check-route-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -q "^FAIL slice: routed setup slack at slow -41.20 ps, not pending" $(BUILD)/check_route_bad.log \
+		&& grep -q "^FAIL slice: 7 router violations, not pending" $(BUILD)/check_route_bad.log \
+		|| { cat $(BUILD)/check_route_bad.log; echo "check-route-bad: the check did not finish"; exit 1; }
+	@cat $(BUILD)/check_route_bad.log
+	@echo "check-route-bad: the bad case failed as it must"
+
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,synth* stages hints rtl.f equiv)) \
 		$(BUILD)/engine/sim

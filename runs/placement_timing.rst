@@ -263,6 +263,14 @@ the engine, the same RTL and flow placed the engine at -33.96 ps (TNS -77.93 ps)
 slice 0 its worst path, and the dispatch at -2.25 ps (TNS -2.25 ps), within the target at every
 level. The two negative figures stand in ``signoff/pending`` until the clock tree stage's repair.
 
+The routing stages then changed the slice's outline (wider dense columns, so that abutting macros
+keep their spacing) and the engine's port buffering. With them the engine placed at -74.29 ps: a
+counter in the spine to its copy beside the register file, 250 um south, and the sequencer's phase
+copies to slice 1 (-48.71 ps), all single wires. The clock tree and global route stages repair these,
+and the routed engine misses only at its reset synchronizers and the slices' credits (Clock trees,
+routing and GDS). The engine's placed slack therefore stays open above the -36 ps target in the
+final flow.
+
 Figures
 -------
 
