@@ -1263,6 +1263,7 @@ module hje_tb;
   task automatic test_backpressure();
     tuple_entry build [$];
     tuple_entry probes [$];
+    tuple_entry heavy [$];
     bit [31:0] salt;
     bit [31:0] key;
     int unsigned target;
@@ -1278,14 +1279,32 @@ module hje_tb;
     for (int i = 0; i < 5000; i++) begin
       probes.push_back(probe_of(build));
     end
+
+    // Build one key of each sub-bank 12 times, so that at least 4 copies of it chain in the overflow table
+    for (int b = 0; b < SUB_BANK_COUNT; b++) begin
+      heavy.push_back(steered_tuple(b, random.below(SLOTS - WINDOW), salt));
+    end
+    for (int copy = 0; copy < 12; copy++) begin
+      foreach (heavy[i]) begin
+        build.push_back(copy == 0 ? heavy[i] : tuple(heavy[i].key, fresh_row()));
+      end
+    end
     east_gap_percent = 30;
     north_ready_percent = 40;
     run_job(salt, build, probes, 150000);
+    if (model.spilled < 4 * SUB_BANK_COUNT) begin
+      `CHECK_FAIL(("the build spilled %0d tuples, fewer than the heavy keys' %0d", model.spilled, 4 * SUB_BANK_COUNT))
+    end
 
-    // Probe again with a slower sink
+    // Probe again with a slower sink, ending with the heavy keys while the result path is full
     probes.delete();
     for (int i = 0; i < 2000; i++) begin
       probes.push_back(probe_of(build));
+    end
+    for (int round = 0; round < 4; round++) begin
+      foreach (heavy[i]) begin
+        probes.push_back(tuple(heavy[i].key, fresh_row()));
+      end
     end
     north_ready_percent = 10;
     target = streams_done + 1;
