@@ -428,7 +428,7 @@ module hje_tb;
       end
 
       // Check that the scan outputs stay at zero in operation, whatever the scan inputs do
-      if (check_axil_clock && scan_out !== '0) begin
+      if (check_axil_clock && test_mode === 1'b0 && scan_out !== '0) begin
         `CHECK_FAIL(("scan_out is %h with test_mode low, cycle %0d", scan_out, cycle))
       end
       if (check_axil_clock) begin
@@ -487,7 +487,7 @@ module hje_tb;
           `CHECK_FAIL(("s_axil_aclk is %b in the low half of clk, cycle %0d", s_axil_aclk, cycle))
         end
       end
-      if (both_reset_halves >= 8 && (s_axil_aclk !== 1'b0 || axil_clock_rises != 0)) begin
+      if (both_reset_halves >= 8 && test_mode === 1'b0 && (s_axil_aclk !== 1'b0 || axil_clock_rises != 0)) begin
         `CHECK_FAIL(("s_axil_aclk not held low with both resets asserted, cycle %0d", cycle))
       end
       if (clk === 1'b1) begin
@@ -1847,6 +1847,31 @@ module hje_tb;
     if (axil_cycle - edges_before > 2) begin
       `CHECK_FAIL(("s_axil_aclk gave %0d rising edges with both resets asserted", axil_cycle - edges_before))
     end
+
+    // Enter test mode under both resets, where s_axil_aclk is clk itself
+    $display("resets: test mode at cycle %0d", cycle);
+    check_axil_clock = 0;
+    test_mode = 1'b1;
+    edges_before = axil_cycle;
+    repeat (8) @(negedge clk);
+    if (axil_cycle - edges_before != 8) begin
+      `CHECK_FAIL(("s_axil_aclk gave %0d rising edges in 8 clk cycles of test mode", axil_cycle - edges_before))
+    end
+
+    // Write and read a register on the test clock, with the register-file reset released alone
+    s_axil_aresetn = 1'b1;
+    axil_write(ADDRESS_SALT, 32'h5A5A_C3C3);
+    expect_register(ADDRESS_SALT, 32'h5A5A_C3C3, 32'hFFFF_FFFE, "SALT");
+    expect_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+
+    // Leave test mode under both resets, at a falling edge of clk where both clocks of the mux are low
+    @(negedge clk);
+    s_axil_aresetn = 1'b0;
+    salt_register = SALT_RESET;
+    repeat (RESET_CYCLES) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk);
+    check_axil_clock = 1;
     rst_n = 1'b1;
     s_axil_aresetn = 1'b1;
     wait_cycles(RESET_CYCLES);
