@@ -64,3 +64,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Code that no legal input reaches
+[[coverage.exclude]]
+module = "hje_sub_bank"
+text = ["default: issue = 1'b0;"]
+reason = "a sub-bank holds tuples only in mark, place and probe. The sequencer leaves each of these phases only once every tuple has retired, and in a core reset the queues are held empty and the slice's input valid falls no later than its copy of the phase leaves the stream phase"
+
+[[coverage.exclude]]
+module = "hje_sequencer"
+text = ["default: accepted = 1'b0;"]
+reason = "the register file raises command_valid only for a CONTROL write of 1, 2 or 3, so a new command never carries code 0"
+
+[[coverage.exclude]]
+module = "hje_overflow_table"
+text = ["default: state <= IDLE;"]
+reason = "the state register is reset to IDLE and loaded only with the ten named states, so codes 10 to 15 never occur"
