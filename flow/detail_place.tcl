@@ -1,16 +1,24 @@
 # Detailed placement
 
 source $::env(FLOW_DIR)/common.tcl
-load_stage 7_global
+load_stage 8_stitch
 set reports $build_dir/reports
 file mkdir $reports
 
 detailed_placement
 optimize_mirroring
+
+# Size and buffer the paths that placement left short of the clock
+# Long wires dominate what is left once the logic is pipelined, and they need buffers and drive
+# strength rather than registers. Thresholds stay as synthesis chose them, to hold the SLVT share.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -skip_vt_swap
+detailed_placement
 check_placement -verbose -report_file_name $reports/place_check.rpt
 puts "Placement: check_placement found no fault"
 
 save_stage place
+write_verilog $build_dir/place.v
 
 # Report timing at the slow corner
 estimate_parasitics -placement
