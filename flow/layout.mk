@@ -112,7 +112,8 @@ check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_SETTINGS=$(3) PLATFORM_D
 check-floorplan: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/place.def)
 	@failed=""; \
 	for level in $(LAYOUT_LEVELS); do \
-		$(call check_floorplan,$$level,build/$$level/place.def,flow/$$level.tcl) \
+		CHECK_REPORT=build/$$level/reports/utilization_place.rpt RUN_COMMIT="$(RUN_COMMIT)" \
+			$(call check_floorplan,$$level,build/$$level/place.def,flow/$$level.tcl) \
 			> build/$$level/logs/check_floorplan.log 2>&1 || failed="$$failed $$level"; \
 		grep -E "^(Checking|Die|PASS|FAIL|INFO|  |Floorplan check)" build/$$level/logs/check_floorplan.log; \
 	done; \
@@ -128,4 +129,6 @@ check-floorplan-bad:
 	@grep -E "^(PASS|FAIL|  )" build/slice/logs/check_floorplan_bad.log
 	@grep -q "^Floorplan check of slice: [0-9]* failed" build/slice/logs/check_floorplan_bad.log \
 		|| { echo "check-floorplan-bad: the check did not finish"; exit 1; }
+	@grep -q "^FAIL utilization:" build/slice/logs/check_floorplan_bad.log \
+		|| { echo "check-floorplan-bad: the utilization passed"; exit 1; }
 	@echo "check-floorplan-bad: the bad case failed as it must"

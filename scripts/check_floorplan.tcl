@@ -92,6 +92,15 @@ if {$utilization_target eq ""} {
     "$text, target $utilization_target% within $utilization_tolerance"
 }
 
+# Write the utilization where the README's table takes it
+if {[info exists ::env(CHECK_REPORT)]} {
+  set stamp [clock format [file mtime $def_file] -format "%Y-%m-%d %H:%M" -gmt 1]
+  set file [open $::env(CHECK_REPORT) w]
+  puts $file "run commit $::env(RUN_COMMIT), $def_file of $stamp"
+  puts $file "utilization $text"
+  close $file
+}
+
 # Find rows and macros in a keep-out
 lassign $MACRO_HALO halo_x halo_y
 judge halo_setting [expr {$halo_x >= $least_halo && $halo_y >= $least_halo}] \
