@@ -52,3 +52,70 @@ check-vt:
 
 check-vt-bad:
 	$(call measure_bad,check_vt,tests/cases/bad_clocking.def,slvt_share)
+
+# Flat timing inputs: each level's netlist and parasitics, written from its database unless the
+# backend's own are named
+FLAT_LEVEL ?= engine
+FLAT_CLOCK_TREE ?= $(if $(filter place,$(MEASURE_STAGE)),0,1)
+$(foreach level,$(LAYOUT_LEVELS),$(eval FLAT_NETLIST_$(level) ?= build/$(level)/flat/$(MEASURE_STAGE).v))
+$(foreach level,$(LAYOUT_LEVELS),$(eval FLAT_SPEF_$(level) ?= build/$(level)/flat/$(MEASURE_STAGE).spef))
+
+# The levels of a flat run, and where each level's parasitics go in it
+FLAT_PARTS_engine := slice dispatch engine
+FLAT_PARTS_slice := slice
+FLAT_PARTS_dispatch := dispatch
+FLAT_PATHS_slice := $(if $(filter engine,$(FLAT_LEVEL)),u_slice_0 u_slice_1 u_slice_2 u_slice_3,-)
+FLAT_PATHS_dispatch := $(if $(filter engine,$(FLAT_LEVEL)),u_dispatch,-)
+FLAT_PATHS_engine := -
+flat_env = FLAT_TOP=$(LAYOUT_CELL_$(FLAT_LEVEL)) FLAT_SDC=constraints/$(FLAT_LEVEL).sdc FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	FLAT_NETLISTS="$(foreach level,$(FLAT_PARTS_$(FLAT_LEVEL)),$(FLAT_NETLIST_$(level)))" \
+	FLAT_SPEFS="$(foreach level,$(FLAT_PARTS_$(FLAT_LEVEL)),$(foreach path,$(FLAT_PATHS_$(level)),$(path) $(FLAT_SPEF_$(level))))"
+
+# Run a flat script at both corners
+define flat_corners
+	@failed=""; \
+	for corner in slow fast; do \
+		echo "$(1) of $(FLAT_LEVEL) at the $$corner corner, $(MEASURE_STAGE) inputs"; \
+		$(call measure_run,$(FLAT_LEVEL),$(1),-,$(MEASURE_STAGE),$(1)_$${corner}_$(MEASURE_STAGE),$(flat_env) FLAT_CORNER=$$corner) \
+			|| failed="$$failed $$corner"; \
+		grep -E "^(PASS|FAIL|OPEN|NOTE|  |Report)" build/$(FLAT_LEVEL)/logs/$(1)_$${corner}_$(MEASURE_STAGE).log; \
+	done; \
+	test -z "$$failed" || { echo "$(1): failed at$$failed"; exit 1; }
+endef
+
+# A bad case for the flat scripts: a clock through 24 buffers and a data path through 48
+bad_timing_env = FLAT_TOP=hje_slice FLAT_SDC=tests/cases/bad_timing.sdc FLAT_CLOCK_TREE=1 \
+	FLAT_NETLISTS=tests/cases/bad_timing.v FLAT_SPEFS="" FLAT_CORNER=slow MEASURE_PENDING=/dev/null
+
+.PHONY: flat-inputs flat-timing flat-timing-bad check-clocks check-clocks-bad
+
+flat-inputs:
+	@for level in $(LAYOUT_LEVELS); do \
+		echo "flat inputs of $$level from $(call measure_db,$$level)"; \
+		$(call measure_run,$$level,flat_inputs,$(call measure_db,$$level),$(MEASURE_STAGE),flat_inputs_$(MEASURE_STAGE)) \
+			|| { tail -n 20 build/$$level/logs/flat_inputs_$(MEASURE_STAGE).log; exit 1; }; \
+	done
+
+flat-timing:
+	$(call flat_corners,flat_timing)
+
+flat-timing-bad:
+	@if $(call measure_run,slice,flat_timing,-,bad,flat_timing_bad,$(bad_timing_env)); then \
+		cat build/slice/logs/flat_timing_bad.log; echo "flat-timing-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -E "^(PASS|FAIL|OPEN)" build/slice/logs/flat_timing_bad.log || true
+	@grep -q "^FAIL flat_setup:" build/slice/logs/flat_timing_bad.log \
+		|| { tail -n 20 build/slice/logs/flat_timing_bad.log; echo "flat-timing-bad: the check did not finish"; exit 1; }
+	@echo "flat-timing-bad: the bad case failed as it must"
+
+check-clocks:
+	$(call flat_corners,check_clock_tree)
+
+check-clocks-bad:
+	@if $(call measure_run,slice,check_clock_tree,-,bad,check_clock_tree_bad,$(bad_timing_env)); then \
+		cat build/slice/logs/check_clock_tree_bad.log; echo "check-clocks-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -E "^(PASS|FAIL|OPEN)" build/slice/logs/check_clock_tree_bad.log || true
+	@grep -q "^FAIL partition_skew:" build/slice/logs/check_clock_tree_bad.log \
+		|| { tail -n 20 build/slice/logs/check_clock_tree_bad.log; echo "check-clocks-bad: the check did not finish"; exit 1; }
+	@echo "check-clocks-bad: the bad case failed as it must"
