@@ -42,6 +42,11 @@ synth_summary = grep -h "FLOW-040" $(1)
 # Simulation of one run, compiled on the spot: $(call sim_run,CACHE,FILELIST,TOP) followed by the plusargs
 sim_run = $(SIM) sim --threads 4 --timescale 1ns/1ps --cache $(1) -f $(2) --top $(3) --seed 1
 
+# Gate-level run of the bench that records the activity of one scope as SAIF, from a time in ps to
+# the end: $(call sim_activity,CACHE,FILELIST,TOP,SAIF,SCOPE,FROM_PS) followed by the plusargs
+sim_activity = $(SIM) sim --threads 4 --timescale 1ns/1ps -nospecify --cache $(1) -f $(2) --top $(3) --seed 1 \
+	--activity $(4) --activity-scope $(5) --activity-from $(6)
+
 # Testbench build in Verilator, as the sign-off command builds it
 VERILATOR_BUILD = $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal --output-groups 4 -j 4 \
 	-MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1'
