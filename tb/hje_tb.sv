@@ -119,6 +119,7 @@ module hje_tb;
 
   string test_name;
   int unsigned seed;
+  int unsigned idle_cycles;
   real period_ns;
   hje_model model;
   hje_random random;
@@ -144,6 +145,7 @@ module hje_tb;
   longint unsigned probe_tuples_taken;
   longint unsigned first_probe_cycle;
   longint unsigned last_probe_cycle;
+  realtime first_probe_time;
   longint unsigned probe_stall_cycles;
 
   // North sink state
@@ -287,6 +289,7 @@ module hje_tb;
     if (model.phase == PHASE_PROBE) begin
       if (probe_tuples_taken == 0) begin
         first_probe_cycle = cycle;
+        first_probe_time = $realtime;
       end
       probe_tuples_taken += full_lanes(beat.keep);
       last_probe_cycle = cycle;
@@ -911,6 +914,7 @@ module hje_tb;
     $display("probe stream: %0d tuples from cycle %0d to %0d, %0d cycles with s_axis_tready low",
              probe_tuples_taken, first_probe_cycle, last_probe_cycle, probe_stall_cycles);
     $display("FIGURE probe_tuples_per_cycle %.3f", rate);
+    $display("FIGURE probe_start_ns %.3f", first_probe_time);
     if (rate < 7.0) begin
       $display("note: the probe rate is below the bar of 7.0 tuples a cycle");
     end
@@ -1965,6 +1969,14 @@ module hje_tb;
         `CHECK_FAIL(("unknown test %s", test_name))
       end
     endcase
+
+    // Idle window for power, with the clocks running and no traffic
+    if ($value$plusargs("idle_cycles=%d", idle_cycles)) begin
+      watchdog_cycles = cycle + idle_cycles + 10;
+      $display("FIGURE idle_start_ns %.3f", $realtime);
+      repeat (idle_cycles) @(negedge clk);
+      $display("FIGURE idle_end_ns %.3f", $realtime);
+    end
     finish_run();
   end
 
