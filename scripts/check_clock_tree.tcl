@@ -88,7 +88,7 @@ dict for {owner arrivals} $core {
     puts [format "  %s: %d registers, %.1f to %.1f ps" $owner [llength $arrivals] [lindex $first 0] [lindex $last 0]]
     continue
   }
-  set entry [lmap pin [get_pins -quiet -of_objects [get_nets $owner/clk] -leaf -filter "direction == input"] {arrival $pin}]
+  set entry [lmap pin [get_pins -quiet -of_objects [get_nets $owner/clk] -filter "direction == input"] {arrival $pin}]
   if {[llength $entry] == 0} {
     error "nothing loads the clock pin of $owner"
   }
