@@ -119,3 +119,77 @@ check-clocks-bad:
 	@grep -q "^FAIL partition_skew:" build/slice/logs/check_clock_tree_bad.log \
 		|| { tail -n 20 build/slice/logs/check_clock_tree_bad.log; echo "check-clocks-bad: the check did not finish"; exit 1; }
 	@echo "check-clocks-bad: the bad case failed as it must"
+
+# Activity for power: the workload on every level's netlist at once, once recorded from the first
+# probe beat to the end of the run (full load) and once over an idle window added at its end
+POWER_DIR := build/power
+POWER_IDLE_CYCLES ?= 1000
+POWER_CLOCK_TREE ?= $(FLAT_CLOCK_TREE)
+POWER_SCOPES_slice := hje_tb/dut/u_slice_0 hje_tb/dut/u_slice_1 hje_tb/dut/u_slice_2 hje_tb/dut/u_slice_3
+POWER_SCOPES_dispatch := hje_tb/dut/u_dispatch
+POWER_SCOPES_engine := hje_tb/dut
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# The kit's cell models in all three flavours, with the primitives once and first, because the
+# simulator takes an unnamed instance only of a primitive that it has already read
+$(POWER_DIR)/cells/models.f:
+	@mkdir -p $(@D)
+	@sed -n '/^primitive/,/^endprimitive/p' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $(@D)/primitives.v
+	@for file in $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v; do \
+		for flavour in R L SL; do \
+			sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file \
+				> $(@D)/$${flavour}_$$(basename $$file); \
+		done; \
+	done
+	@cp $(CELL_MODELS)/empty.v $(@D)/physical.v
+	@ls $(@D)/primitives.v $(@D)/*_asap7sc7p5t_*.v $(@D)/physical.v > $@
+
+power-activity: $(POWER_DIR)/cells/models.f $(SIM_DIR)/verilator/Vhje_tb
+	@echo "window times of the workload from the testbench"
+	@$(SIM_DIR)/verilator/Vhje_tb +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) > $(POWER_DIR)/windows.log
+	@{ echo rtl/hje_pkg.sv; cat $<; ls sim/fake*.sv; \
+		$(foreach level,$(LAYOUT_LEVELS),echo $(FLAT_NETLIST_$(level));) \
+		echo tb/hje_model_pkg.sv; echo tb/hje_tb.sv; } > $(POWER_DIR)/gates_$(MEASURE_STAGE).f
+	@full=$$(awk '/^FIGURE probe_start_ns/ {printf "%d", $$3 * 1000}' $(POWER_DIR)/windows.log); \
+	idle=$$(awk '/^FIGURE idle_start_ns/ {printf "%d", $$3 * 1000}' $(POWER_DIR)/windows.log); \
+	test -n "$$full" -a -n "$$idle" || { echo "power-activity: no window in $(POWER_DIR)/windows.log"; exit 1; }; \
+	echo "gate-level workload of the $(MEASURE_STAGE) netlists, full load from $$full ps and idle from $$idle ps"; \
+	$(call sim_activity,$(POWER_DIR)/cache_$(MEASURE_STAGE),$(POWER_DIR)/gates_$(MEASURE_STAGE).f,hje_tb,\
+		$(POWER_DIR)/full_$(MEASURE_STAGE).saif,hje_tb.dut,$$full) +test=workload \
+		> $(POWER_DIR)/full_$(MEASURE_STAGE).log 2>&1 & \
+	$(call sim_activity,$(POWER_DIR)/cache_$(MEASURE_STAGE)_idle,$(POWER_DIR)/gates_$(MEASURE_STAGE).f,hje_tb,\
+		$(POWER_DIR)/idle_$(MEASURE_STAGE).saif,hje_tb.dut,$$idle) +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) \
+		> $(POWER_DIR)/idle_$(MEASURE_STAGE).log 2>&1; \
+	wait; \
+	for window in full idle; do \
+		log=$(POWER_DIR)/$${window}_$(MEASURE_STAGE).log; \
+		grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+			|| { tail -n 20 $$log; echo "power-activity: the $$window run failed on the netlists"; exit 1; }; \
+		echo "$$window run passed, activity in $(POWER_DIR)/$${window}_$(MEASURE_STAGE).saif"; \
+	done
+
+# Idle against full-load power of every level, partitions first
+power_env = POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) POWER_FULL_SAIF=$(POWER_DIR)/full_$(MEASURE_STAGE).saif \
+	POWER_IDLE_SAIF=$(POWER_DIR)/idle_$(MEASURE_STAGE).saif
+
+.PHONY: power-activity check-power check-power-bad
+check-power:
+	@failed=""; \
+	$(foreach level,$(LAYOUT_LEVELS),\
+		echo "check_power of $(level) on $(call measure_db,$(level))"; \
+		$(call measure_run,$(level),check_power,$(call measure_db,$(level)),$(MEASURE_STAGE),check_power_$(MEASURE_STAGE),\
+			$(power_env) POWER_SCOPES="$(POWER_SCOPES_$(level))") || failed="$$failed $(level)"; \
+		grep -E "^(PASS|FAIL|OPEN|NOTE|  |Report)" build/$(level)/logs/check_power_$(MEASURE_STAGE).log;) \
+	test -z "$$failed" || { echo "check_power: failed at$$failed"; exit 1; }
+
+# A bad case: an idle window in which the clock gate stays open, as busy as the full load
+check-power-bad:
+	@if $(call measure_run,slice,check_power,tests/cases/bad_clocking.def,bad,check_power_bad,\
+		MEASURE_PENDING=/dev/null POWER_CLOCK_TREE=0 POWER_FULL_SAIF=tests/cases/bad_power.saif \
+		POWER_IDLE_SAIF=tests/cases/bad_power.saif POWER_SCOPES=hje_tb/dut/u_slice_0); then \
+		cat build/slice/logs/check_power_bad.log; echo "check-power-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -E "^(PASS|FAIL|OPEN)" build/slice/logs/check_power_bad.log || true
+	@grep -q "^FAIL idle_power:" build/slice/logs/check_power_bad.log \
+		|| { tail -n 20 build/slice/logs/check_power_bad.log; echo "check-power-bad: the check did not finish"; exit 1; }
+	@echo "check-power-bad: the bad case failed as it must"
