@@ -144,9 +144,9 @@ $(POWER_DIR)/cells/models.f:
 	@cp $(CELL_MODELS)/empty.v $(@D)/physical.v
 	@ls $(@D)/primitives.v $(@D)/*_asap7sc7p5t_*.v $(@D)/physical.v > $@
 
-power-activity: $(POWER_DIR)/cells/models.f $(SIM_DIR)/verilator/Vhje_tb
+power-activity: $(POWER_DIR)/cells/models.f build/engine/sim/verilator/Vhje_tb
 	@echo "window times of the workload from the testbench"
-	@$(SIM_DIR)/verilator/Vhje_tb +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) > $(POWER_DIR)/windows.log
+	@build/engine/sim/verilator/Vhje_tb +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) > $(POWER_DIR)/windows.log
 	@{ echo rtl/hje_pkg.sv; cat $<; ls sim/fake*.sv; \
 		$(foreach level,$(LAYOUT_LEVELS),echo $(FLAT_NETLIST_$(level));) \
 		echo tb/hje_model_pkg.sv; echo tb/hje_tb.sv; } > $(POWER_DIR)/gates_$(MEASURE_STAGE).f
@@ -156,11 +156,10 @@ power-activity: $(POWER_DIR)/cells/models.f $(SIM_DIR)/verilator/Vhje_tb
 	echo "gate-level workload of the $(MEASURE_STAGE) netlists, full load from $$full ps and idle from $$idle ps"; \
 	$(call sim_activity,$(POWER_DIR)/cache_$(MEASURE_STAGE),$(POWER_DIR)/gates_$(MEASURE_STAGE).f,hje_tb,\
 		$(POWER_DIR)/full_$(MEASURE_STAGE).saif,hje_tb.dut,$$full) +test=workload \
-		> $(POWER_DIR)/full_$(MEASURE_STAGE).log 2>&1 & \
+		> $(POWER_DIR)/full_$(MEASURE_STAGE).log 2>&1; \
 	$(call sim_activity,$(POWER_DIR)/cache_$(MEASURE_STAGE)_idle,$(POWER_DIR)/gates_$(MEASURE_STAGE).f,hje_tb,\
 		$(POWER_DIR)/idle_$(MEASURE_STAGE).saif,hje_tb.dut,$$idle) +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) \
 		> $(POWER_DIR)/idle_$(MEASURE_STAGE).log 2>&1; \
-	wait; \
 	for window in full idle; do \
 		log=$(POWER_DIR)/$${window}_$(MEASURE_STAGE).log; \
 		grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
