@@ -44,9 +44,9 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set clocks [expr {$clock_tree ? "propagated clocks" : "ideal clocks"}]
-judge flat_setup [expr {$setup >= 0}] [format "worst setup slack %.2f ps, total %.2f ps, %s corner, %s" \
+judge flat_setup_$corner [expr {$setup >= 0}] [format "worst setup slack %.2f ps, total %.2f ps, %s corner, %s" \
   $setup $setup_total $corner $clocks]
-judge flat_hold [expr {$hold >= 0}] [format "worst hold slack %.2f ps, total %.2f ps, %s corner, %s" \
+judge flat_hold_$corner [expr {$hold >= 0}] [format "worst hold slack %.2f ps, total %.2f ps, %s corner, %s" \
   $hold $hold_total $corner $clocks]
 
 # Write the worst paths for the runs record
