@@ -104,7 +104,7 @@ flat-timing-bad:
 		cat build/slice/logs/flat_timing_bad.log; echo "flat-timing-bad: the bad case passed"; exit 1; \
 	fi
 	@grep -E "^(PASS|FAIL|OPEN)" build/slice/logs/flat_timing_bad.log || true
-	@grep -q "^FAIL flat_setup:" build/slice/logs/flat_timing_bad.log \
+	@grep -q "^FAIL flat_setup_slow:" build/slice/logs/flat_timing_bad.log \
 		|| { tail -n 20 build/slice/logs/flat_timing_bad.log; echo "flat-timing-bad: the check did not finish"; exit 1; }
 	@echo "flat-timing-bad: the bad case failed as it must"
 
