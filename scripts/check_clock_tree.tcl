@@ -17,7 +17,7 @@ foreach input [lsort -unique [concat $::env(FLAT_NETLISTS) [dict values $::env(F
   lappend lines "input $input of $stamp"
 }
 
-# An ideal clock has no insertion delay to measure
+# Stop where the clocks are ideal, with no tree to measure
 if {!$clock_tree} {
   judge clock_tree 0 "ideal clocks, so the inputs hold no clock tree to measure"
   lappend lines "clock_tree not measured, ideal clocks"
@@ -59,7 +59,7 @@ proc spread {arrivals} {
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
-# A partition on its own: its tree from its clock pin and its skew
+# Judge a partition on its own by its tree and its skew
 set core [gather clk]
 lassign [spread [concat {*}[dict values $core]]] earliest latest
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
@@ -71,7 +71,7 @@ if {$level ne "engine"} {
   lappend lines [format "partition_tree %.1f ps" [lindex $latest 0]] [format "partition_skew %.1f ps" $skew]
 }
 
-# The engine: insertion delay and skew over every register of clk
+# Judge the engine's insertion delay and skew over every register of clk
 if {$level eq "engine"} {
   judge insertion [expr {[lindex $latest 0] <= $most_insertion}] \
     [format "%.1f ps at %s, limit %.0f ps" {*}$latest $most_insertion]
@@ -80,7 +80,7 @@ if {$level eq "engine"} {
   lappend lines [format "insertion %.1f ps" [lindex $latest 0]] [format "skew %.1f ps across levels" $skew]
 }
 
-# Each partition instance: the engine's tree to its clock pin, its own tree and its own skew
+# Judge each partition instance by the engine's tree to its clock pin, its own tree and its skew
 dict for {owner arrivals} $core {
   lassign [spread $arrivals] first last
   set inside_skew [expr {[lindex $last 0] - [lindex $first 0]}]
@@ -102,7 +102,7 @@ dict for {owner arrivals} $core {
     $inside_skew $owner $entry $inside]
 }
 
-# Insertion delay through the divider
+# Judge the insertion delay through the divider
 if {[llength [get_clocks -quiet axil_clk]]} {
   lassign [spread [concat {*}[dict values [gather axil_clk]]]] first last
   judge divided_insertion [expr {[lindex $last 0] <= $most_divided}] \

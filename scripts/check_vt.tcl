@@ -8,7 +8,7 @@ puts "Counting the cells of $level by threshold voltage in $database"
 load_layout $database
 set block [ord::get_db_block]
 
-# Count the logic cells by flavour; taps, fill and decap are left out
+# Count the logic cells by flavour, taps, fill and decap aside
 set flavours {R 0 L 0 SL 0}
 set partitions {}
 foreach inst [$block getInsts] {

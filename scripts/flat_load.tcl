@@ -5,7 +5,7 @@ set corner $::env(FLAT_CORNER)
 set clock_tree $::env(FLAT_CLOCK_TREE)
 set_thread_count $::env(THREADS)
 
-# Read the corner's libraries; the macros have a typical view only
+# Read the corner's libraries, the macros' typical views among them
 set lib_dir $platform_dir/lib/NLDM
 set tag [dict get {slow SS fast FF} $corner]
 foreach vt {RVT LVT SLVT} {

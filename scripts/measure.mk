@@ -53,8 +53,8 @@ check-vt:
 check-vt-bad:
 	$(call measure_bad,check_vt,tests/cases/bad_clocking.def,slvt_share)
 
-# Flat timing inputs: each level's netlist and parasitics, written from its database unless the
-# backend's own are named
+# Each level's netlist and parasitics for flat timing, written from its database unless others
+# are named
 FLAT_LEVEL ?= engine
 FLAT_CLOCK_TREE ?= $(if $(filter place,$(MEASURE_STAGE)),0,1)
 $(foreach level,$(LAYOUT_LEVELS),$(eval FLAT_NETLIST_$(level) ?= build/$(level)/flat/$(MEASURE_STAGE).v))
@@ -83,7 +83,7 @@ define flat_corners
 	test -z "$$failed" || { echo "$(1): failed at$$failed"; exit 1; }
 endef
 
-# A bad case for the flat scripts: a clock through 24 buffers and a data path through 48
+# Bad case of the flat scripts, a clock through 24 buffers and a data path through 48
 bad_timing_env = FLAT_TOP=hje_slice FLAT_SDC=tests/cases/bad_timing.sdc FLAT_CLOCK_TREE=1 \
 	FLAT_NETLISTS=tests/cases/bad_timing.v FLAT_SPEFS="" FLAT_CORNER=slow MEASURE_PENDING=/dev/null
 
@@ -120,8 +120,8 @@ check-clocks-bad:
 		|| { tail -n 20 build/slice/logs/check_clock_tree_bad.log; echo "check-clocks-bad: the check did not finish"; exit 1; }
 	@echo "check-clocks-bad: the bad case failed as it must"
 
-# Activity for power: the workload on every level's netlist at once, once recorded from the first
-# probe beat to the end of the run (full load) and once over an idle window added at its end
+# Record the workload's activity on every level's netlist at once, from the first probe beat to the
+# end of the run (full load), and again over an idle window added at its end
 POWER_DIR := build/power
 POWER_IDLE_CYCLES ?= 1000
 POWER_CLOCK_TREE ?= $(FLAT_CLOCK_TREE)
@@ -181,7 +181,7 @@ check-power:
 		grep -E "^(PASS|FAIL|OPEN|NOTE|  |Report)" build/$(level)/logs/check_power_$(MEASURE_STAGE).log;) \
 	test -z "$$failed" || { echo "check_power: failed at$$failed"; exit 1; }
 
-# A bad case: an idle window in which the clock gate stays open, as busy as the full load
+# Bad case of an idle window in which the clock gate stays open, as busy as the full load
 check-power-bad:
 	@if $(call measure_run,slice,check_power,tests/cases/bad_clocking.def,bad,check_power_bad,\
 		MEASURE_PENDING=/dev/null POWER_CLOCK_TREE=0 POWER_FULL_SAIF=tests/cases/bad_power.saif \

@@ -6,7 +6,7 @@ if {![info exists ::env(FLOW_DIR)]} {
 source $::env(FLOW_DIR)/common.tcl
 set failures 0
 
-# Name the run: the commit of the scripts and the database that was read
+# Name the run by the commit of the scripts and the database read
 proc run_label {database} {
   if {![info exists ::env(RUN_COMMIT)] || $::env(RUN_COMMIT) eq ""} {
     error "RUN_COMMIT is not set, so the run can't be named"

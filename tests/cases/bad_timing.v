@@ -1,4 +1,5 @@
-// Bad clock tree and timing case: a clock through 24 buffers and a data path through 48
+// Bad clock tree and timing case
+// A clock through 24 buffers and a data path through 48
 module hje_slice (clk, in_data, out_data);
   input clk;
   input in_data;
