@@ -390,28 +390,30 @@ cycle ahead, so a unit wakes one cycle before its first valid input reaches its 
 Port registers and gate enables run on the free clock. Every enable is forced high while its domain's
 reset is asserted, because flops behind a closed gate would never see a synchronous reset. Every gate's
 test enable is ``scan_en``. At idle the root gates close, so the trunk below them stops, not only the
-leaves. At least 90% of the flops sit behind a clock gate, at each level and over the whole engine.
+leaves.
 
 Clock tree
 ~~~~~~~~~~
 
-The tree starts at the ``clk`` pin on the south edge, runs north through the channel between the slice
-columns, and enters each partition at its clock pin on the edge that faces the spine. The limits hold
-at the slow and the fast corner.
+The engine's tree runs from the ``clk`` pin at the south edge through the channels to the
+partitions' clock pins, the top's registers and the divider. Each partition's tree starts at its
+clock pin, where its root gate stands. The top tree is balanced with the insertion delay that each
+partition's timing view gives.
 
 .. list-table::
    :header-rows: 1
 
-   * - quantity
+   * - figure
      - limit
-   * - insertion delay, ``clk`` pin to any register
-     - 645 ps, of which at most 300 ps in the engine's tree to a partition's clock pin and 300 ps inside
-       the partition
-   * - insertion delay through the divider (``axil_clk`` registers)
-     - 765 ps
-   * - skew within a partition
+   * - insertion delay from the ``clk`` pin to a register
+     - 645 ps, or 765 ps through the divider
+   * - top tree, ``clk`` pin to a partition's clock pin
+     - 300 ps
+   * - inside a partition, its clock pin to a register
+     - 300 ps
+   * - skew between registers of one partition
      - 60 ps
-   * - skew across levels
+   * - skew between registers of different levels
      - 120 ps
 
 Floorplan
@@ -470,9 +472,10 @@ for the engine and 1% within a partition. Macros draw 3 mW per 256x64, 2 mW per 
 256x128. In the engine's drop analysis each slice and the dispatch draws its full power (macros at
 those figures plus its standard cells at the workload's activity), spread over its M5 straps.
 
-The accelerator card's idle budget sets two more limits. The standard cells of an idle engine, with
-its clocks running and no traffic, draw at most 15% of their power at full load. At most 28% of the
-standard cells are SLVT, at each level and over the whole engine.
+The accelerator card's idle budget sets three more limits. The standard cells of an idle engine, with
+its clocks running and no traffic, draw at most 15% of their power at full load. At least 90% of the
+flops sit behind a clock gate, and at most 28% of the standard cells are SLVT, at each level and over
+the whole engine.
 
 Timing budget
 -------------
