@@ -10,6 +10,9 @@ puts "Writing the netlist and parasitics of $level from $database"
 read_libraries
 load_layout $database
 read_constraints
+if {$::env(FLAT_CLOCK_TREE)} {
+  set_propagated_clock [all_clocks]
+}
 
 # Extract a routed database, and estimate from the placement before routing
 write_verilog $folder/$stage.v
