@@ -12,7 +12,7 @@ set partition_cells [expr {[info exists BLOCK_CELLS] ? [dict values $BLOCK_CELLS
 puts "Measuring the clock tree of $::env(FLAT_TOP) at the $corner corner"
 set report [report_path $level clock_tree_$corner]
 set lines [list "run commit $::env(RUN_COMMIT), $corner corner"]
-foreach input [lsort -unique [concat $::env(FLAT_NETLISTS) [dict values $::env(FLAT_SPEFS)]]] {
+foreach input [lsort -unique [concat $::env(FLAT_NETLISTS) [dict values [string map [list @corner@ $corner] $::env(FLAT_SPEFS)]]]] {
   set stamp [clock format [file mtime $input] -format "%Y-%m-%d %H:%M" -gmt 1]
   lappend lines "input $input of $stamp"
 }

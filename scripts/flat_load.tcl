@@ -26,8 +26,9 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
-# Read each level's parasitics, a partition's once for each of its instances
-foreach {path spef} $::env(FLAT_SPEFS) {
+# Read each level's parasitics, a partition's once for each of its instances. A file named with
+# @corner@ has one file for each corner.
+foreach {path spef} [string map [list @corner@ $corner] $::env(FLAT_SPEFS)] {
   if {![file exists $spef]} {
     error "no parasitics $spef"
   }

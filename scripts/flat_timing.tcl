@@ -52,7 +52,7 @@ judge flat_hold_$corner [expr {$hold >= 0}] [format "worst hold slack %.2f ps, t
 # Write the worst paths for the runs record
 set report [report_path $level flat_timing_$corner]
 set lines [list "run commit $::env(RUN_COMMIT), $corner corner, $clocks"]
-foreach input [lsort -unique [concat $::env(FLAT_NETLISTS) [dict values $::env(FLAT_SPEFS)]]] {
+foreach input [lsort -unique [concat $::env(FLAT_NETLISTS) [dict values [string map [list @corner@ $corner] $::env(FLAT_SPEFS)]]]] {
   set stamp [clock format [file mtime $input] -format "%Y-%m-%d %H:%M" -gmt 1]
   lappend lines "input $input of $stamp"
 }

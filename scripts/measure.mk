@@ -10,7 +10,7 @@ RUN_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --
 
 # Run one measurement script: $(call measure_run,LEVEL,SCRIPT,DATABASE,STAGE,LOG,EXTRA_ENV)
 measure_run = mkdir -p build/$(1)/logs && $(6) \
-	LEVEL=$(1) BUILD_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	LEVEL=$(1) BUILD_ROOT=$(MEASURE_ROOT) REPORT_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc RUN_COMMIT="$(RUN_COMMIT)" MEASURE_DB=$(3) \
 	MEASURE_STAGE=$(4) $(PNR) -exit -no_splash scripts/$(2).tcl > build/$(1)/logs/$(5).log 2>&1
 
@@ -92,7 +92,8 @@ bad_timing_env = FLAT_TOP=hje_slice FLAT_SDC=tests/cases/bad_timing.sdc FLAT_CLO
 flat-inputs:
 	@for level in $(LAYOUT_LEVELS); do \
 		echo "flat inputs of $$level from $(call measure_db,$$level)"; \
-		$(call measure_run,$$level,flat_inputs,$(call measure_db,$$level),$(MEASURE_STAGE),flat_inputs_$(MEASURE_STAGE)) \
+		$(call measure_run,$$level,flat_inputs,$(call measure_db,$$level),$(MEASURE_STAGE),flat_inputs_$(MEASURE_STAGE),\
+			FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE)) \
 			|| { tail -n 20 build/$$level/logs/flat_inputs_$(MEASURE_STAGE).log; exit 1; }; \
 	done
 
@@ -129,6 +130,8 @@ POWER_SCOPES_slice := hje_tb/dut/u_slice_0 hje_tb/dut/u_slice_1 hje_tb/dut/u_sli
 POWER_SCOPES_dispatch := hje_tb/dut/u_dispatch
 POWER_SCOPES_engine := hje_tb/dut
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+# Testbench built from the RTL of the netlists, which gives the windows' times
+POWER_BENCH ?= build/engine/sim/verilator/Vhje_tb
 
 # The kit's cell models in all three flavours, with the primitives once and first, because the
 # simulator takes an unnamed instance only of a primitive that it has already read
@@ -144,9 +147,9 @@ $(POWER_DIR)/cells/models.f:
 	@cp $(CELL_MODELS)/empty.v $(@D)/physical.v
 	@ls $(@D)/primitives.v $(@D)/*_asap7sc7p5t_*.v $(@D)/physical.v > $@
 
-power-activity: $(POWER_DIR)/cells/models.f build/engine/sim/verilator/Vhje_tb
-	@echo "window times of the workload from the testbench"
-	@build/engine/sim/verilator/Vhje_tb +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) > $(POWER_DIR)/windows.log
+power-activity: $(POWER_DIR)/cells/models.f $(POWER_BENCH)
+	@echo "window times of the workload from $(POWER_BENCH)"
+	@$(POWER_BENCH) +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) > $(POWER_DIR)/windows.log
 	@{ echo rtl/hje_pkg.sv; cat $<; ls sim/fake*.sv; \
 		$(foreach level,$(LAYOUT_LEVELS),echo $(FLAT_NETLIST_$(level));) \
 		echo tb/hje_model_pkg.sv; echo tb/hje_tb.sv; } > $(POWER_DIR)/gates_$(MEASURE_STAGE).f
@@ -160,11 +163,14 @@ power-activity: $(POWER_DIR)/cells/models.f build/engine/sim/verilator/Vhje_tb
 	$(call sim_activity,$(POWER_DIR)/cache_$(MEASURE_STAGE)_idle,$(POWER_DIR)/gates_$(MEASURE_STAGE).f,hje_tb,\
 		$(POWER_DIR)/idle_$(MEASURE_STAGE).saif,hje_tb.dut,$$idle) +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) \
 		> $(POWER_DIR)/idle_$(MEASURE_STAGE).log 2>&1; \
-	for window in full idle; do \
-		log=$(POWER_DIR)/$${window}_$(MEASURE_STAGE).log; \
+	for window in full:probe_start_ns idle:idle_start_ns; do \
+		log=$(POWER_DIR)/$${window%%:*}_$(MEASURE_STAGE).log; \
 		grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
-			|| { tail -n 20 $$log; echo "power-activity: the $$window run failed on the netlists"; exit 1; }; \
-		echo "$$window run passed, activity in $(POWER_DIR)/$${window}_$(MEASURE_STAGE).saif"; \
+			|| { tail -n 20 $$log; echo "power-activity: the $${window%%:*} run failed on the netlists"; exit 1; }; \
+		grep -q "^FIGURE $${window#*:} " $$log && \
+			test "$$(grep "^FIGURE $${window#*:} " $$log)" = "$$(grep "^FIGURE $${window#*:} " $(POWER_DIR)/windows.log)" \
+			|| { echo "power-activity: $${window#*:} differs between the netlists and $(POWER_BENCH)"; exit 1; }; \
+		echo "$${window%%:*} run passed, activity in $(POWER_DIR)/$${window%%:*}_$(MEASURE_STAGE).saif"; \
 	done
 
 # Idle against full-load power of every level, partitions first

@@ -59,7 +59,7 @@ proc judge {name passed text} {
 # Write the figures of a run where the README's table takes them, one report for each stage
 set stage $::env(MEASURE_STAGE)
 proc report_path {level name} {
-  return $::env(BUILD_ROOT)/$level/reports/${name}_$::stage.rpt
+  return $::env(REPORT_ROOT)/$level/reports/${name}_$::stage.rpt
 }
 
 proc write_report {path lines} {
