@@ -35,10 +35,16 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$routed} {
+set spef [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
+if {$spef ne ""} {
+  read_spef $spef
+  set parasitics "parasitics of $spef"
+} elseif {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set parasitics "extracted parasitics"
 } else {
   estimate_parasitics -placement
+  set parasitics "estimated parasitics"
 }
 
 # Write the simulator's activity of the nets in a scope as the activity of their pins. The simulator
@@ -155,7 +161,7 @@ proc annotated_share {} {
 # Read each instance's activity at full load and at idle
 set lines [list "run [run_label $database]" \
   "activity $::env(POWER_FULL_SAIF) (full load) and $::env(POWER_IDLE_SAIF) (idle)" \
-  "typical corner, [expr {$clock_tree ? {propagated clocks} : {ideal clocks}}], [expr {$routed ? {extracted} : {estimated}}] parasitics"]
+  "typical corner, [expr {$clock_tree ? {propagated clocks} : {ideal clocks}}], $parasitics"]
 set full_total 0.0
 set idle_total 0.0
 foreach scope $::env(POWER_SCOPES) {

@@ -135,7 +135,7 @@ POWER_BENCH ?= build/engine/sim/verilator/Vhje_tb
 
 # The kit's cell models in all three flavours, with the primitives once and first, because the
 # simulator takes an unnamed instance only of a primitive that it has already read
-$(POWER_DIR)/cells/models.f:
+$(POWER_DIR)/cells/models.f: scripts/measure.mk
 	@mkdir -p $(@D)
 	@sed -n '/^primitive/,/^endprimitive/p' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $(@D)/primitives.v
 	@for file in $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v; do \
@@ -144,7 +144,7 @@ $(POWER_DIR)/cells/models.f:
 				> $(@D)/$${flavour}_$$(basename $$file); \
 		done; \
 	done
-	@cp $(CELL_MODELS)/empty.v $(@D)/physical.v
+	@for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS)/empty.v; done > $(@D)/physical.v
 	@ls $(@D)/primitives.v $(@D)/*_asap7sc7p5t_*.v $(@D)/physical.v > $@
 
 power-activity: $(POWER_DIR)/cells/models.f $(POWER_BENCH)
@@ -173,7 +173,8 @@ power-activity: $(POWER_DIR)/cells/models.f $(POWER_BENCH)
 		echo "$${window%%:*} run passed, activity in $(POWER_DIR)/$${window%%:*}_$(MEASURE_STAGE).saif"; \
 	done
 
-# Idle against full-load power of every level, partitions first
+# Idle against full-load power of every level, partitions first, with the parasitics of
+# POWER_SPEF_LEVEL where it is named
 power_env = POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) POWER_FULL_SAIF=$(POWER_DIR)/full_$(MEASURE_STAGE).saif \
 	POWER_IDLE_SAIF=$(POWER_DIR)/idle_$(MEASURE_STAGE).saif
 
@@ -183,7 +184,8 @@ check-power:
 	$(foreach level,$(LAYOUT_LEVELS),\
 		echo "check_power of $(level) on $(call measure_db,$(level))"; \
 		$(call measure_run,$(level),check_power,$(call measure_db,$(level)),$(MEASURE_STAGE),check_power_$(MEASURE_STAGE),\
-			$(power_env) POWER_SCOPES="$(POWER_SCOPES_$(level))") || failed="$$failed $(level)"; \
+			$(power_env) POWER_SCOPES="$(POWER_SCOPES_$(level))" POWER_SPEF=$(POWER_SPEF_$(level))) \
+			|| failed="$$failed $(level)"; \
 		grep -E "^(PASS|FAIL|OPEN|NOTE|  |Report)" build/$(level)/logs/check_power_$(MEASURE_STAGE).log;) \
 	test -z "$$failed" || { echo "check_power: failed at$$failed"; exit 1; }
 
