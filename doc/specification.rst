@@ -513,6 +513,11 @@ for the engine and 1% within a partition. Macros draw 3 mW per 256x64, 2 mW per 
 256x128. In the engine's drop analysis each slice and the dispatch draws its full power (macros at
 those figures plus its standard cells at the workload's activity), spread over its M5 straps.
 
+The accelerator card's idle budget sets three more limits. The standard cells of an idle engine, with
+its clocks running and no traffic, draw at most 15% of their power at full load. At least 90% of the
+flops sit behind a clock gate, and at most 28% of the standard cells are SLVT, at each level and over
+the whole engine.
+
 Timing budget
 -------------
 

@@ -1,0 +1,202 @@
+# Measurements
+
+# The database of each level, the placed one unless another stage or build folder is named
+MEASURE_STAGE ?= place
+MEASURE_ROOT ?= build
+measure_db = $(MEASURE_ROOT)/$(1)/$(MEASURE_STAGE).odb
+
+# The commit that names each run, marked where the checkout holds changes
+RUN_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- 2>/dev/null || echo " with changes")
+
+# Run one measurement script: $(call measure_run,LEVEL,SCRIPT,DATABASE,STAGE,LOG,EXTRA_ENV)
+measure_run = mkdir -p build/$(1)/logs && $(6) \
+	LEVEL=$(1) BUILD_ROOT=$(MEASURE_ROOT) REPORT_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc RUN_COMMIT="$(RUN_COMMIT)" MEASURE_DB=$(3) \
+	MEASURE_STAGE=$(4) $(PNR) -exit -no_splash scripts/$(2).tcl > build/$(1)/logs/$(5).log 2>&1
+
+# Run a script on every level, partitions first, and print its verdicts
+define measure_levels
+	@failed=""; \
+	for level in $(LAYOUT_LEVELS); do \
+		echo "$(1) of $$level on $(call measure_db,$$level)"; \
+		$(call measure_run,$$level,$(1),$(call measure_db,$$level),$(MEASURE_STAGE),$(1)_$(MEASURE_STAGE)) \
+			|| failed="$$failed $$level"; \
+		grep -E "^(PASS|FAIL|OPEN|NOTE|  |Report)" build/$$level/logs/$(1)_$(MEASURE_STAGE).log; \
+	done; \
+	test -z "$$failed" || { echo "$(1): failed at$$failed"; exit 1; }
+endef
+
+# Run a script on a bad case, which must fail on the named figure. A crash also exits non-zero, so
+# only the script's own verdict counts as the expected failure.
+define measure_bad
+	@if $(call measure_run,slice,$(1),$(2),bad,$(1)_bad,MEASURE_PENDING=/dev/null); then \
+		cat build/slice/logs/$(1)_bad.log; echo "$(1): the bad case passed"; exit 1; \
+	fi
+	@grep -E "^(PASS|FAIL|OPEN)" build/slice/logs/$(1)_bad.log || true
+	@grep -q "^FAIL $(3):" build/slice/logs/$(1)_bad.log \
+		|| { tail -n 20 build/slice/logs/$(1)_bad.log; echo "$(1): the check did not finish"; exit 1; }
+	@echo "$(1): the bad case failed as it must"
+endef
+
+.PHONY: check-gating check-gating-bad check-vt check-vt-bad
+
+# Gated flops and SLVT share
+check-gating:
+	$(call measure_levels,check_gating)
+
+check-gating-bad:
+	$(call measure_bad,check_gating,tests/cases/bad_clocking.def,gated_flops)
+
+check-vt:
+	$(call measure_levels,check_vt)
+
+check-vt-bad:
+	$(call measure_bad,check_vt,tests/cases/bad_clocking.def,slvt_share)
+
+# Each level's netlist and parasitics for flat timing, written from its database unless others
+# are named
+FLAT_LEVEL ?= engine
+FLAT_CLOCK_TREE ?= $(if $(filter place,$(MEASURE_STAGE)),0,1)
+$(foreach level,$(LAYOUT_LEVELS),$(eval FLAT_NETLIST_$(level) ?= build/$(level)/flat/$(MEASURE_STAGE).v))
+$(foreach level,$(LAYOUT_LEVELS),$(eval FLAT_SPEF_$(level) ?= build/$(level)/flat/$(MEASURE_STAGE).spef))
+
+# The levels of a flat run, and where each level's parasitics go in it
+FLAT_PARTS_engine := slice dispatch engine
+FLAT_PARTS_slice := slice
+FLAT_PARTS_dispatch := dispatch
+FLAT_PATHS_slice := $(if $(filter engine,$(FLAT_LEVEL)),u_slice_0 u_slice_1 u_slice_2 u_slice_3,-)
+FLAT_PATHS_dispatch := $(if $(filter engine,$(FLAT_LEVEL)),u_dispatch,-)
+FLAT_PATHS_engine := -
+flat_env = FLAT_TOP=$(LAYOUT_CELL_$(FLAT_LEVEL)) FLAT_SDC=constraints/$(FLAT_LEVEL).sdc FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	FLAT_NETLISTS="$(foreach level,$(FLAT_PARTS_$(FLAT_LEVEL)),$(FLAT_NETLIST_$(level)))" \
+	FLAT_SPEFS="$(foreach level,$(FLAT_PARTS_$(FLAT_LEVEL)),$(foreach path,$(FLAT_PATHS_$(level)),$(path) $(FLAT_SPEF_$(level))))"
+
+# Run a flat script at both corners
+define flat_corners
+	@failed=""; \
+	for corner in slow fast; do \
+		echo "$(1) of $(FLAT_LEVEL) at the $$corner corner, $(MEASURE_STAGE) inputs"; \
+		$(call measure_run,$(FLAT_LEVEL),$(1),-,$(MEASURE_STAGE),$(1)_$${corner}_$(MEASURE_STAGE),$(flat_env) FLAT_CORNER=$$corner) \
+			|| failed="$$failed $$corner"; \
+		grep -E "^(PASS|FAIL|OPEN|NOTE|  |Report)" build/$(FLAT_LEVEL)/logs/$(1)_$${corner}_$(MEASURE_STAGE).log; \
+	done; \
+	test -z "$$failed" || { echo "$(1): failed at$$failed"; exit 1; }
+endef
+
+# Bad case of the flat scripts, a clock through 24 buffers and a data path through 48
+bad_timing_env = FLAT_TOP=hje_slice FLAT_SDC=tests/cases/bad_timing.sdc FLAT_CLOCK_TREE=1 \
+	FLAT_NETLISTS=tests/cases/bad_timing.v FLAT_SPEFS="" FLAT_CORNER=slow MEASURE_PENDING=/dev/null
+
+.PHONY: flat-inputs flat-timing flat-timing-bad check-clocks check-clocks-bad
+
+flat-inputs:
+	@for level in $(LAYOUT_LEVELS); do \
+		echo "flat inputs of $$level from $(call measure_db,$$level)"; \
+		$(call measure_run,$$level,flat_inputs,$(call measure_db,$$level),$(MEASURE_STAGE),flat_inputs_$(MEASURE_STAGE),\
+			FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE)) \
+			|| { tail -n 20 build/$$level/logs/flat_inputs_$(MEASURE_STAGE).log; exit 1; }; \
+	done
+
+flat-timing:
+	$(call flat_corners,flat_timing)
+
+flat-timing-bad:
+	@if $(call measure_run,slice,flat_timing,-,bad,flat_timing_bad,$(bad_timing_env)); then \
+		cat build/slice/logs/flat_timing_bad.log; echo "flat-timing-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -E "^(PASS|FAIL|OPEN)" build/slice/logs/flat_timing_bad.log || true
+	@grep -q "^FAIL flat_setup_slow:" build/slice/logs/flat_timing_bad.log \
+		|| { tail -n 20 build/slice/logs/flat_timing_bad.log; echo "flat-timing-bad: the check did not finish"; exit 1; }
+	@echo "flat-timing-bad: the bad case failed as it must"
+
+check-clocks:
+	$(call flat_corners,check_clock_tree)
+
+check-clocks-bad:
+	@if $(call measure_run,slice,check_clock_tree,-,bad,check_clock_tree_bad,$(bad_timing_env)); then \
+		cat build/slice/logs/check_clock_tree_bad.log; echo "check-clocks-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -E "^(PASS|FAIL|OPEN)" build/slice/logs/check_clock_tree_bad.log || true
+	@grep -q "^FAIL partition_skew:" build/slice/logs/check_clock_tree_bad.log \
+		|| { tail -n 20 build/slice/logs/check_clock_tree_bad.log; echo "check-clocks-bad: the check did not finish"; exit 1; }
+	@echo "check-clocks-bad: the bad case failed as it must"
+
+# Record the workload's activity on every level's netlist at once, from the first probe beat to the
+# end of the run (full load), and again over an idle window added at its end
+POWER_DIR := build/power
+POWER_IDLE_CYCLES ?= 1000
+POWER_CLOCK_TREE ?= $(FLAT_CLOCK_TREE)
+POWER_SCOPES_slice := hje_tb/dut/u_slice_0 hje_tb/dut/u_slice_1 hje_tb/dut/u_slice_2 hje_tb/dut/u_slice_3
+POWER_SCOPES_dispatch := hje_tb/dut/u_dispatch
+POWER_SCOPES_engine := hje_tb/dut
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+# Testbench built from the RTL of the netlists, which gives the windows' times
+POWER_BENCH ?= build/engine/sim/verilator/Vhje_tb
+
+# The kit's cell models in all three flavours, with the primitives once and first, because the
+# simulator takes an unnamed instance only of a primitive that it has already read
+$(POWER_DIR)/cells/models.f: scripts/measure.mk
+	@mkdir -p $(@D)
+	@sed -n '/^primitive/,/^endprimitive/p' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $(@D)/primitives.v
+	@for file in $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v; do \
+		for flavour in R L SL; do \
+			sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file \
+				> $(@D)/$${flavour}_$$(basename $$file); \
+		done; \
+	done
+	@for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS)/empty.v; done > $(@D)/physical.v
+	@ls $(@D)/primitives.v $(@D)/*_asap7sc7p5t_*.v $(@D)/physical.v > $@
+
+power-activity: $(POWER_DIR)/cells/models.f $(POWER_BENCH)
+	@echo "window times of the workload from $(POWER_BENCH)"
+	@$(POWER_BENCH) +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) > $(POWER_DIR)/windows.log
+	@{ echo rtl/hje_pkg.sv; cat $<; ls sim/fake*.sv; \
+		$(foreach level,$(LAYOUT_LEVELS),echo $(FLAT_NETLIST_$(level));) \
+		echo tb/hje_model_pkg.sv; echo tb/hje_tb.sv; } > $(POWER_DIR)/gates_$(MEASURE_STAGE).f
+	@full=$$(awk '/^FIGURE probe_start_ns/ {printf "%d", $$3 * 1000}' $(POWER_DIR)/windows.log); \
+	idle=$$(awk '/^FIGURE idle_start_ns/ {printf "%d", $$3 * 1000}' $(POWER_DIR)/windows.log); \
+	test -n "$$full" -a -n "$$idle" || { echo "power-activity: no window in $(POWER_DIR)/windows.log"; exit 1; }; \
+	echo "gate-level workload of the $(MEASURE_STAGE) netlists, full load from $$full ps and idle from $$idle ps"; \
+	$(call sim_activity,$(POWER_DIR)/cache_$(MEASURE_STAGE),$(POWER_DIR)/gates_$(MEASURE_STAGE).f,hje_tb,\
+		$(POWER_DIR)/full_$(MEASURE_STAGE).saif,hje_tb.dut,$$full) +test=workload \
+		> $(POWER_DIR)/full_$(MEASURE_STAGE).log 2>&1; \
+	$(call sim_activity,$(POWER_DIR)/cache_$(MEASURE_STAGE)_idle,$(POWER_DIR)/gates_$(MEASURE_STAGE).f,hje_tb,\
+		$(POWER_DIR)/idle_$(MEASURE_STAGE).saif,hje_tb.dut,$$idle) +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) \
+		> $(POWER_DIR)/idle_$(MEASURE_STAGE).log 2>&1; \
+	for window in full:probe_start_ns idle:idle_start_ns; do \
+		log=$(POWER_DIR)/$${window%%:*}_$(MEASURE_STAGE).log; \
+		grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
+			|| { tail -n 20 $$log; echo "power-activity: the $${window%%:*} run failed on the netlists"; exit 1; }; \
+		grep -q "^FIGURE $${window#*:} " $$log && \
+			test "$$(grep "^FIGURE $${window#*:} " $$log)" = "$$(grep "^FIGURE $${window#*:} " $(POWER_DIR)/windows.log)" \
+			|| { echo "power-activity: $${window#*:} differs between the netlists and $(POWER_BENCH)"; exit 1; }; \
+		echo "$${window%%:*} run passed, activity in $(POWER_DIR)/$${window%%:*}_$(MEASURE_STAGE).saif"; \
+	done
+
+# Idle against full-load power of every level, partitions first, with the parasitics of
+# POWER_SPEF_LEVEL where it is named
+power_env = POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) POWER_FULL_SAIF=$(POWER_DIR)/full_$(MEASURE_STAGE).saif \
+	POWER_IDLE_SAIF=$(POWER_DIR)/idle_$(MEASURE_STAGE).saif
+
+.PHONY: power-activity check-power check-power-bad
+check-power:
+	@failed=""; \
+	$(foreach level,$(LAYOUT_LEVELS),\
+		echo "check_power of $(level) on $(call measure_db,$(level))"; \
+		$(call measure_run,$(level),check_power,$(call measure_db,$(level)),$(MEASURE_STAGE),check_power_$(MEASURE_STAGE),\
+			$(power_env) POWER_SCOPES="$(POWER_SCOPES_$(level))" POWER_SPEF=$(POWER_SPEF_$(level))) \
+			|| failed="$$failed $(level)"; \
+		grep -E "^(PASS|FAIL|OPEN|NOTE|  |Report)" build/$(level)/logs/check_power_$(MEASURE_STAGE).log;) \
+	test -z "$$failed" || { echo "check_power: failed at$$failed"; exit 1; }
+
+# Bad case of an idle window in which the clock gate stays open, as busy as the full load
+check-power-bad:
+	@if $(call measure_run,slice,check_power,tests/cases/bad_clocking.def,bad,check_power_bad,\
+		MEASURE_PENDING=/dev/null POWER_CLOCK_TREE=0 POWER_FULL_SAIF=tests/cases/bad_power.saif \
+		POWER_IDLE_SAIF=tests/cases/bad_power.saif POWER_SCOPES=hje_tb/dut/u_slice_0); then \
+		cat build/slice/logs/check_power_bad.log; echo "check-power-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -E "^(PASS|FAIL|OPEN)" build/slice/logs/check_power_bad.log || true
+	@grep -q "^FAIL idle_power:" build/slice/logs/check_power_bad.log \
+		|| { tail -n 20 build/slice/logs/check_power_bad.log; echo "check-power-bad: the check did not finish"; exit 1; }
+	@echo "check-power-bad: the bad case failed as it must"

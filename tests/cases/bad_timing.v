@@ -1,0 +1,87 @@
+// Bad clock tree and timing case
+// A clock through 24 buffers and a data path through 48
+module hje_slice (clk, in_data, out_data);
+  input clk;
+  input in_data;
+  output out_data;
+
+  wire clock_1, clock_2, clock_3, clock_4, clock_5, clock_6, clock_7, clock_8, clock_9, clock_10, clock_11, clock_12, clock_13, clock_14, clock_15, clock_16, clock_17, clock_18, clock_19, clock_20, clock_21, clock_22, clock_23, clock_24;
+  wire data_0, data_1, data_2, data_3, data_4, data_5, data_6, data_7, data_8, data_9, data_10, data_11, data_12, data_13, data_14, data_15, data_16, data_17, data_18, data_19, data_20, data_21, data_22, data_23, data_24, data_25, data_26, data_27, data_28, data_29, data_30, data_31, data_32, data_33, data_34, data_35, data_36, data_37, data_38, data_39, data_40, data_41, data_42, data_43, data_44, data_45, data_46, data_47, data_48;
+
+  BUFx2_ASAP7_75t_R clock_buffer_1 (.A(clk), .Y(clock_1));
+  BUFx2_ASAP7_75t_R clock_buffer_2 (.A(clock_1), .Y(clock_2));
+  BUFx2_ASAP7_75t_R clock_buffer_3 (.A(clock_2), .Y(clock_3));
+  BUFx2_ASAP7_75t_R clock_buffer_4 (.A(clock_3), .Y(clock_4));
+  BUFx2_ASAP7_75t_R clock_buffer_5 (.A(clock_4), .Y(clock_5));
+  BUFx2_ASAP7_75t_R clock_buffer_6 (.A(clock_5), .Y(clock_6));
+  BUFx2_ASAP7_75t_R clock_buffer_7 (.A(clock_6), .Y(clock_7));
+  BUFx2_ASAP7_75t_R clock_buffer_8 (.A(clock_7), .Y(clock_8));
+  BUFx2_ASAP7_75t_R clock_buffer_9 (.A(clock_8), .Y(clock_9));
+  BUFx2_ASAP7_75t_R clock_buffer_10 (.A(clock_9), .Y(clock_10));
+  BUFx2_ASAP7_75t_R clock_buffer_11 (.A(clock_10), .Y(clock_11));
+  BUFx2_ASAP7_75t_R clock_buffer_12 (.A(clock_11), .Y(clock_12));
+  BUFx2_ASAP7_75t_R clock_buffer_13 (.A(clock_12), .Y(clock_13));
+  BUFx2_ASAP7_75t_R clock_buffer_14 (.A(clock_13), .Y(clock_14));
+  BUFx2_ASAP7_75t_R clock_buffer_15 (.A(clock_14), .Y(clock_15));
+  BUFx2_ASAP7_75t_R clock_buffer_16 (.A(clock_15), .Y(clock_16));
+  BUFx2_ASAP7_75t_R clock_buffer_17 (.A(clock_16), .Y(clock_17));
+  BUFx2_ASAP7_75t_R clock_buffer_18 (.A(clock_17), .Y(clock_18));
+  BUFx2_ASAP7_75t_R clock_buffer_19 (.A(clock_18), .Y(clock_19));
+  BUFx2_ASAP7_75t_R clock_buffer_20 (.A(clock_19), .Y(clock_20));
+  BUFx2_ASAP7_75t_R clock_buffer_21 (.A(clock_20), .Y(clock_21));
+  BUFx2_ASAP7_75t_R clock_buffer_22 (.A(clock_21), .Y(clock_22));
+  BUFx2_ASAP7_75t_R clock_buffer_23 (.A(clock_22), .Y(clock_23));
+  BUFx2_ASAP7_75t_R clock_buffer_24 (.A(clock_23), .Y(clock_24));
+
+  DFFHQNx1_ASAP7_75t_R early_q (.CLK(clk), .D(in_data), .QN(data_0));
+  BUFx2_ASAP7_75t_R data_buffer_1 (.A(data_0), .Y(data_1));
+  BUFx2_ASAP7_75t_R data_buffer_2 (.A(data_1), .Y(data_2));
+  BUFx2_ASAP7_75t_R data_buffer_3 (.A(data_2), .Y(data_3));
+  BUFx2_ASAP7_75t_R data_buffer_4 (.A(data_3), .Y(data_4));
+  BUFx2_ASAP7_75t_R data_buffer_5 (.A(data_4), .Y(data_5));
+  BUFx2_ASAP7_75t_R data_buffer_6 (.A(data_5), .Y(data_6));
+  BUFx2_ASAP7_75t_R data_buffer_7 (.A(data_6), .Y(data_7));
+  BUFx2_ASAP7_75t_R data_buffer_8 (.A(data_7), .Y(data_8));
+  BUFx2_ASAP7_75t_R data_buffer_9 (.A(data_8), .Y(data_9));
+  BUFx2_ASAP7_75t_R data_buffer_10 (.A(data_9), .Y(data_10));
+  BUFx2_ASAP7_75t_R data_buffer_11 (.A(data_10), .Y(data_11));
+  BUFx2_ASAP7_75t_R data_buffer_12 (.A(data_11), .Y(data_12));
+  BUFx2_ASAP7_75t_R data_buffer_13 (.A(data_12), .Y(data_13));
+  BUFx2_ASAP7_75t_R data_buffer_14 (.A(data_13), .Y(data_14));
+  BUFx2_ASAP7_75t_R data_buffer_15 (.A(data_14), .Y(data_15));
+  BUFx2_ASAP7_75t_R data_buffer_16 (.A(data_15), .Y(data_16));
+  BUFx2_ASAP7_75t_R data_buffer_17 (.A(data_16), .Y(data_17));
+  BUFx2_ASAP7_75t_R data_buffer_18 (.A(data_17), .Y(data_18));
+  BUFx2_ASAP7_75t_R data_buffer_19 (.A(data_18), .Y(data_19));
+  BUFx2_ASAP7_75t_R data_buffer_20 (.A(data_19), .Y(data_20));
+  BUFx2_ASAP7_75t_R data_buffer_21 (.A(data_20), .Y(data_21));
+  BUFx2_ASAP7_75t_R data_buffer_22 (.A(data_21), .Y(data_22));
+  BUFx2_ASAP7_75t_R data_buffer_23 (.A(data_22), .Y(data_23));
+  BUFx2_ASAP7_75t_R data_buffer_24 (.A(data_23), .Y(data_24));
+  BUFx2_ASAP7_75t_R data_buffer_25 (.A(data_24), .Y(data_25));
+  BUFx2_ASAP7_75t_R data_buffer_26 (.A(data_25), .Y(data_26));
+  BUFx2_ASAP7_75t_R data_buffer_27 (.A(data_26), .Y(data_27));
+  BUFx2_ASAP7_75t_R data_buffer_28 (.A(data_27), .Y(data_28));
+  BUFx2_ASAP7_75t_R data_buffer_29 (.A(data_28), .Y(data_29));
+  BUFx2_ASAP7_75t_R data_buffer_30 (.A(data_29), .Y(data_30));
+  BUFx2_ASAP7_75t_R data_buffer_31 (.A(data_30), .Y(data_31));
+  BUFx2_ASAP7_75t_R data_buffer_32 (.A(data_31), .Y(data_32));
+  BUFx2_ASAP7_75t_R data_buffer_33 (.A(data_32), .Y(data_33));
+  BUFx2_ASAP7_75t_R data_buffer_34 (.A(data_33), .Y(data_34));
+  BUFx2_ASAP7_75t_R data_buffer_35 (.A(data_34), .Y(data_35));
+  BUFx2_ASAP7_75t_R data_buffer_36 (.A(data_35), .Y(data_36));
+  BUFx2_ASAP7_75t_R data_buffer_37 (.A(data_36), .Y(data_37));
+  BUFx2_ASAP7_75t_R data_buffer_38 (.A(data_37), .Y(data_38));
+  BUFx2_ASAP7_75t_R data_buffer_39 (.A(data_38), .Y(data_39));
+  BUFx2_ASAP7_75t_R data_buffer_40 (.A(data_39), .Y(data_40));
+  BUFx2_ASAP7_75t_R data_buffer_41 (.A(data_40), .Y(data_41));
+  BUFx2_ASAP7_75t_R data_buffer_42 (.A(data_41), .Y(data_42));
+  BUFx2_ASAP7_75t_R data_buffer_43 (.A(data_42), .Y(data_43));
+  BUFx2_ASAP7_75t_R data_buffer_44 (.A(data_43), .Y(data_44));
+  BUFx2_ASAP7_75t_R data_buffer_45 (.A(data_44), .Y(data_45));
+  BUFx2_ASAP7_75t_R data_buffer_46 (.A(data_45), .Y(data_46));
+  BUFx2_ASAP7_75t_R data_buffer_47 (.A(data_46), .Y(data_47));
+  BUFx2_ASAP7_75t_R data_buffer_48 (.A(data_47), .Y(data_48));
+  DFFHQNx1_ASAP7_75t_R late_q (.CLK(clock_24), .D(data_48), .QN(out_data));
+
+endmodule
