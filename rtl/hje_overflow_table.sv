@@ -43,7 +43,7 @@ module hje_overflow_table
   logic gated_clk;
   logic busy;
 
-  // Capture requests on the free clock
+  // Capture the requests, with their valid flags on the free clock
   logic [S-1:0]              port_valid;
   logic [REQUEST_BITS-1:0]   port_request [S];
 
@@ -55,16 +55,44 @@ module hje_overflow_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < S; b++) begin
-      port_request[b] <= {ovf_row[32*b +: 32], ovf_key[32*b +: 32], ovf_slot[SLOT_BITS*b +: 8]};
+  // Load each port's request register through a gate that its arriving request opens
+  for (genvar b = 0; b < S; b++) begin : g_port
+    logic                    port_clk;
+    logic [REQUEST_BITS-1:0] request;
+
+    clock_gate u_port_gate (
+      .clk(clk),
+      .enable(ovf_valid[b]),
+      .test_enable(scan_en),
+      .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      request <= {ovf_row[32*b +: 32], ovf_key[32*b +: 32], ovf_slot[SLOT_BITS*b +: 8]};
     end
+
+    assign port_request[b] = request;
   end
 
   // Queue each sub-bank
   logic [S-1:0]            queue_valid;
   logic [REQUEST_BITS-1:0] queue_head [S];
   logic [S-1:0]            queue_pop;
+
+`ifndef SYNTHESIS
+  // Check only once a reset has been seen, since the state before it is arbitrary
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
 
   for (genvar b = 0; b < S; b++) begin : g_queue
     logic [$clog2(OVERFLOW_SLOTS+1)-1:0] fill_level;
@@ -84,8 +112,10 @@ module hje_overflow_table
     );
 
     // Check the credit bound
-    queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    queue_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       fill_level <= $bits(fill_level)'(OVERFLOW_SLOTS));
+`endif
   end
 
   // Walk the clear phase

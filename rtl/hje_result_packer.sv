@@ -35,7 +35,7 @@ module hje_result_packer
   logic gated_clk;
   logic busy;
 
-  // Capture slice results on the free clock
+  // Capture the slice results, with their valid flags on the free clock
   logic [S-1:0] port_valid;
   logic [63:0]  port_data [S];
 
@@ -47,16 +47,44 @@ module hje_result_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < S; b++) begin
-      port_data[b] <= res_data[64*b +: 64];
+  // Load each port's data register through a gate that its arriving result opens
+  for (genvar b = 0; b < S; b++) begin : g_port
+    logic        port_clk;
+    logic [63:0] data;
+
+    clock_gate u_port_gate (
+      .clk(clk),
+      .enable(res_valid[b]),
+      .test_enable(scan_en),
+      .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      data <= res_data[64*b +: 64];
     end
+
+    assign port_data[b] = data;
   end
 
   // Queue each source
   logic [SOURCES-1:0] source_valid;
   logic [63:0]        source_data [SOURCES];
   logic [SOURCES-1:0] source_pop;
+
+`ifndef SYNTHESIS
+  // Check only once a reset has been seen, since the state before it is arbitrary
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
 
   for (genvar b = 0; b < S; b++) begin : g_queue
     logic [$clog2(RESULT_SLOTS+1)-1:0] fill_level;
@@ -76,8 +104,10 @@ module hje_result_packer
     );
 
     // Check the credit bound
-    queue_bound : assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    queue_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       fill_level <= $bits(fill_level)'(RESULT_SLOTS));
+`endif
   end
 
   logic [$clog2(OVERFLOW_DEPTH+1)-1:0] overflow_fill;
