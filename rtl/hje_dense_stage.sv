@@ -210,9 +210,24 @@ module hje_dense_stage (
     written_select <= write_select;
   end
 
+`ifndef SYNTHESIS
+  // Check only once a reset has been seen, since the state before it is arbitrary
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar macro = 0; macro < 8; macro++) begin : g_landing
-    place_lands_on_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    place_lands_on_empty: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       (written && written_select[macro]) |-> (read_data[macro][63:32] == EMPTY_ROW));
   end
+`endif
 
 endmodule

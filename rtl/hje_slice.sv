@@ -184,10 +184,25 @@ module hje_slice #(
   assign scan_out = '0;
 
   // Probe latency, input port register to result port register, without contention
+`ifndef SYNTHESIS
+  // Check only once a reset has been seen, since the state before it is arbitrary
+  logic checks_on;
+
+  initial begin
+    checks_on = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   for (genvar bank = 0; bank < SUB_BANKS; bank++) begin : g_latency
-    probe_latency: assert property (@(posedge clk) disable iff (!reset_n)
+    probe_latency: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
       $past(in_valid_q[bank] && (phase == PHASE_PROBE) && bank_uncontended[bank], 6)
       |-> (res_valid[bank] || res_retire[bank]));
   end
+`endif
 
 endmodule
