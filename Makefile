@@ -205,6 +205,28 @@ sim-reset-bad: tests/cases/drop_reset.py tb/reset_x_tb.sv
 		|| { echo "sim-reset-bad: the run did not end with s_axil_bvalid alone failing"; exit 1; }
 	@echo "sim-reset-bad: the bad case failed as it must"
 
+# Whole sign-off: every level to GDS, the sign-off command on each level in turn, recorded in
+# runs/signoff.csv, and the project's own scripts on the routed levels. It runs outside CI, and every
+# step runs even where one before it failed.
+SIGNOFF_MEASURES := check-floorplan check-scan check-slack check-route equiv scan-shift-slice scan-shift-dispatch \
+	scan-shift-engine sim-reset sim-reset-netlist check-gating check-vt flat-inputs flat-timing check-clocks \
+	power-activity check-power
+
+# The dispatch is larger than the sign-off command fits at full parallelism on this machine
+SIGNOFF_JOBS_dispatch := -j 4
+
+.PHONY: signoff
+signoff:
+	@$(MAKE) gds-slice gds-dispatch views gds-engine
+	@failed=""; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --record $(SIGNOFF_JOBS_$(level)) \
+		--out $(BUILD)/signoff/$(level) | tail -n 1 || failed="$$failed signoff-$(level)";) \
+	for target in $(SIGNOFF_MEASURES); do \
+		$(MAKE) MEASURE_STAGE=final $$target > $(BUILD)/signoff-$$target.log 2>&1 || failed="$$failed $$target"; \
+		echo "$$target: $$(tail -n 1 $(BUILD)/signoff-$$target.log)"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }
+
 # Sign-off checks that need only the sources
 signoff-bench:
 	@for level in $(LEVELS); do \
