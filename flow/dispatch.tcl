@@ -15,6 +15,8 @@ set CORE_MARGIN {2.16 2.16 1.08 1.08}
 set PLACE_SITE asap7sc7p5t
 # Narrower than the first estimate, so that the spine keeps room for the engine's own logic
 set CORE_WIDTH 140.4
+# Outline fixed at RTL freeze, from the utilization target and the netlist of that commit
+set CORE_HEIGHT 246.24
 
 # Macro placement
 set MACRO_HALO {1.08 1.08}

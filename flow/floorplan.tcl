@@ -44,6 +44,9 @@ foreach lib [$db getLibs] {
 }
 if {[info exists OUTLINE_TCL]} {
   source $OUTLINE_TCL
+} elseif {[info exists CORE_HEIGHT]} {
+  set core_width $CORE_WIDTH
+  set core_height $CORE_HEIGHT
 } else {
   set core_area [expr {$placed_area / ($CORE_UTILIZATION / 100.0) + $macro_area}]
   set core_width $CORE_WIDTH

@@ -14,6 +14,8 @@ set PLACEMENT_GROWTH 1.05
 set CORE_MARGIN {2.16 2.16 1.08 1.08}
 set PLACE_SITE asap7sc7p5t
 set CORE_WIDTH 95.04
+# Outline fixed at RTL freeze, from the utilization target and the netlist of that commit
+set CORE_HEIGHT 228.96
 set DENSE_CHANNEL 13.932
 set PORT_DEPTH 10.8
 

@@ -49,3 +49,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 142.559
+max = 142.561
+
+[[goal]]
+figure = "die_height_um"
+min = 250.559
+max = 250.561

@@ -84,3 +84,14 @@ reason = "the register file raises command_valid only for a CONTROL write of 1, 
 module = "hje_overflow_table"
 text = ["default: state <= IDLE;"]
 reason = "the state register is reset to IDLE and loaded only with the ten named states, so codes 10 to 15 never occur"
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 249.155
+max = 249.157
+
+[[goal]]
+figure = "die_height_um"
+min = 775.439
+max = 775.441

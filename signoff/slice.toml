@@ -56,3 +56,14 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 module = "hje_sub_bank"
 text = ["default: issue = 1'b0;"]
 reason = "a sub-bank holds tuples only in mark, place and probe. The sequencer leaves each of these phases only once every tuple has retired, and in a core reset the queues are held empty and the slice's input valid falls no later than its copy of the phase leaves the stream phase"
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 97.199
+max = 97.201
+
+[[goal]]
+figure = "die_height_um"
+min = 233.279
+max = 233.281
