@@ -500,7 +500,39 @@ lie in the west 90%. North and south pins stay in the west 90% of the width.
 
 Utilization is standard-cell area, taps included, over core area less macro area, on the placed
 database before the clock tree. The targets are 62% in the slice and 60% in the dispatch. The
-outlines follow from the first synthesis and are recorded in the runs record.
+outlines were fixed at RTL freeze from these targets, the partitions' at the width that their macro
+columns and the spine set, and the engine's from its floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um2)
+     - core (um)
+     - core area (um2)
+     - placed utilization
+   * - slice
+     - 97.2 x 233.28
+     - 22,674.8
+     - 95.04 x 228.96
+     - 21,760.4
+     - 61.1%
+   * - dispatch
+     - 142.56 x 250.56
+     - 35,719.8
+     - 140.4 x 246.24
+     - 34,572.1
+     - 60.1%
+   * - engine
+     - 249.156 x 775.44
+     - 193,205.5
+     - 244.836 x 771.12
+     - 188,797.9
+     - 20.0% of the area that the partitions and the overflow table leave
+
+The engine's channels between blocks are 10.8 um wide, and its north and south pins lie within
+0.02 to 0.88 of its width, inside the west 90%.
 
 Power and routing
 -----------------
