@@ -420,14 +420,13 @@ module hje_tb;
         core_reset_edges = 0;
       end
 
-      // Allow the reset pipeline two edges, then expect both shut
-      if (core_reset_edges >= 3 && check_axil_clock) begin
-        if (s_axis_tready !== 1'b0) begin
-          `CHECK_FAIL(("s_axis_tready not low during the core reset, cycle %0d", cycle))
-        end
-        if (m_axis_tvalid !== 1'b0) begin
-          `CHECK_FAIL(("m_axis_tvalid not low during the core reset, cycle %0d", cycle))
-        end
+      // Allow the reset pipeline three rising edges to s_axis_tready and four to m_axis_tvalid, and
+      // one falling edge more for where rst_n fell in the cycle, then expect each shut
+      if (core_reset_edges >= 4 && check_axil_clock && s_axis_tready !== 1'b0) begin
+        `CHECK_FAIL(("s_axis_tready not low during the core reset, cycle %0d", cycle))
+      end
+      if (core_reset_edges >= 5 && check_axil_clock && m_axis_tvalid !== 1'b0) begin
+        `CHECK_FAIL(("m_axis_tvalid not low during the core reset, cycle %0d", cycle))
       end
 
       // Check that the scan outputs stay at zero in operation, whatever the scan inputs do
