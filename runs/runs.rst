@@ -185,9 +185,9 @@ ps, a path that is false while ``scan_en`` is low but that the timer still timed
 func and capture mode, and the worst paths are then the known ones of the dispatch's hash lanes and
 the engine's north stage.
 
-synthesis and the choice of SUB_BANKS, and Reference model check. Measurements of the placed levels
-gives the figures of the project's own measurement scripts (gated flops, SLVT share, idle power, flat
-timing and the clock tree) on the placed databases.
+Measurements of the placed levels gives the figures of the project's own measurement scripts (gated
+flops, SLVT share, idle power, flat timing and the clock tree) on the placed databases, and
+Measurements of the routed levels on the routed ones.
 
 The dispatch's worst path is the same in rounds 4 and the CI run (the final add of a hash lane into
 the routing register), but its slack moved from -34.20 to -104.89 ps between two placements of the
