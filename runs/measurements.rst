@@ -108,8 +108,9 @@ The three placed netlists were linked under ``hje_engine`` with estimated parasi
      - -71.15
 
 At the slow corner the 20 worst endpoints of ``clk`` are the north output stage's registers, the miss
-that ``engine_placed_slack`` already names. The 714 ps bound from ``rst_n`` to the divider's reset
-synchronizer is missed by 50.04 ps at the slow corner and 3.09 ps at the fast one:
+that ``engine_placed_slack`` already names. The recovery check of the divider's reset synchronizer,
+whose asynchronous reset comes from ``rst_n``, is missed by 50.04 ps at the slow corner and 3.09 ps at
+the fast one:
 
 .. code-block:: text
 
@@ -126,17 +127,12 @@ has its row in ``signoff/pending`` (``engine_flat_setup_slow``, ``engine_flat_se
 Clock tree
 ----------
 
-With ideal clocks the check reports the tree as missing (``engine_clock_tree``). To try the script,
-trees were built with the tree builder's defaults in a scratch copy of each placed database, outside
-the project's flow, and timed flat with estimated parasitics. At the slow corner the insertion delay
-was 866.7 ps and the skew across levels 356.3 ps. The engine's tree reached the partitions' clock pins
-after 310 to 505 ps, and their own trees took 362 ps (slice) and 422 ps (dispatch), while the skew
-within every partition stayed under 42 ps. Those trees are no result of the project, but they show that the default settings
-will not meet the limits.
+With ideal clocks the check reports the tree as missing (``engine_clock_tree``). The layout work's
+trees are measured in Measurements of the clock tree and routed levels.
 
 Not checked
 -----------
 
 The idle power check is not in CI, because its two gate-level runs take about 15 minutes on 4
-threads. Clock tree, flat timing and idle power are all still to be run on databases with a clock
-tree, and on the routed databases with extracted parasitics.
+threads. The clock tree, flat timing and idle power of databases with a tree and with extracted
+parasitics are in Measurements of the clock tree and routed levels.

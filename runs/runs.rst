@@ -113,7 +113,8 @@ the same figures.
 The records behind the rows are Placed timing of the trial netlist (every placement round), First
 synthesis and the choice of SUB_BANKS, and Reference model check. Measurements of the placed levels
 gives the figures of the project's own measurement scripts (gated flops, SLVT share, idle power, flat
-timing and the clock tree) on the placed databases.
+timing and the clock tree) on the placed databases, and Measurements of the clock tree and routed
+levels gives them on copies of the layout work's databases.
 
 The dispatch's worst path is the same in rounds 4 and the CI run (the final add of a hash lane into
 the routing register), but its slack moved from -34.20 to -104.89 ps between two placements of the
