@@ -1,8 +1,8 @@
 Measurements of the placed levels
 =================================
 
-The project's own measurement scripts (see the layout flow guide, section Measurements) were first run
-at commit 345da23 on the placed databases of every level. Those databases were built by ``make`` at
+The project's own measurement scripts (see Coriander-HJE layout flow, section Measurements) were first
+run at commit 345da23 on the placed databases of every level. Those databases were built by ``make`` at
 commit c360b8f, whose flow and netlists are those of the CI run of 20657da: the same placed cells, the
 same utilization and the same placed slack (0.00, -104.89 and -515.85 ps). The activity for power comes
 from ``make power-activity`` at commit 363ff93, on netlists written from the same databases. Placement
