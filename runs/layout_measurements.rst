@@ -3,12 +3,13 @@ Measurements of the clock tree and routed levels
 
 The measurement scripts of commit 7b22338 were run on copies of the layout work's databases, taken
 while its flow was still changing them: the clock tree databases of the slice (17:21), the dispatch
-(17:24) and the engine (17:35), and the routed databases of the slice (17:39), the dispatch (17:42)
-and the engine (17:53). They come from the layout flow of commits adf5937 to 54bd90a, with the RTL of
-2466dc2, which adds the north lanes and splits the hash add over two stages. The copies stand in
-``build/layout_snapshot/``, so that every figure here comes from the same files. At the clock tree
-stage the parasitics are estimated from the placement. The routed levels bring their own extracted
-parasitics.
+(17:24) and the engine (17:35), and the routed databases of the slice (17:39), the dispatch (17:42) and
+the engine (17:53). All of them come from the RTL of 2466dc2, which adds the north lanes, splits the
+hash add over two stages and keeps 48 scan chains. The record Clock trees, routing and GDS reports the
+same routed levels from the layout of commit 54bd90a, and some of these copies were built shortly
+before that commit. The copies were kept in ``build/layout_snapshot/``, so that every figure here comes
+from the same files. At the clock tree stage the parasitics are estimated from the placement, and the
+routed levels bring their own extracted parasitics.
 
 That RTL starts the probe stream two cycles later than the RTL of the placed levels, so the power
 windows came from a Verilator build of the same testbench on that RTL (``POWER_BENCH``). Both
