@@ -187,7 +187,7 @@ the engine's north stage.
 
 Measurements of the placed levels gives the figures of the project's own measurement scripts (gated
 flops, SLVT share, idle power, flat timing and the clock tree) on the placed databases, and
-Measurements of the routed levels on the routed ones.
+Measurements of the clock tree and routed levels gives them on copies of earlier routed databases.
 
 The dispatch's worst path is the same in rounds 4 and the CI run (the final add of a hash lane into
 the routing register), but its slack moved from -34.20 to -104.89 ps between two placements of the
