@@ -60,3 +60,9 @@ max = 142.561
 figure = "die_height_um"
 min = 250.559
 max = 250.561
+
+# Inputs that the design reads in part
+[[allow]]
+what = "unread_input"
+names = ["cfg_salt[0]"]
+reason = "bit 0 of the salt is always taken as 1, so the multiplier is odd, and the port keeps the register's full width"
