@@ -79,21 +79,6 @@ module hje_overflow_table
   logic [REQUEST_BITS-1:0] queue_head [S];
   logic [S-1:0]            queue_pop;
 
-`ifndef SYNTHESIS
-  // Check only once a reset has been seen, since the state before it is arbitrary
-  logic checks_on;
-
-  initial begin
-    checks_on = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
-
   for (genvar b = 0; b < S; b++) begin : g_queue
     logic [$clog2(OVERFLOW_SLOTS+1)-1:0] fill_level;
 
@@ -111,8 +96,20 @@ module hje_overflow_table
       .count(fill_level)
     );
 
-    // Check the credit bound
+    // Check the credit bound once a reset has been seen, since the state before it is arbitrary
 `ifndef SYNTHESIS
+    logic checks_on;
+
+    initial begin
+      checks_on = 1'b0;
+    end
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     queue_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       fill_level <= $bits(fill_level)'(OVERFLOW_SLOTS));
 `endif

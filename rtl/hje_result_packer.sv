@@ -71,21 +71,6 @@ module hje_result_packer
   logic [63:0]        source_data [SOURCES];
   logic [SOURCES-1:0] source_pop;
 
-`ifndef SYNTHESIS
-  // Check only once a reset has been seen, since the state before it is arbitrary
-  logic checks_on;
-
-  initial begin
-    checks_on = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
-
   for (genvar b = 0; b < S; b++) begin : g_queue
     logic [$clog2(RESULT_SLOTS+1)-1:0] fill_level;
 
@@ -103,8 +88,20 @@ module hje_result_packer
       .count(fill_level)
     );
 
-    // Check the credit bound
+    // Check the credit bound once a reset has been seen, since the state before it is arbitrary
 `ifndef SYNTHESIS
+    logic checks_on;
+
+    initial begin
+      checks_on = 1'b0;
+    end
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        checks_on <= 1'b1;
+      end
+    end
+
     queue_bound : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       fill_level <= $bits(fill_level)'(RESULT_SLOTS));
 `endif
