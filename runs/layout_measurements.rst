@@ -171,3 +171,24 @@ Not checked
 The engine's routed database of 17:38 had six shorts, and the extraction refused it, so its routed
 figures come from the next one (17:53). The layout work rebuilt the slice again after the copies were
 taken, so these figures belong to the copies and not to the databases that stand there now.
+
+Routed build of 1355c74
+-----------------------
+
+The gated flop and SLVT share checks were run again with ``MEASURE_STAGE=final`` on the local routed
+build of 1355c74 (52 scan chains, the flow with the clock tree and routing stages), before d9e0589
+put the engine's 1,088 port registers behind clock gates:
+
+.. code-block:: text
+
+    PASS gated_flops: 94.4% of 8207 flops behind a clock gate (slice)
+    PASS gated_flops: 94.4% of 21349 flops behind a clock gate (dispatch)
+    OPEN gated_flops: 88.2% of 15910 flops behind a clock gate, target at least 90.0% (engine)
+    PASS gated_flops_all: 93.0% of 70087 flops in the whole engine (5 partitions)
+    PASS slvt_share: 8.5% of 38686 cells SLVT (slice)
+    PASS slvt_share: 8.8% of 150201 cells SLVT (dispatch)
+    PASS slvt_share: 15.6% of 93877 cells SLVT (engine)
+    PASS slvt_share_all: 10.3% of 398822 cells in the whole engine (5 partitions) SLVT
+
+The 1,088 registers are 6.8% of the engine's own flops, so the RTL of d9e0589 should reach about 95%;
+that has not been measured on a routed layout yet.
