@@ -273,3 +273,9 @@ check-gds-bad:
 		|| { cat build/ci/gds_bad.log; echo "check-gds-bad: the merge did not find the missing cell"; exit 1; }
 	@grep "^GDS merge: .* \(has no GDS\|stays empty\)" build/ci/gds_bad.log
 	@echo "check-gds-bad: the bad case failed as it must"
+
+# The README's picture: the routed engine, scaled down
+.PHONY: readme-picture
+readme-picture: build/engine/final.png
+	@convert $< -resize 260x doc/layout_engine.png
+	@echo "wrote doc/layout_engine.png from $<"
