@@ -95,3 +95,14 @@ max = 249.157
 figure = "die_height_um"
 min = 775.439
 max = 775.441
+
+# Ports that the register file reads in part or drives constant
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the two low address bits select nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every access completes with OKAY, as the interface guide states, so both responses are constant"
