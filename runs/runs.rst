@@ -161,6 +161,45 @@ aside.
      - 0
      - 92,794
      - 12,859.5
+   * - CI run of ed7046d
+     - slice
+     - GDS
+     - 0.00
+     - 0.00
+     - +10.72
+     - 8
+     - 0
+     - 38,998
+     - 5,746.2
+   * - CI run of ed7046d
+     - dispatch
+     - GDS
+     - 0.00
+     - 0.00
+     - +1.15
+     - 3,225
+     - 1
+     - 144,517
+     - 21,061.3
+   * - CI run of ed7046d
+     - engine
+     - GDS
+     - -39.95
+     - -165.31
+     - -77.12
+     - 733
+     - 0
+     - 84,817
+     - 12,087.2
+
+
+The rows of the CI run of ed7046d count cells and area at placement, before the clock tree, with the
+52 stitched scan chains and the RTL frozen at 62ef350 (the commits between change only simulation
+code, sign-off settings and documents). Its synthesis gave 32,214 cells for the slice, 119,709 for
+the dispatch and 50,416 for the engine's own logic, 298,981 in all, and its placement 385,326 cells,
+four slices included. The engine's misses are all the recovery and removal of its reset
+synchronizers, and the dispatch's one violation is a corner spacing on M1; the record Whole sign-off
+runs gives the sign-off runs that followed.
 
 In the CI run of 6354dae synthesis gave 32,214 cells for the slice, 116,882 for the dispatch and
 45,864 for the engine's own logic, 291,602 in all. Placement added taps, port buffers and the
