@@ -264,12 +264,13 @@ slice 0 its worst path, and the dispatch at -2.25 ps (TNS -2.25 ps), within the 
 level. The two negative figures stand in ``signoff/pending`` until the clock tree stage's repair.
 
 The routing stages then changed the slice's outline (wider dense columns, so that abutting macros
-keep their spacing) and the engine's port buffering. With them the engine placed at -74.29 ps: a
-counter in the spine to its copy beside the register file, 250 um south, and the sequencer's phase
-copies to slice 1 (-48.71 ps), all single wires. The clock tree and global route stages repair these,
-and the routed engine misses only at its reset synchronizers and the slices' credits (Clock trees,
-routing and GDS). The engine's placed slack therefore stays open above the -36 ps target in the
-final flow.
+keep their spacing), and d9e0589 put the engine's port registers behind clock gates. A local run in
+between placed the engine at -74.29 ps, on single wires such as a counter to its copy beside the
+register file, which shows how far the figure moves with placement. The CI run of ed7046d, with the
+frozen RTL and the whole flow, placed the slice at 0.00 ps, the dispatch at 0.00 ps and the engine
+at -33.86 ps (a counter to its copy, 250 um), within the target at every level. The clock tree and
+global route stages repair these paths, and the routed engine misses only at its reset
+synchronizers (Whole sign-off runs, and the runs table).
 
 Figures
 -------
@@ -282,13 +283,13 @@ Figures
      - last round WNS / TNS (ps)
    * - slice
      - -64.10 / -1,087.73
-     - 0.00 / 0.00 (with scan chains)
+     - 0.00 / 0.00 (CI run of ed7046d)
    * - dispatch
      - -126.85 / -11,868.13
-     - -2.25 / -2.25 (with scan chains); -10.53 / -17.26 without placement repair (74fc0fb)
+     - 0.00 / 0.00 (CI run of ed7046d); -10.53 / -17.26 without placement repair (74fc0fb)
    * - engine
      - -962.64 / -393,238.87
-     - -33.96 / -77.93 (with scan chains); -109.27 / -933.61 before them (84eaa95)
+     - -33.86 (CI run of ed7046d); -109.27 / -933.61 before the scan chains (84eaa95)
 
 Not checked here
 ----------------
