@@ -62,6 +62,13 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift", "capture"]
 reason = "test_mode passes the raw resets around the synchronizers, so that the tester drives them as data"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_dispatch.scan_in", "u_slice_*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan_in is read only in shift mode: in func and capture scan_en is 0, so no scan flop takes its scan input, which the equivalence check proves, and the constraints cut its setup there"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
