@@ -62,6 +62,13 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift", "capture"]
 reason = "test_mode passes the raw resets around the synchronizers, so that the tester drives them as data"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_dispatch.scan_in", "u_slice_*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan_in is read only in shift mode: in func and capture scan_en is 0, so no scan flop takes its scan input, which the equivalence check proves, and the constraints cut its setup there"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
@@ -95,3 +102,14 @@ max = 249.157
 figure = "die_height_um"
 min = 775.439
 max = 775.441
+
+# Ports that the register file reads in part or drives constant
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the two low address bits select nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every access completes with OKAY, as the interface guide states, so both responses are constant"
