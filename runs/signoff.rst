@@ -63,3 +63,44 @@ Bit 0 of the salt is always taken as 1, so the port's bit 0 is never read. It is
 dispatch's configuration with that reason (1ce813f). The rest of the dispatch's checks have not run
 whole; the slack and electrical checks ran on the layout work's earlier routed dispatch
 (Clock trees, routing and GDS).
+
+Engine
+------
+
+The whole run of the engine read the layout of the CI run of ed7046d, copied into the build folder,
+with the configuration and RTL of 62ef350, on six cores. The verdict lines up to the point at which
+this record was written, 31 minutes in:
+
+.. code-block:: text
+
+    FAIL  structure    4 of 6 items passed
+            fail constant_output: s_axil_bresp[0], s_axil_bresp[1], s_axil_rresp[0], s_axil_rresp[1]
+            fail unread_input: s_axil_araddr[0], s_axil_araddr[1], s_axil_awaddr[0], s_axil_awaddr[1]
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    FAIL  crossings    4 of 6 items passed
+            fail unlisted/func: 40 crossings with no [[crossing]] entry: scan_in[23] (asynchronous) to
+            u_slice_3.scan_in[5] (clk)
+    PASS  equiv        6 of 6 items passed
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 52 ports meet logic with no buffer or pad between: scan_out[0], ...
+    FAIL  slack        57 of 72 items passed
+            fail recovery/func/SS: -0.023721 ns, rst_n to u_divider_reset.stage_2$_DFF_PP0_/RESETN
+            fail removal/func/SS: -0.11323 ns, rst_n to u_core_reset.stage_1$_DFF_PN0_/RESETN
+    PASS  bench        15 of 15 items passed
+    PASS  rtl          6 of 6 items passed
+    FAIL  lvs          1 of 3 items passed
+            fail gds/cells: 4 cells differ between the GDS and the database: u_slice_2 (hje_slice) is
+            not at its place in the GDS, u_slice_3 (hje_slice) is not at its place in the GDS, ...
+    PASS  macros       15 of 15 items passed
+
+The register file's two low address bits and its OKAY responses are by design: every register is a
+word at a word-aligned address, and the interface guide gives OKAY for every access. Both are now
+allowed with their reasons (a1dc301). The scan inputs became asynchronous in the crossing check once
+the constraints cut their setup outside shift mode; they are now listed as a crossing of test mode
+(the commit after a1dc301). The 52 scan outputs leave their gates with no port buffer, since the
+clock tree stage buffers only ports that switch in func mode; that is not mended yet. Every slack
+miss is the recovery or removal of a reset synchronizer, at every corner, as in the flow's own
+reports. The two mirrored slices stand elsewhere in the merged GDS than in the database, so the GDS
+merge misplaces blocks in MX and LVS could not trace the connections; the cause has not been found.
+The checks after ``macros`` had not reported when this was written.
