@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 -include flow/layout.mk
+-include scripts/measure.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -76,9 +77,9 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 		|| { tail -20 $(@D)/synth.log; exit 1; }
 	@$(call synth_summary,$(@D)/synth.log)
 
-# Equivalence of each level's latest netlist with its RTL, which is the placed netlist with its scan
-# chains once the layout has written one
-$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(firstword $(wildcard $(BUILD)/$(level)/place.v) $(BUILD)/$(level)/synth.v)))
+# Equivalence of each level's last netlist with its RTL: the routed netlist, with its scan chains, clock
+# trees and repairs
+$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/final.v))
 
 equiv: $(addprefix equiv-,$(LEVELS))
 
@@ -130,9 +131,9 @@ CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CEL
 MACRO_MODELS := $(wildcard sim/fake*.sv)
 
 # Latest netlist of each level, with those of the partitions under the engine
-GATE_NETLIST_slice ?= $(BUILD)/slice/place.v
-GATE_NETLIST_dispatch ?= $(BUILD)/dispatch/place.v
-GATE_NETLIST_engine ?= $(BUILD)/engine/place.v
+GATE_NETLIST_slice ?= $(BUILD)/slice/final.v
+GATE_NETLIST_dispatch ?= $(BUILD)/dispatch/final.v
+GATE_NETLIST_engine ?= $(BUILD)/engine/final.v
 gate_netlists = $(GATE_NETLIST_$(1)) $(if $(filter engine,$(1)),$(GATE_NETLIST_slice) $(GATE_NETLIST_dispatch))
 
 # Write the file list of a gate-level run: $(call gate_files,FOLDER,NETLISTS,TESTBENCH)
@@ -204,6 +205,28 @@ sim-reset-bad: tests/cases/drop_reset.py tb/reset_x_tb.sv
 		|| { echo "sim-reset-bad: the run did not end with s_axil_bvalid alone failing"; exit 1; }
 	@echo "sim-reset-bad: the bad case failed as it must"
 
+# Whole sign-off: every level to GDS, the sign-off command on each level in turn, recorded in
+# runs/signoff.csv, and the project's own scripts on the routed levels. It runs outside CI, and every
+# step runs even where one before it failed.
+SIGNOFF_MEASURES := check-floorplan check-scan check-slack check-route equiv scan-shift-slice scan-shift-dispatch \
+	scan-shift-engine sim-reset sim-reset-netlist check-gating check-vt flat-inputs flat-timing check-clocks \
+	power-activity check-power
+
+# The dispatch is larger than the sign-off command fits at full parallelism on this machine
+SIGNOFF_JOBS_dispatch := -j 4
+
+.PHONY: signoff
+signoff:
+	@$(MAKE) gds-slice gds-dispatch views gds-engine
+	@failed=""; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --record $(SIGNOFF_JOBS_$(level)) \
+		--out $(BUILD)/signoff/$(level) | tail -n 1 || failed="$$failed signoff-$(level)";) \
+	for target in $(SIGNOFF_MEASURES); do \
+		$(MAKE) MEASURE_STAGE=final $$target > $(BUILD)/signoff-$$target.log 2>&1 || failed="$$failed $$target"; \
+		echo "$$target: $$(tail -n 1 $(BUILD)/signoff-$$target.log)"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }
+
 # Sign-off checks that need only the sources
 signoff-bench:
 	@for level in $(LEVELS); do \
@@ -230,6 +253,23 @@ check-slack-bad:
 		|| { cat $(BUILD)/check_slack_bad.log; echo "check-slack-bad: the check did not finish"; exit 1; }
 	@cat $(BUILD)/check_slack_bad.log
 	@echo "check-slack-bad: the bad case failed as it must"
+
+# Routed slack and router violations of each level against the pending list, and a bad case that
+# must fail
+.PHONY: check-route check-route-bad
+check-route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@tclsh scripts/check_route.tcl signoff/pending $(foreach level,$(LEVELS),$(level):$(BUILD)/$(level)/reports)
+
+check-route-bad:
+	@if tclsh scripts/check_route.tcl tests/cases/route_bad/pending slice:tests/cases/route_bad \
+		> $(BUILD)/check_route_bad.log 2>&1; then \
+		cat $(BUILD)/check_route_bad.log; echo "check-route-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -q "^FAIL slice: routed setup slack at slow -41.20 ps, not pending" $(BUILD)/check_route_bad.log \
+		&& grep -q "^FAIL slice: 7 router violations, not pending" $(BUILD)/check_route_bad.log \
+		|| { cat $(BUILD)/check_route_bad.log; echo "check-route-bad: the check did not finish"; exit 1; }
+	@cat $(BUILD)/check_route_bad.log
+	@echo "check-route-bad: the bad case failed as it must"
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/,synth* stages hints rtl.f equiv)) \

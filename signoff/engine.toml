@@ -62,9 +62,54 @@ from = ["rst_n", "s_axil_aresetn"]
 modes = ["shift", "capture"]
 reason = "test_mode passes the raw resets around the synchronizers, so that the tester drives them as data"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_dispatch.scan_in", "u_slice_*.scan_in"]
+modes = ["func", "capture"]
+reason = "scan_in is read only in shift mode: in func and capture scan_en is 0, so no scan flop takes its scan input, which the equivalence check proves, and the constraints cut its setup there"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Code that no legal input reaches
+[[coverage.exclude]]
+module = "hje_sub_bank"
+text = ["default: issue = 1'b0;"]
+reason = "a sub-bank holds tuples only in mark, place and probe. The sequencer leaves each of these phases only once every tuple has retired, and in a core reset the queues are held empty and the slice's input valid falls no later than its copy of the phase leaves the stream phase"
+
+[[coverage.exclude]]
+module = "hje_sequencer"
+text = ["default: accepted = 1'b0;"]
+reason = "the register file raises command_valid only for a CONTROL write of 1, 2 or 3, so a new command never carries code 0"
+
+[[coverage.exclude]]
+module = "hje_overflow_table"
+text = ["default: state <= IDLE;"]
+reason = "the state register is reset to IDLE and loaded only with the ten named states, so codes 10 to 15 never occur"
+
+# Outline fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 249.155
+max = 249.157
+
+[[goal]]
+figure = "die_height_um"
+min = 775.439
+max = 775.441
+
+# Ports that the register file reads in part or drives constant
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "every register is a 32-bit word at a word-aligned address, so the two low address bits select nothing"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every access completes with OKAY, as the interface guide states, so both responses are constant"

@@ -119,6 +119,7 @@ module hje_tb;
 
   string test_name;
   int unsigned seed;
+  int unsigned idle_cycles;
   real period_ns;
   hje_model model;
   hje_random random;
@@ -144,6 +145,7 @@ module hje_tb;
   longint unsigned probe_tuples_taken;
   longint unsigned first_probe_cycle;
   longint unsigned last_probe_cycle;
+  realtime first_probe_time;
   longint unsigned probe_stall_cycles;
 
   // North sink state
@@ -287,6 +289,7 @@ module hje_tb;
     if (model.phase == PHASE_PROBE) begin
       if (probe_tuples_taken == 0) begin
         first_probe_cycle = cycle;
+        first_probe_time = $realtime;
       end
       probe_tuples_taken += full_lanes(beat.keep);
       last_probe_cycle = cycle;
@@ -417,18 +420,17 @@ module hje_tb;
         core_reset_edges = 0;
       end
 
-      // Allow the reset pipeline two edges, then expect both shut
-      if (core_reset_edges >= 3 && check_axil_clock) begin
-        if (s_axis_tready !== 1'b0) begin
-          `CHECK_FAIL(("s_axis_tready not low during the core reset, cycle %0d", cycle))
-        end
-        if (m_axis_tvalid !== 1'b0) begin
-          `CHECK_FAIL(("m_axis_tvalid not low during the core reset, cycle %0d", cycle))
-        end
+      // Allow the reset pipeline three rising edges to s_axis_tready and four to m_axis_tvalid, and
+      // one falling edge more for where rst_n fell in the cycle, then expect each shut
+      if (core_reset_edges >= 4 && check_axil_clock && s_axis_tready !== 1'b0) begin
+        `CHECK_FAIL(("s_axis_tready not low during the core reset, cycle %0d", cycle))
+      end
+      if (core_reset_edges >= 5 && check_axil_clock && m_axis_tvalid !== 1'b0) begin
+        `CHECK_FAIL(("m_axis_tvalid not low during the core reset, cycle %0d", cycle))
       end
 
       // Check that the scan outputs stay at zero in operation, whatever the scan inputs do
-      if (check_axil_clock && scan_out !== '0) begin
+      if (check_axil_clock && test_mode === 1'b0 && scan_out !== '0) begin
         `CHECK_FAIL(("scan_out is %h with test_mode low, cycle %0d", scan_out, cycle))
       end
       if (check_axil_clock) begin
@@ -487,7 +489,7 @@ module hje_tb;
           `CHECK_FAIL(("s_axil_aclk is %b in the low half of clk, cycle %0d", s_axil_aclk, cycle))
         end
       end
-      if (both_reset_halves >= 8 && (s_axil_aclk !== 1'b0 || axil_clock_rises != 0)) begin
+      if (both_reset_halves >= 8 && test_mode === 1'b0 && (s_axil_aclk !== 1'b0 || axil_clock_rises != 0)) begin
         `CHECK_FAIL(("s_axil_aclk not held low with both resets asserted, cycle %0d", cycle))
       end
       if (clk === 1'b1) begin
@@ -911,6 +913,7 @@ module hje_tb;
     $display("probe stream: %0d tuples from cycle %0d to %0d, %0d cycles with s_axis_tready low",
              probe_tuples_taken, first_probe_cycle, last_probe_cycle, probe_stall_cycles);
     $display("FIGURE probe_tuples_per_cycle %.3f", rate);
+    $display("FIGURE probe_start_ns %.3f", first_probe_time);
     if (rate < 7.0) begin
       $display("note: the probe rate is below the bar of 7.0 tuples a cycle");
     end
@@ -1263,6 +1266,7 @@ module hje_tb;
   task automatic test_backpressure();
     tuple_entry build [$];
     tuple_entry probes [$];
+    tuple_entry heavy [$];
     bit [31:0] salt;
     bit [31:0] key;
     int unsigned target;
@@ -1278,14 +1282,32 @@ module hje_tb;
     for (int i = 0; i < 5000; i++) begin
       probes.push_back(probe_of(build));
     end
+
+    // Build one key of each sub-bank 12 times, so that at least 4 copies of it chain in the overflow table
+    for (int b = 0; b < SUB_BANK_COUNT; b++) begin
+      heavy.push_back(steered_tuple(b, random.below(SLOTS - WINDOW), salt));
+    end
+    for (int copy = 0; copy < 12; copy++) begin
+      foreach (heavy[i]) begin
+        build.push_back(copy == 0 ? heavy[i] : tuple(heavy[i].key, fresh_row()));
+      end
+    end
     east_gap_percent = 30;
     north_ready_percent = 40;
     run_job(salt, build, probes, 150000);
+    if (model.spilled < 4 * SUB_BANK_COUNT) begin
+      `CHECK_FAIL(("the build spilled %0d tuples, fewer than the heavy keys' %0d", model.spilled, 4 * SUB_BANK_COUNT))
+    end
 
-    // Probe again with a slower sink
+    // Probe again with a slower sink, ending with the heavy keys while the result path is full
     probes.delete();
     for (int i = 0; i < 2000; i++) begin
       probes.push_back(probe_of(build));
+    end
+    for (int round = 0; round < 4; round++) begin
+      foreach (heavy[i]) begin
+        probes.push_back(tuple(heavy[i].key, fresh_row()));
+      end
     end
     north_ready_percent = 10;
     target = streams_done + 1;
@@ -1828,6 +1850,31 @@ module hje_tb;
     if (axil_cycle - edges_before > 2) begin
       `CHECK_FAIL(("s_axil_aclk gave %0d rising edges with both resets asserted", axil_cycle - edges_before))
     end
+
+    // Enter test mode under both resets, where s_axil_aclk is clk itself
+    $display("resets: test mode at cycle %0d", cycle);
+    check_axil_clock = 0;
+    test_mode = 1'b1;
+    edges_before = axil_cycle;
+    repeat (8) @(negedge clk);
+    if (axil_cycle - edges_before != 8) begin
+      `CHECK_FAIL(("s_axil_aclk gave %0d rising edges in 8 clk cycles of test mode", axil_cycle - edges_before))
+    end
+
+    // Write and read a register on the test clock, with the register-file reset released alone
+    s_axil_aresetn = 1'b1;
+    axil_write(ADDRESS_SALT, 32'h5A5A_C3C3);
+    expect_register(ADDRESS_SALT, 32'h5A5A_C3C3, 32'hFFFF_FFFE, "SALT");
+    expect_register(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+
+    // Leave test mode under both resets, at a falling edge of clk where both clocks of the mux are low
+    @(negedge clk);
+    s_axil_aresetn = 1'b0;
+    salt_register = SALT_RESET;
+    repeat (RESET_CYCLES) @(negedge clk);
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk);
+    check_axil_clock = 1;
     rst_n = 1'b1;
     s_axil_aresetn = 1'b1;
     wait_cycles(RESET_CYCLES);
@@ -1965,6 +2012,14 @@ module hje_tb;
         `CHECK_FAIL(("unknown test %s", test_name))
       end
     endcase
+
+    // Idle window for power, with the clocks running and no traffic
+    if ($value$plusargs("idle_cycles=%d", idle_cycles)) begin
+      watchdog_cycles = cycle + idle_cycles + 10;
+      $display("FIGURE idle_start_ns %.3f", $realtime);
+      repeat (idle_cycles) @(negedge clk);
+      $display("FIGURE idle_end_ns %.3f", $realtime);
+    end
     finish_run();
   end
 
