@@ -21,6 +21,44 @@ def parse_arguments():
     return parser.parse_args()
 
 
+ORIENTATIONS = {
+    "N": (0, False), "W": (90, False), "S": (180, False), "E": (270, False),
+    "FS": (0, True), "FW": (90, True), "FN": (180, True), "FE": (270, True),
+}
+
+
+def read_placements(def_file, cells):
+    """Location and orientation of every instance of the named cells in a DEF"""
+    units = 1000.0
+    placements = {}
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    with open(def_file) as stream:
+        for line in stream:
+            match = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = float(match.group(1))
+                continue
+            match = component.match(line)
+            if match and match.group(2) in cells:
+                name, cell, x, y, orientation = match.groups()
+                placements[name] = (cell, int(x) / units, int(y) / units, orientation)
+            if line.startswith("END COMPONENTS"):
+                break
+    return placements
+
+
+def read_size(lef_files, cell):
+    """Width and height that a macro's LEF gives"""
+    for path in lef_files:
+        with open(path) as stream:
+            text = stream.read()
+        match = re.search(rf"^MACRO {re.escape(cell)}\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text,
+                          re.MULTILINE | re.DOTALL)
+        if match:
+            return float(match.group(1)), float(match.group(2))
+    sys.exit(f"GDS merge: no SIZE for {cell} in the LEF files")
+
+
 def main():
     arguments = parse_arguments()
     technology = db.Technology()
@@ -28,6 +66,7 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = arguments.lef
     options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.instance_property_name = "name"
 
     # Read the routed DEF over the LEF views
     layout = db.Layout()
@@ -55,6 +94,26 @@ def main():
     for path in arguments.gds:
         layout.read(path)
         print(f"GDS merge: read {path}")
+
+    # Place each block by its DEF location and orientation, because the DEF reader puts a mirrored
+    # (FS) block with no offset for its height, so it lands below its place.
+    block_names = [name for name, _ in arguments.block]
+    placements = read_placements(arguments.def_file, block_names)
+    sizes = {name: read_size(arguments.lef, name) for name in block_names}
+    for instance in top.each_inst():
+        if instance.cell_index not in abstracts.values():
+            continue
+        name = instance.property("name")
+        if name not in placements:
+            sys.exit(f"GDS merge: block instance {name} is not in the DEF's components")
+        cell, x, y, orientation = placements[name]
+        rotation, mirror = ORIENTATIONS[orientation]
+        width, height = sizes[cell]
+        turned = db.DCplxTrans(1.0, rotation, mirror, 0.0, 0.0) * db.DBox(0, 0, width, height)
+        expected = db.DCplxTrans(1.0, rotation, mirror, x - turned.left, y - turned.bottom)
+        if not instance.dcplx_trans.to_s() == expected.to_s():
+            print(f"GDS merge: {name} moved from {instance.dcplx_trans} to {expected}, as the DEF places it")
+            instance.dcplx_trans = expected
 
     # Bring in each block whole. Cells that the layout holds already are skipped, because the
     # block's copies of the kit's cells and of the common vias are the same.
