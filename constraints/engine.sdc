@@ -109,3 +109,13 @@ set_input_delay {*}$outside -max $south_budget $south_inputs
 set_input_delay {*}$outside -min 0 $south_inputs
 set_output_delay {*}$outside -max $south_budget $south_outputs
 set_output_delay {*}$outside -min 0 $south_outputs
+
+# Reset synchronizers
+# The resets are asynchronous inputs, so their recovery and removal at the synchronizers' two stages
+# are replaced by a bound. A release that lands near a clock edge only delays the synchronized reset
+# by one cycle, and the second stage never samples a changing input. The bound keeps the release
+# within one clock period after the south budget, counted without the synchronizers' clock latency.
+set reset_synchronizers [get_cells {u_*_reset.stage_*}]
+set reset_bound [expr {$south_budget + ($mode eq "func" ? 714 : 5000)}]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_n s_axil_aresetn}] -to $reset_synchronizers
+set_false_path -hold -from [get_ports {rst_n s_axil_aresetn}] -to $reset_synchronizers

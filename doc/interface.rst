@@ -354,6 +354,10 @@ gates, which are held open during reset (2 cycles), and 2 cycles of margin, with
 After ``rst_n`` alone the stream source may still hold beats of the aborted pass. Write ``DISCARD`` to
 drop them up to their ``tlast`` before the next ``START``, unless the source was reset too.
 
+The release of either reset is asynchronous to the clocks. The synchronizer takes it at the first or
+the second rising edge after the release, depending on where the release falls, so every count of
+edges after a release in this guide can be one larger.
+
 The first rising edge of ``s_axil_aclk`` after ``s_axil_aresetn`` is released can carry a handshake.
 The first rising edge of ``clk`` after the core reset is released can carry an east or north handshake
 only once the engine raises the ready or valid signal, which it does no earlier than that edge.
