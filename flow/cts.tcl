@@ -154,6 +154,19 @@ if {$added} {
 
 # Repair setup and hold at both corners
 repair_timing -setup_margin 0 -hold_margin $HOLD_MARGIN {*}[tool_args repair_timing]
+
+# Repair hold in the test modes too, where test_mode passes the raw resets around their synchronizers
+# to registers that the tree clocks late, and reload the func constraints after
+foreach mode {shift capture} {
+  set ::env(HJE_MODE) $mode
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  puts "Clock tree: hold repair in $mode mode"
+  repair_timing -hold -hold_margin 0 {*}[tool_args repair_timing]
+}
+set ::env(HJE_MODE) func
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check.rpt
 

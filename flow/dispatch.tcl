@@ -60,7 +60,7 @@ set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
 set CTS_CLUSTER_SIZE 24
 set CTS_MAX_SKEW 50
 # Hold at the partition's registers reads 4 to 6 ps worse in flat timing than alone
-set HOLD_MARGIN 10
+set HOLD_MARGIN 15
 
 # Global route: capacity kept back on each layer range, and setup slack kept for the detailed route,
 # which took 7 to 13 ps from the dispatch's input ports
