@@ -155,18 +155,37 @@ if {$added} {
 # Repair setup and hold at both corners
 repair_timing -setup_margin 0 -hold_margin $HOLD_MARGIN {*}[tool_args repair_timing]
 
-# Repair hold in the test modes too, where test_mode passes the raw resets around their synchronizers
-# to registers that the tree clocks late, and reload the func constraints after
-foreach mode {shift capture} {
-  set ::env(HJE_MODE) $mode
+# Repair hold in the test modes on the paths from the reset ports alone. There test_mode passes the
+# raw resets around their synchronizers to registers that the tree clocks late, such as the divider's
+# phase register, and these paths exist in no other mode. A full hold repair in these modes would
+# also pad the paths that this session's two corners misjudge on the divided clock, at the cost of
+# func setup, so each failing end gets a buffer in front of it, a round at a time.
+if {[info exists TEST_HOLD_PORTS]} {
+  foreach mode {shift capture} {
+    set ::env(HJE_MODE) $mode
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set added 0
+    for {set round 0} {$round < 10} {incr round} {
+      set ends [find_timing_paths -path_delay min -from [get_ports $TEST_HOLD_PORTS] -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $TEST_HOLD_MARGIN]
+      if {![llength $ends]} {
+        break
+      }
+      foreach end $ends {
+        insert_buffer -buffer_cell $TEST_HOLD_BUFFER -load_pins [list [get_property $end endpoint]] \
+          -buffer_name test_hold -net_name test_hold_net
+        incr added
+      }
+      estimate_parasitics -placement
+    }
+    puts "Clock tree: $added hold buffers on the reset paths of $mode mode, [llength $ends] ends still under\
+      $TEST_HOLD_MARGIN ps"
+  }
+  set ::env(HJE_MODE) func
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
-  puts "Clock tree: hold repair in $mode mode"
-  repair_timing -hold -hold_margin 0 {*}[tool_args repair_timing]
 }
-set ::env(HJE_MODE) func
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check.rpt
 

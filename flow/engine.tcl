@@ -107,6 +107,10 @@ set CTS_CLUSTER_SIZE 32
 # registers, and the trunks to the far strips need fewer buffers.
 set CTS_MAX_SKEW 100
 set HOLD_MARGIN 10
+# Test-mode hold on the paths from the reset ports, which pass the synchronizers in those modes
+set TEST_HOLD_PORTS {rst_n s_axil_aresetn}
+set TEST_HOLD_MARGIN 5
+set TEST_HOLD_BUFFER BUFx2_ASAP7_75t_R
 
 # Global route: capacity kept back on each layer range, and setup slack kept for the detailed route,
 # which took 7 to 13 ps from the dispatch's input ports
