@@ -358,6 +358,14 @@ reset only while both resets are asserted, through a third ``reset_sync``, so a 
 alone never stops or shortens an ``axil_clk`` or ``s_axil_aclk`` pulse, and the divider still starts
 from a known state in a four-state simulation.
 
+Because both resets are asynchronous inputs, the constraints give their release no recovery or
+removal check at the synchronizers' two stages. A release near a clock edge can leave the first
+stage unsettled for one cycle, and the second stage then releases one cycle later. In place of those
+checks the release must reach both stages within one ``clk`` period after the south budget (1,357 ps
+from the clock edge in func mode), counted without the synchronizers' clock latency. Recovery and
+removal cannot both be met as synchronous checks: with the port budget counted from the mean clock
+arrival, the 5% derates on about 600 ps of latency exceed the 71 ps that the 643 ps budget leaves.
+
 Scan chains
 ~~~~~~~~~~~
 
