@@ -129,7 +129,7 @@ POWER_CLOCK_TREE ?= $(FLAT_CLOCK_TREE)
 POWER_SCOPES_slice := hje_tb/dut/u_slice_0 hje_tb/dut/u_slice_1 hje_tb/dut/u_slice_2 hje_tb/dut/u_slice_3
 POWER_SCOPES_dispatch := hje_tb/dut/u_dispatch
 POWER_SCOPES_engine := hje_tb/dut
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+POWER_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # Testbench built from the RTL of the netlists, which gives the windows' times
 POWER_BENCH ?= build/engine/sim/verilator/Vhje_tb
 
@@ -137,14 +137,14 @@ POWER_BENCH ?= build/engine/sim/verilator/Vhje_tb
 # simulator takes an unnamed instance only of a primitive that it has already read
 $(POWER_DIR)/cells/models.f: scripts/measure.mk
 	@mkdir -p $(@D)
-	@sed -n '/^primitive/,/^endprimitive/p' $(CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $(@D)/primitives.v
-	@for file in $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v; do \
+	@sed -n '/^primitive/,/^endprimitive/p' $(POWER_CELL_MODELS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $(@D)/primitives.v
+	@for file in $(POWER_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v; do \
 		for flavour in R L SL; do \
 			sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$file \
 				> $(@D)/$${flavour}_$$(basename $$file); \
 		done; \
 	done
-	@for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS)/empty.v; done > $(@D)/physical.v
+	@for flavour in R L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(POWER_CELL_MODELS)/empty.v; done > $(@D)/physical.v
 	@ls $(@D)/primitives.v $(@D)/*_asap7sc7p5t_*.v $(@D)/physical.v > $@
 
 power-activity: $(POWER_DIR)/cells/models.f $(POWER_BENCH)
