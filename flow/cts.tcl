@@ -36,6 +36,7 @@ foreach macro $MACRO_CELLS {
   }
 }
 puts "Clock tree: [expr {[llength $macro_clocks] / 2}] macro clock pins held off the tree"
+set macro_leaves {}
 
 # Build the tree
 if {[info exists CTS_MAX_SLEW]} {
@@ -101,8 +102,24 @@ foreach {iterm net} $macro_clocks {
     }
   }
   $iterm connect $best
+  dict set macro_leaves $best 1
 }
 puts "Clock tree: macro clock pins hung on the register tree"
+
+# Drive each leaf that took macro clock pins with a larger buffer. A register file's two clock pins
+# add 50 fF to a leaf of 24 registers, which left its far pins at 62 ps of slew at the typical corner.
+if {[info exists CTS_MACRO_LEAF_BUFFER]} {
+  set larger [[ord::get_db] findMaster $CTS_MACRO_LEAF_BUFFER]
+  set swapped 0
+  foreach leaf [dict keys $macro_leaves] {
+    set driver [net_driver $leaf]
+    if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      [$driver getInst] swapMaster $larger
+      incr swapped
+    }
+  }
+  puts "Clock tree: $swapped leaves with macro clock pins driven by $CTS_MACRO_LEAF_BUFFER"
+}
 
 # Time port budgets against the built tree
 set ::clock_tree_built 1

@@ -102,6 +102,7 @@ set SCAN_OUT_GATE_PATTERN {*.u_gate.u_and}
 # insertion the timing views give
 set CTS_BUFFERS BUFx12_ASAP7_75t_SL
 set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
+set CTS_MACRO_LEAF_BUFFER BUFx24_ASAP7_75t_SL
 set CTS_CLUSTER_SIZE 32
 # No clock slew limit beyond the libraries' own: the builder still aims at sharp edges on the
 # registers, and the trunks to the far strips need fewer buffers.

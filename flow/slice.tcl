@@ -65,6 +65,7 @@ set CTS_ROOT_GATE u_root_gate.u_icg
 set CTS_ROOT_PORT clk
 set CTS_BUFFERS BUFx12_ASAP7_75t_SL
 set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
+set CTS_MACRO_LEAF_BUFFER BUFx24_ASAP7_75t_SL
 set CTS_CLUSTER_SIZE 24
 set CTS_MAX_SKEW 50
 # Hold at the partition's registers reads 4 to 6 ps worse in flat timing than alone
