@@ -185,16 +185,23 @@ module hje_slice #(
 
   // Probe latency, input port register to result port register, without contention
 `ifndef SYNTHESIS
-  // Check only once a reset has been seen, since the state before it is arbitrary
-  logic checks_on;
+  // Check only after a reset of five cycles, since the state before it is arbitrary and a reset
+  // pipeline that powers up at random can pulse low for a cycle first
+  logic       checks_on;
+  logic [2:0] reset_cycles;
 
   initial begin
     checks_on = 1'b0;
+    reset_cycles = '0;
   end
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (reset_n !== 1'b0) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles == 3'd4) begin
       checks_on <= 1'b1;
+    end else begin
+      reset_cycles <= reset_cycles + 3'd1;
     end
   end
 
