@@ -59,8 +59,9 @@ set CTS_BUFFERS {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
 set CTS_CLUSTER_SIZE 24
 set CTS_MAX_SKEW 50
-# Hold at the partition's registers reads 4 to 6 ps worse in flat timing than alone
-set HOLD_MARGIN 15
+# Hold at the partition's registers reads 4 to 6 ps worse in flat timing than alone, and the
+# detailed route took 12 to 17 ps of hold at the input ports' registers
+set HOLD_MARGIN 25
 
 # Global route: capacity kept back on each layer range, and setup slack kept for the detailed route,
 # which took 7 to 13 ps from the dispatch's input ports
