@@ -117,6 +117,7 @@ set TEST_HOLD_BUFFER BUFx2_ASAP7_75t_R
 # which took 7 to 13 ps from the dispatch's input ports
 set SETUP_MARGIN 10
 set GRT_LAYER_ADJUSTMENTS {M2-M7 0.25}
-# Repair at global route touches only the failing paths. The reset synchronizers' misses are out of
-# its reach, and sizing every cell around them crowded the channel junction past routing.
-set GRT_REPAIR_FAILING_ONLY 1
+# Repair at global route may size any cell. Holding it to the failing paths served while the reset
+# synchronizers missed by more than any repair could mend. With their release bounded, a repair of
+# the failing paths alone left the north lanes' m_axis_tready paths at -13.90 ps after routing.
+set GRT_REPAIR_FAILING_ONLY 0
