@@ -43,9 +43,11 @@ set PIN_SIDES {
   bottom 0.0 1.0 {*}
 }
 
-# Power grid: the M5 straps are the supply pins
+# Power grid: the M5 straps are the supply pins. At a 5.4 um pitch the slice's static drop was
+# 1.25%, against the partition's 1%, next to a strap, where the rails' current climbs to M5 through
+# single cuts, so the straps stand twice as close.
 set PDN_TCL $::env(FLOW_DIR)/pdn_partition.tcl
-set PDN_STRAP_PITCH 5.4
+set PDN_STRAP_PITCH 2.7
 
 # Routing
 set MIN_ROUTING_LAYER M2
