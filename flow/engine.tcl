@@ -121,3 +121,8 @@ set GRT_LAYER_ADJUSTMENTS {M2-M7 0.25}
 # synchronizers missed by more than any repair could mend. With their release bounded, a repair of
 # the failing paths alone left the north lanes' m_axis_tready paths at -13.90 ps after routing.
 set GRT_REPAIR_FAILING_ONLY 0
+
+# Routed hold repair: m_axis_tready reaches the north lanes with a narrow window between setup and
+# hold at the 357 ps budget, and the detailed route took up to 9 ps of hold there. The repair times
+# the routed wires as extracted and trades the setup slack left for hold, up to this margin.
+set ROUTED_HOLD_MARGIN 3

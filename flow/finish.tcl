@@ -2,7 +2,8 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage route {slow fast}
+# A level with a routed hold repair finishes from its database
+load_stage [expr {[info exists ROUTED_HOLD_MARGIN] ? "eco" : "route"}] {slow fast}
 set reports $build_dir/reports
 
 # Fill the rows and join every new supply pin

@@ -189,7 +189,7 @@ layout_stage = mkdir -p build/$(1)/logs && \
 	|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }; \
 	tail -n 1 build/$(1)/logs/$(3).log
 
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,cts global_route route final,build/$(level)/$(stage).odb) \
+.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,cts global_route route eco final,build/$(level)/$(stage).odb) \
 	$(addprefix build/$(level)/,final.def final.v final_slow.spef final_typical.spef final_fast.spef))
 
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
@@ -215,6 +215,14 @@ build/%/route.odb: build/%/global_route.odb flow/detail_route.tcl
 	@echo "Layout: $* detailed route"
 	@$(call layout_stage,$*,detail_route,route)
 	@cat build/$*/reports/route_drc_count.rpt
+
+# Hold repair on the routed database, where a level asks for it
+build/%/eco.odb: build/%/route.odb flow/eco.tcl
+	@echo "Layout: $* routed hold repair"
+	@$(call layout_stage,$*,eco,eco)
+	@grep -h "^Routed hold repair:" build/$*/logs/eco.log
+
+build/engine/final.odb: build/engine/eco.odb
 
 build/%/final.odb: build/%/route.odb flow/finish.tcl
 	@echo "Layout: $* fill, final database and parasitics"
