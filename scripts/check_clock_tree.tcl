@@ -34,8 +34,9 @@ proc arrival {pin} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
-# Gather the arrivals at the registers of each clock, gates aside, by instance of the top level
-proc gather {clock} {
+# Gather the arrivals at the registers of each clock, gates aside, by instance of the top level,
+# leaving out the clock pins named in skip
+proc gather {clock {skip {}}} {
   set found {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -43,6 +44,9 @@ proc gather {clock} {
       continue
     }
     set name [get_full_name $pin]
+    if {[dict exists $skip $name]} {
+      continue
+    }
     set path [split [get_full_name $cell] /]
     set owner [expr {[llength $path] > 1 ? [lindex $path 0] : "top"}]
     dict lappend found $owner [list [arrival $pin] $name]
@@ -59,8 +63,17 @@ proc spread {arrivals} {
   return [list [lindex $sorted 0] [lindex $sorted end]]
 }
 
+# Leave the registers behind the divider out of clk's figures, because the timer also traces clk
+# through the divider's clock gate to them, and they have a limit of their own
+set divided {}
+if {[llength [get_clocks -quiet axil_clk]]} {
+  foreach pin [all_registers -clock axil_clk -clock_pins] {
+    dict set divided [get_full_name $pin] 1
+  }
+}
+
 # Judge a partition on its own by its tree and its skew
-set core [gather clk]
+set core [gather clk $divided]
 lassign [spread [concat {*}[dict values $core]]] earliest latest
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 if {$level ne "engine"} {
