@@ -222,6 +222,44 @@ aside.
      - 84,817
      - 12,087.2
 
+   * - release build of cc643d6
+     - slice
+     - GDS
+     - +18.44
+     - 0.00
+     - +9.93
+     - 7
+     - 0
+     - 39,003
+     - 5,749.6
+   * - release build of cc643d6
+     - dispatch
+     - GDS
+     - +2.86
+     - 0.00
+     - +16.21
+     - 5,959
+     - 0
+     - 143,734
+     - 21,148.7
+   * - release build of cc643d6
+     - engine
+     - GDS
+     - +0.79
+     - 0.00
+     - +2.91
+     - 551
+     - 0
+     - 84,526
+     - 12,091.1
+
+The rows of the release build of cc643d6 come from a clone of that commit, laid out on 8 threads
+with ``make gds-slice gds-dispatch views gds-engine`` from netlists that its synthesis stamps found
+unchanged, and the record Closing the first
+whole sign-off runs gives the changes that led to them. Its synthesis gave 32,214 cells for the
+slice, 119,709 for the dispatch and 49,982 for the engine's own logic, 298,547 in all, and its
+placement 384,272 cells, four slices included. Its routed slack is positive at every level and
+corner, and no level has a router violation.
 
 The rows of the CI run of ed7046d count cells and area at placement, before the clock tree, with the
 52 stitched scan chains and the RTL frozen at 62ef350 (the commits between change only simulation
