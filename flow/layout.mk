@@ -284,6 +284,8 @@ check-gds-bad:
 
 # The README's picture: the routed engine, scaled down
 .PHONY: readme-picture
-readme-picture: build/engine/final.png
-	@convert $< -resize 260x doc/layout_engine.png
-	@echo "wrote doc/layout_engine.png from $<"
+readme-picture: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.png)
+	@for level in $(LAYOUT_LEVELS); do \
+		convert build/$$level/final.png -resize 260x doc/layout_$$level.png; \
+		echo "wrote doc/layout_$$level.png from build/$$level/final.png"; \
+	done
