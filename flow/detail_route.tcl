@@ -20,7 +20,7 @@ proc router_violations {report} {
   return $count
 }
 
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 \
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
   -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 
 # Route once more from the wires that stand where violations are left, since a later call starts
@@ -28,7 +28,7 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 \
 set count [router_violations $reports/route_drc.rpt]
 if {$count > 0} {
   puts "Detailed route: $count violations after the first call, routing again"
-  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
   set count [router_violations $reports/route_drc.rpt]
 }

@@ -51,7 +51,7 @@ if {$hold_slack < $ROUTED_HOLD_MARGIN * 1e-12} {
   }
   puts "Routed hold repair: [dict size $nets] nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $::MIN_ROUTING_LAYER \
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 
   extract_routed
