@@ -545,7 +545,9 @@ The engine's channels between blocks are 10.8 um wide, and its north and south p
 Power and routing
 -----------------
 
-Partitions route signals on M1 to M5, the engine on M1 to M7. A partition's grid has M1 and M2 rails
+Partitions route signals on M1 to M5, the engine on M1 to M7. M1 holds the cells' pins and the rails,
+and the router reaches the pins from M2 with vias and lays no wire of its own on M1, since its M1
+beside a cell's V0 cut breaks the deck's V0.M1.AUX.3. A partition's grid has M1 and M2 rails
 and vertical M5 straps, which are its supply pins, so M6 and M7 stay free for the engine's routing over
 it. The engine's grid is a mesh of M8 and M9 straps with stacked vias down to the partitions' M5 straps
 and its own rails, fed at the bump pitch (50 um). Static IR drop is at most 3% per rail, shared as 2%
