@@ -207,7 +207,8 @@ sim-reset-bad: tests/cases/drop_reset.py tb/reset_x_tb.sv
 
 # Whole sign-off: every level to GDS, the sign-off command on each level in turn, recorded in
 # runs/signoff.csv, and the project's own scripts on the routed levels. It runs outside CI, and every
-# step runs even where one before it failed.
+# step runs even where one before it failed. The engine is built by a make of its own, since its
+# synthesis reads the partitions' timing views only where they stand when make starts.
 SIGNOFF_MEASURES := check-floorplan check-scan check-slack check-route equiv scan-shift-slice scan-shift-dispatch \
 	scan-shift-engine sim-reset sim-reset-netlist check-gating check-vt flat-inputs flat-timing check-clocks \
 	power-activity check-power
@@ -217,7 +218,8 @@ SIGNOFF_JOBS_dispatch := -j 4
 
 .PHONY: signoff
 signoff:
-	@$(MAKE) gds-slice gds-dispatch views gds-engine
+	@$(MAKE) gds-slice gds-dispatch views
+	@$(MAKE) gds-engine
 	@failed=""; \
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --record $(SIGNOFF_JOBS_$(level)) \
 		--out $(BUILD)/signoff/$(level) | tail -n 1 || failed="$$failed signoff-$(level)";) \
