@@ -143,7 +143,21 @@ The slice's whole run on the layout of 1355c74 found two markers of V0.M1.AUX.3,
 layout of 09bf64a's flow one, at (54.51, 55.22): a cell's V0 under M1 that two of the router's
 access patches widen past the via. The deck runs on 48 of the die's 240 windows, drawn afresh for
 each run, so a run can miss a marker that stands elsewhere. ``signoff run --only drc`` on the
-release tree's slice passed 3 of 3 items. No ECO has been written for this rule.
+release tree's slice passed 3 of 3 items. The dispatch's whole run on the release build of cc643d6
+then found one more (next section).
+
+The router on M1
+----------------
+
+The dispatch's whole run on the release build of cc643d6 passed every check up to the deck and
+failed it on one marker of V0.M1.AUX.3, at (64.84, 4.46) (Whole sign-off runs, second round). Every
+marker of this rule so far, in the slice and the dispatch, stood where the detailed router had laid
+its own M1 beside a cell's V0 cut. Global route used M2 to M5 only, but the detailed route and the
+routed hold repair named M1 as their bottom layer, so the router took M1 for short wires and access
+patches: the dispatch's routed DEF held 28,125 M1 wire segments and 3,248 M1 patches. Both stages now
+start at the flow's lowest routing layer, M2, as global route does (12ea662), and M1 keeps only the
+cells' own shapes and the router's vias up to M2. The release build of 12ea662 routed every level
+with no violation and no M1 wire or patch in its DEFs.
 
 Figures
 -------
@@ -209,3 +223,42 @@ dispatch and a slice take 390.5 and 340.6 ps. At the fast corner every clock fig
 clock check counted the register file's registers against clk's limit until b5402ce, because the
 timer traces clk through the divider's gate to them as well; before that it read 718.6 ps.
 
+
+Measurements of the release build of 12ea662
+--------------------------------------------
+
+The project's scripts on the routed levels of the release build of 12ea662, in its clone, on 8
+threads (``make MEASURE_STAGE=final`` with each target; the lines are the scripts' own):
+
+.. code-block:: text
+
+    PASS gated_flops_all: 94.5% of 70087 flops in the whole engine (5 partitions), target at least 90.0%
+    PASS slvt_share_all: 10.5% of 391325 cells in the whole engine (5 partitions) SLVT, target at most 28.0%
+    PASS idle_power_all: 14.830 mW idle against 250.941 mW at full load in the whole engine, 5.9%, target at most 15%
+    OPEN flat_setup_slow: worst setup slack -1.57 ps, total -3.34 ps, slow corner, propagated clocks, pending as engine_flat_setup_slow
+    PASS flat_hold_fast: worst hold slack 7.80 ps, total 0.00 ps, fast corner, propagated clocks
+    OPEN insertion: 676.8 ps at u_slice_0/g_bank[0].u_sub_bank.u_bitmap.u_even.u_macro/rclk, limit 645 ps, pending as engine_insertion
+    PASS skew: 61.0 ps across all registers of clk, from u_slice_3/in_row_q[0][21]$_DFFE_PP_/CLK, limit 120 ps
+    OPEN partition_tree: 389.9 ps inside u_dispatch, limit 300 ps, pending as engine_partition_tree
+    OPEN top_tree: 340.0 ps to the clock pin of u_slice_0, limit 300 ps, pending as engine_top_tree
+    PASS divided_insertion: 677.3 ps at u_axil_regs.write_address[1]$_DFFE_PP_/CLK, limit 765 ps
+
+The floorplan, scan chain, placed and routed slack checks, the equivalence of every routed netlist,
+the shift through every chain and the reset simulations of the RTL and the routed netlists passed in
+the same clone. Flat timing's worst paths on clk, at the slow corner for setup and the fast corner
+for hold, are all in the north lanes, from ``m_axis_tready``:
+
+.. code-block:: text
+
+    u_result_packer.u_north_stage.g_lane[4].u_lane.skid_valid[1]$_DFFE_PP_/D  1224.19 1225.75   -1.57 (VIOLATED)
+    u_result_packer.u_north_stage.g_lane[5].u_lane.skid_write[1]$_DFFE_PP_/D  1223.10 1224.56   -1.46 (VIOLATED)
+    u_result_packer.u_north_stage.g_lane[4].u_lane.skid_valid[0]$_DFFE_PP_/D  1224.54 1224.85   -0.32 (VIOLATED)
+    u_result_packer.u_north_stage.g_lane[3].u_lane.skid_read[1]$_DFFE_PP_/D    441.10  448.90    7.80 (MET)
+
+The engine's own timing in the flow, with its partitions' timing views, meets setup at the slow
+corner on every path (worst +4.89 ps), and the routed hold repair put a hold buffer on the worst of
+these paths (``hold36533``, 34 ps at the slow corner). Where flat timing loses the difference on
+these paths has not been traced; the miss is left open.
+
+The insertion delay and the split of 300 ps a side stay as in the build of cc643d6 (record above);
+nothing has been changed in the clock trees since.

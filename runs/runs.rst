@@ -252,6 +252,51 @@ aside.
      - 0
      - 84,526
      - 12,091.1
+   * - release build of 12ea662
+     - slice
+     - GDS
+     - +20.19
+     - 0.00
+     - +9.95
+     - 7
+     - 0
+     - 39,003
+     - 5,749.6
+   * - release build of 12ea662
+     - dispatch
+     - GDS
+     - +0.73
+     - 0.00
+     - +12.73
+     - 5,959
+     - 0
+     - 143,734
+     - 21,148.7
+   * - release build of 12ea662
+     - engine
+     - GDS
+     - +4.89
+     - 0.00
+     - +3.68
+     - 800
+     - 0
+     - 85,455
+     - 12,119.2
+
+The rows of the release build of 12ea662 come from a clone of that commit, laid out on 8 threads
+from a clean build folder with ``make gds-slice gds-dispatch views`` and then ``make gds-engine``; it
+took 13 minutes. Its synthesis gave 32,214 cells for the slice, 119,709 for the dispatch and 50,665
+for the engine's own logic, 299,230 in all, and its placement 385,201 cells, four slices included.
+The detailed router no longer takes M1 (record Closing the first whole sign-off runs, section The
+router on M1); the slice and the dispatch keep the global route, cell counts and areas of
+cc643d6's build, and their slack moved by up to 2 ps (slice) and 3.5 ps (dispatch). The engine was
+synthesized against the partitions' new views and placed 929 more cells. Its placed slack is -79.05
+ps, from ``beat_credit`` in the north strip to the credit counters ``north_credits`` in the spine,
+320 um away, over 540 ps of buffered wire; the clock tree stage's repair closes that path, and the
+routed hold repair added 395 hold buffers (-8.87 to +3.67 ps). The three layouts are the ones that
+the whole sign-off runs of the third round read (Whole sign-off runs). A second clone of the same
+commit, built the same way up to the partitions, gave byte-equal DEFs for the slice and the
+dispatch.
 
 The rows of the release build of cc643d6 come from a clone of that commit, laid out on 8 threads
 with ``make gds-slice gds-dispatch views gds-engine`` from netlists that its synthesis stamps found
