@@ -1,15 +1,47 @@
 name,figure,value
+dispatch,bench_cycles,11736
+dispatch,bench_probe_start_ns,5083.68
+dispatch,bench_probe_tuples_per_cycle,7.301
+dispatch,cell_area_um2,22682.1
+dispatch,core_area_um2,34572.1
+dispatch,die_area_um2,35719.8
+dispatch,excepted_endpoints,0
+dispatch,exceptions,1
+dispatch,hold_slack_ns,0.017294
+dispatch,period_ns,0.714
+dispatch,power_mw,100.216
+dispatch,setup_slack_ns,0.005002
+dispatch,synth_cells,119709
+dispatch,timed_endpoints,128877
+dispatch,wire_length_um,1.3078e+06
+engine,bench_cycles,11736
+engine,bench_probe_start_ns,5083.68
+engine,bench_probe_tuples_per_cycle,7.301
+engine,cell_area_um2,12458.2
+engine,core_area_um2,188269
+engine,die_area_um2,192667
+engine,excepted_endpoints,152
+engine,exceptions,5
+engine,hold_slack_ns,0.000913
+engine,max_delays_ns,7
+engine,period_ns,0.714
+engine,power_mw,39.0736
+engine,setup_slack_ns,0.002431
+engine,synth_cells,50659
+engine,timed_endpoints,101475
+engine,wire_length_um,1.14603e+06
 slice,bench_cycles,11736
+slice,bench_probe_start_ns,5083.68
 slice,bench_probe_tuples_per_cycle,7.301
-slice,cell_area_um2,6006.52
+slice,cell_area_um2,6055.04
 slice,core_area_um2,21760.4
 slice,die_area_um2,22674.8
 slice,excepted_endpoints,0
 slice,exceptions,1
-slice,hold_slack_ns,0.010377
+slice,hold_slack_ns,0.009558
 slice,period_ns,0.714
-slice,power_mw,175.942
-slice,setup_slack_ns,0.014674
+slice,power_mw,176.616
+slice,setup_slack_ns,0.017272
 slice,synth_cells,32194
 slice,timed_endpoints,54660
-slice,wire_length_um,270247
+slice,wire_length_um,273896

@@ -3,11 +3,172 @@ Whole sign-off runs
 
 Each level's whole sign-off run (``signoff run signoff/LEVEL.toml --record``) covers every mode (func,
 shift and capture) at the slow, typical and fast corners. Its figures go to ``runs/signoff.csv``. This
-record gives the verdict lines of each run, the diagnosis and the fix that followed. No level is
-signed off yet.
+record gives the verdict lines of each run, the diagnosis and the fix that followed, newest round
+first.
+
+Third round: release build of 12ea662
+-------------------------------------
+
+These runs read the layouts of the release build of 12ea662 (runs table) in that build's clone: the
+slice on 12 cores, the dispatch on 6 beside the project's measurements and a local CI run, and the
+engine on 8, started while the dispatch's run was in its last timing audit. Each wrote its report to
+a folder outside the build folder. The router lays no M1 of its own in these
+layouts (record Closing the first whole sign-off runs, section The router on M1). Each run wrote its
+figures to ``runs/signoff.csv`` with ``--record``, and the table holds them.
 
 Slice
------
+~~~~~
+
+The slice passed every check, in 23 minutes:
+
+.. code-block:: text
+
+    PASS  slack        54 of 54 items passed, 231 s
+    PASS  gatesim      24 of 24 items passed, 1206 s
+    PASS  drc          3 of 3 items passed, 1216 s
+    PASS  clocks       15 of 15 items passed, 1266 s
+    PASS  mutants      2 of 2 items passed, 1283 s
+    PASS  ir           2 of 2 items passed, 1368 s
+    SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its worst slack is +17.27 ps of setup (func, SS, ``in_slot[22]`` into the input register) and +9.56
+ps of hold (FF, in every mode). The static drop is 0.45% (3.15 mV) against the partition's 1%, and
+clock slew peaks at 50.24 ps against 60. The bench caught 26 of 30 mutants (86.7%, at least 85%) and
+20 of 20 in control logic; the four survivors are of the kinds listed in Testbench, section Mutants
+that no run catches (a wider window bound at ``issue_window_mask``, candidate 6's window bit read
+from offset 4, a clock gate's test enable inverted and ``bank_enable`` stuck at 1). The local CI run
+of 45a9bbf, on the same RTL and bench, drew the same mutants, proved the first survivor equivalent,
+drew another in its place and caught it, for 27 of 30; the whole run, beside other jobs, counted it
+as a survivor. Coverage is 100% of lines and branches. Power in the workload is 176.6 mW, 147.5 mW
+of it the memories' figures (an estimate). The deck ran on 48 of the die's 240 windows and found no
+marker in a judged rule; M1 holds no routed wire (``wire_length_M1_um`` 0).
+
+Dispatch
+~~~~~~~~
+
+The dispatch passed every check, in 2 hours 42 minutes; its last 69 minutes went to the timing
+audits behind the exception, clock and constraint checks, after every other check had reported:
+
+.. code-block:: text
+
+    PASS  slack        45 of 45 items passed, 3442 s
+    PASS  ir           2 of 2 items passed, 4124 s
+    PASS  gatesim      24 of 24 items passed, 4653 s
+    PASS  drc          3 of 3 items passed, 5322 s
+    PASS  mutants      2 of 2 items passed, 5579 s
+    PASS  clocks       15 of 15 items passed, 9694 s
+    SIGNOFF PASS dispatch: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its worst slack is +5.00 ps of setup (func, SS, ``in_data[493]`` into the input register) and +17.29
+ps of hold (FF). The static drop is 0.34% (2.36 mV) against the partition's 1%, and clock slew peaks
+at 31.03 ps against 60. The bench caught 27 of 30 mutants (90%) and 18 of 20 in control logic; the
+survivors, a clock gate's enable held open (``hash_enable``, twice), the sign term of a salt digit
+stuck at 0 in two hash lanes and ``route_valid`` stuck at 1, are of the kinds listed in Testbench,
+section Mutants that no run catches. Coverage is 100% of lines and branches, and power in the
+workload 100.2 mW. The deck ran on 78 of the die's 390 windows and found no marker in a judged rule,
+and M1 holds no routed wire.
+
+Engine
+~~~~~~
+
+The engine's run started beside the last timing audit of the dispatch's run, to fit the session, and
+took 1 hour 31 minutes on 8 cores. It passed 26 checks, slack, clocks, drop, LVS, equivalence and
+the gate-level runs among them, and failed three:
+
+.. code-block:: text
+
+    PASS  slack        63 of 63 items passed, 1336 s
+    PASS  gatesim      24 of 24 items passed, 1853 s
+    PASS  ir           2 of 2 items passed, 2733 s
+    PASS  clocks       18 of 18 items passed, 3496 s
+    PASS  mutants      2 of 2 items passed, 4279 s
+    FAIL  drc          3 of 6 items passed, 5425 s
+            fail rule/M6.W.2: 1834 of 'Max. vertical width of M6 : 640nm' at (51.06, 446.96) in hje_engine, ...
+            fail rule/M6.W.3: 42 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (67.32, 514.04) in hje_engine, ...
+            fail rule/V6.S.1-2-3: 111635 of 'Min. spacing between V6 : 45nm' at (56.62, 452.89) in hje_engine, ...
+    FAIL  levels       0 of 2 items passed, 0 s
+            fail hje_slice: no run of its own has judged this GDS; see 'signoff help levels'
+            fail hje_dispatch: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail die_height_um/min: 773.28 (at least 775.44)
+    SIGNOFF FAIL engine (not signed off): 26 passed; failed: drc, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its worst slack is +2.43 ps of setup (func, SS, ``m_axis_tready`` into a north lane's skid register,
+the path that flat timing misses by 1.57 ps) and +0.91 ps of hold (FF). The reset synchronizers'
+bounded releases pass (+39.22 ps at the slow corner). The static drop is 0.69% (4.83 mV) against the
+engine's 2%, and clock slew peaks at 44.06 ps. The bench caught 28 of 30 mutants (93.3%) and 20 of
+20 in control logic; the survivors, the top bit of a dense clear walk's counter inverted and a scan
+output gate's ``test_mode`` stuck at 1, are of the kinds listed in Testbench, section Mutants that
+no run catches. Coverage is 99.84% of lines and 99.79% of branches.
+
+The deck's three failing rules are all on M6 and V6, which only the engine uses among the levels:
+the grid's stacked connections from the partitions' and the engine's M5 straps up to the M8 mesh
+take pdngen's default V6 arrays (10,638 arrays of 24 by 2 cuts at a 66 nm pitch, with 0.12 by 1.6 um
+M6 pads), closer than V6.S.1-2-3 allows; the M6 width markers stand among them, but were not traced
+one by one. The check of levels looks for the partitions' own passing runs under ``build/signoff``,
+where ``make signoff`` writes them; these runs were written to other folders, and the slice's GDS
+was merged again after its run, with the same content and a new time stamp. The goal on the die's
+height holds the engine to the outline fixed at RTL freeze, 775.44 um, while the plan, which stacks
+the partitions' frozen outlines on the 2.16 um grid, gives 773.28 um, one grid step less. None of
+these is mended yet; each stands in ``signoff/pending`` with its figure. The run also wrote the
+engine's row of ``runs/signoff.csv``.
+
+
+Second round: release build of cc643d6
+--------------------------------------
+
+These runs read the layouts of the release build of cc643d6 (runs table), the slice's and the
+engine's from that build's clone and the dispatch's from a build of the same commit whose DEF is
+byte-equal to it, on four cores each. The record Closing the first whole sign-off runs gives the
+changes between the rounds.
+
+Slice
+~~~~~
+
+The slice passed every check, in 55 minutes beside the dispatch's run. The run's row in
+``runs/signoff.csv`` was written in the build's clone, which was lost with the machine before it was
+copied, so the table holds the next round's row instead:
+
+.. code-block:: text
+
+    PASS  slack        54 of 54 items passed
+    PASS  clocks       15 of 15 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its worst slack is +18.26 ps of setup (func, SS) and +9.46 ps of hold (FF), in every mode. The
+static drop is 0.45% (3.14 mV) against the partition's 1%, with the straps at 2.7 um, where the first
+round read 0.97% and the layout of 09bf64a's flow 1.25%. Clock slew peaks at 48.95 ps against 60.
+The bench caught 90% of the mutants and 100% of those in control logic, and covered every line and
+branch. Power in the workload is 176.5 mW, 147.5 mW of it the memories' figures (an estimate). The
+deck ran on 48 of the die's 240 windows, and 25,783 markers lie in the rules that stock blocks break
+too.
+
+Dispatch
+~~~~~~~~
+
+The dispatch's run, on four cores in the working tree beside the slice's, passed every check that
+had reported when the machine was shut down, the slack (45 of 45 items), drop, routing, LVS,
+equivalence, bench, coverage, power, electrical and gate-level checks among them, and failed the
+deck on one marker: rule V0.M1.AUX.3 at (64.84, 4.46), where the router had laid M1 beside a cell's
+V0 cut. The mutant, clock, constraint and exception checks had not reported, and the run wrote no
+row. The record Closing the first whole sign-off runs, section The router on M1, gives the cause and
+the fix (12ea662).
+
+Engine
+~~~~~~
+
+The engine's run had passed its lock, size, placement, structure and design checks when the machine
+was shut down, and it gave no verdict.
+
+First round
+-----------
+
+First round: slice
+~~~~~~~~~~~~~~~~~~
 
 The first whole run of the slice read the layout that the flow of 1355c74, the first merge of the
 clock tree and routing stages, built on eight threads. Its RTL differs from the frozen RTL only in the
@@ -42,8 +203,8 @@ set. Each assertion now waits for its module's first reset (77ff949, 62ef350), i
 The two DRC markers are vias on M1 that the router placed and no stock block has. They stand open;
 no ECO has been written for them yet.
 
-Dispatch
---------
+First round: dispatch
+~~~~~~~~~~~~~~~~~~~~~
 
 The whole run of the dispatch, on the layout of a30df38 at four cores, was stopped after 13 minutes
 because the machine's memory ran out with the CI run beside it. Until then:
@@ -64,8 +225,8 @@ dispatch's configuration with that reason (1ce813f). The rest of the dispatch's 
 whole; the slack and electrical checks ran on the layout work's earlier routed dispatch
 (Clock trees, routing and GDS).
 
-Engine
-------
+First round: engine
+~~~~~~~~~~~~~~~~~~~
 
 The whole run of the engine read the layout of the CI run of ed7046d, copied into the build folder,
 with the configuration and RTL of 62ef350, on six cores. The verdict lines up to the point at which
