@@ -104,14 +104,23 @@ no run catches. Coverage is 99.84% of lines and 99.79% of branches.
 The deck's three failing rules are all on M6 and V6, which only the engine uses among the levels:
 the grid's stacked connections from the partitions' and the engine's M5 straps up to the M8 mesh
 take pdngen's default V6 arrays (10,638 arrays of 24 by 2 cuts at a 66 nm pitch, with 0.12 by 1.6 um
-M6 pads), closer than V6.S.1-2-3 allows; the M6 width markers stand among them, but were not traced
-one by one. The check of levels looks for the partitions' own passing runs under ``build/signoff``,
-where ``make signoff`` writes them; these runs were written to other folders, and the slice's GDS
-was merged again after its run, with the same content and a new time stamp. The goal on the die's
-height holds the engine to the outline fixed at RTL freeze, 775.44 um, while the plan, which stacks
-the partitions' frozen outlines on the 2.16 um grid, gives 773.28 um, one grid step less. None of
-these is mended yet; each stands in ``signoff/pending`` with its figure. The run also wrote the
-engine's row of ``runs/signoff.csv``.
+M6 pads), closer than V6.S.1-2-3 allows, and the M6 width markers are those pads, 0.12 um wide and
+1.572 um (1,775 of 1,834), 0.978 or 0.648 um tall, against the 640 nm that M6.W.2 allows (the deck's
+list of violations). The check of levels looks for the partitions' own passing runs under
+``build/signoff``, where ``make signoff`` writes them; these runs were written to other folders, and
+the slice's GDS was merged again after its run, with the same content and a new time stamp. The goal
+on the die's height holds the engine to the outline fixed at RTL freeze, 775.44 um, while the plan,
+which stacks the partitions' frozen outlines on the 2.16 um grid, gives 773.28 um, one grid step
+less. None of these is mended yet; each stands in ``signoff/pending`` with its figure. The run also
+wrote the engine's row of ``runs/signoff.csv``.
+
+After the engine's run, the dispatch's report was copied under ``build/signoff/dispatch`` in the
+same clone, and the slice was run whole once more with ``--out build/signoff/slice`` on 14 cores,
+without ``--record``: SIGNOFF PASS slice, 29 passed, in 10 minutes, its record check finding the 17
+figures of the row that the first run wrote. ``signoff run signoff/engine.toml --only levels`` then
+passed 2 of 2 items. That is no sign-off, and the engine's levels items stay pending until a whole
+run of the engine finds the partitions' runs in place; the drc and goals misses need changes to the
+layout.
 
 
 Second round: release build of cc643d6
