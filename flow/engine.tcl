@@ -126,3 +126,10 @@ set GRT_REPAIR_FAILING_ONLY 0
 # hold at the 357 ps budget, and the detailed route took up to 9 ps of hold there. The repair times
 # the routed wires as extracted and trades the setup slack left for hold, up to this margin.
 set ROUTED_HOLD_MARGIN 3
+# Routed setup repair: the same paths came out of the router 14.79 ps short once hold repair had
+# padded them for clock arrivals that the routed tree no longer gives. The margin covers the 2 to 3 ps
+# by which the sign-off timing of the engine read these ends worse than the flow.
+set ROUTED_SETUP_MARGIN 5
+# Hold slack beyond the margin that a hold buffer on such a path must leave to come out: the delay of
+# the repair's buffers at the fast corner, 11 to 16 ps on these paths
+set HOLD_BUFFER_DELAY 20

@@ -216,11 +216,11 @@ build/%/route.odb: build/%/global_route.odb flow/detail_route.tcl
 	@$(call layout_stage,$*,detail_route,route)
 	@cat build/$*/reports/route_drc_count.rpt
 
-# Hold repair on the routed database, where a level asks for it
+# Setup and hold repair on the routed database, where a level asks for it
 build/%/eco.odb: build/%/route.odb flow/eco.tcl
-	@echo "Layout: $* routed hold repair"
+	@echo "Layout: $* routed setup and hold repair"
 	@$(call layout_stage,$*,eco,eco)
-	@grep -h "^Routed hold repair:" build/$*/logs/eco.log
+	@grep -h "^Routed repair:" build/$*/logs/eco.log
 
 build/engine/final.odb: build/engine/eco.odb
 
