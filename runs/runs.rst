@@ -282,6 +282,29 @@ aside.
      - 0
      - 85,455
      - 12,119.2
+   * - build of fcf110d
+     - engine
+     - GDS
+     - +7.96
+     - 0.00
+     - +9.81
+     - 261
+     - 0
+     - 85,570
+     - 12,065.2
+
+The row of the build of fcf110d comes from a build folder of the main checkout, laid out on 8 threads
+from a clean folder with the same steps as the release build of 12ea662; the slice and the dispatch
+came out with the same slack, overflow, cells and area as in that build, so they have no new row.
+The engine's north strip is 17.28 um tall (the die 775.44 um, the outline fixed at RTL freeze), and
+its grid's stacked vias from M5 to M8 keep 80 nm cut pitches with at most six rows. The engine's
+placed slack is -42.80 ps. After detailed routing it missed setup by 14.73 ps from ``m_axis_tready``
+into the north lanes, on paths that the repair after the clock tree had padded for hold, and into
+the enable of lane 0's clock gate. The routed repair stage (Coriander-HJE layout flow, stage eco)
+took out five hold buffers with 24 to 48 ps of hold through them, gave two of the north lanes' clock
+gates their SLVT twins and padded the endpoints that met hold narrowly with 1,837 buffers; the router
+then left no violation. Between 3a2dced, which brought the taller strip and the vias, and fcf110d,
+the engine read -14.79 ps after routing (-10.85 ps with a repair that only sized cells).
 
 The rows of the release build of 12ea662 come from a clone of that commit, laid out on 8 threads
 from a clean build folder with ``make gds-slice gds-dispatch views`` and then ``make gds-engine``; it
