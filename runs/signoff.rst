@@ -6,6 +6,27 @@ shift and capture) at the slow, typical and fast corners. Its figures go to ``ru
 record gives the verdict lines of each run, the diagnosis and the fix that followed, newest round
 first.
 
+Fourth round: build of fcf110d, partitions only
+-----------------------------------------------
+
+These runs read the partitions of the build of fcf110d (runs table), whose slice and dispatch repeat
+those of the release build of 12ea662, and wrote their reports under ``build/signoff/LEVEL``, where
+the engine's check of levels looks for them. The dispatch ran on 7 cores beside the engine's layout
+and the project's measurements, in 60 minutes, and the slice on 14 cores alone, in 9 minutes:
+
+.. code-block:: text
+
+    SIGNOFF PASS dispatch: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Their figures equal the third round's (dispatch setup +5.00 ps and hold +17.29 ps, slice +17.27 and
++9.56 ps), so ``--record`` left ``runs/signoff.csv`` unchanged. The engine of that build, with the
+north strip at 17.28 um, the grid's V6 cuts at an 80 nm pitch in arrays of at most six rows and the
+routed setup repair, has not had a whole run: the session ended before one fitted. Its three failing
+checks of the third round stay pending until one judges the new layout. By the via definitions in its
+DEF, its M6 pads are 54 by 432 nm and its V6 cuts 48 nm apart, inside M6.W.2, M6.W.3 and V6.S.1-2-3,
+and its die is 775.44 um tall; no sign-off run has read them yet.
+
 Third round: release build of 12ea662
 -------------------------------------
 
