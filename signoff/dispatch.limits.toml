@@ -24,3 +24,9 @@ ir_drop_pct = 1.0
 # Partitions route M1 to M5
 [routing]
 top_layer = "M5"
+
+# Outline fixed at RTL freeze, 142.56 x 250.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 35719.3
+max = 35720.3

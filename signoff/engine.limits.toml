@@ -74,3 +74,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_probe_tuples_per_cycle"
 min = 7.0
+
+# Outline fixed at RTL freeze, 249.156 x 775.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 193205.0
+max = 193206.0

@@ -28,3 +28,9 @@ macro_mw.fakeregfile_128x64 = 2.0
 # Partitions route M1 to M5
 [routing]
 top_layer = "M5"
+
+# Outline fixed at RTL freeze, 97.2 x 233.28 um
+[[goal]]
+figure = "die_area_um2"
+min = 22674.3
+max = 22675.3
