@@ -205,28 +205,43 @@ sim-reset-bad: tests/cases/drop_reset.py tb/reset_x_tb.sv
 		|| { echo "sim-reset-bad: the run did not end with s_axil_bvalid alone failing"; exit 1; }
 	@echo "sim-reset-bad: the bad case failed as it must"
 
-# Whole sign-off: every level to GDS, the sign-off command on each level in turn, recorded in
+# Whole sign-off: every level to GDS, the sign-off command on each level, recorded in
 # runs/signoff.csv, and the project's own scripts on the routed levels. It runs outside CI, and every
 # step runs even where one before it failed. The engine is built by a make of its own, since its
 # synthesis reads the partitions' timing views only where they stand when make starts.
+#
+# Schedule, on 15 cores and 47 GB: the build; then the slice's and the dispatch's runs side by side
+# with the measurements; then the engine's run alone, since its check of levels reads the
+# partitions' passing runs under build/signoff. Each step's wall time and peak memory go to
+# build/signoff/steps.log (the flow guide, section Whole sign-off, gives a measured run).
 SIGNOFF_MEASURES := check-floorplan check-scan check-slack check-route equiv scan-shift-slice scan-shift-dispatch \
 	scan-shift-engine sim-reset sim-reset-netlist check-gating check-vt flat-inputs flat-timing check-clocks \
 	power-activity check-power
-
-# The dispatch is larger than the sign-off command fits at full parallelism on this machine
-SIGNOFF_JOBS_dispatch := -j 4
+SIGNOFF_JOBS_slice := -j 4
+SIGNOFF_JOBS_dispatch := -j 7
+SIGNOFF_JOBS_engine := -j 14
+SIGNOFF_MEASURE_THREADS := 4
+SIGNOFF_STEPS := $(BUILD)/signoff/steps.log
+timed = python3 scripts/timed.py $(SIGNOFF_STEPS) $(1) $(2)
+signoff_level = $(call timed,signoff-$(1),'$(SIGNOFF) run signoff/$(1).toml --record $(SIGNOFF_JOBS_$(1)) \
+	--out $(BUILD)/signoff/$(1) | tail -n 1')
 
 .PHONY: signoff
 signoff:
-	@$(MAKE) gds-slice gds-dispatch views
-	@$(MAKE) gds-engine
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_STEPS)
+	@$(call timed,build,'$(MAKE) gds-slice gds-dispatch views && $(MAKE) gds-engine')
 	@failed=""; \
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --record $(SIGNOFF_JOBS_$(level)) \
-		--out $(BUILD)/signoff/$(level) | tail -n 1 || failed="$$failed signoff-$(level)";) \
+	$(call signoff_level,slice) > $(BUILD)/signoff/slice.verdict 2>&1 & slice=$$!; \
+	$(call signoff_level,dispatch) > $(BUILD)/signoff/dispatch.verdict 2>&1 & dispatch=$$!; \
 	for target in $(SIGNOFF_MEASURES); do \
-		$(MAKE) MEASURE_STAGE=final $$target > $(BUILD)/signoff-$$target.log 2>&1 || failed="$$failed $$target"; \
+		$(call timed,$$target,'$(MAKE) THREADS=$(SIGNOFF_MEASURE_THREADS) MEASURE_STAGE=final $$target \
+			> $(BUILD)/signoff-$$target.log 2>&1') || failed="$$failed $$target"; \
 		echo "$$target: $$(tail -n 1 $(BUILD)/signoff-$$target.log)"; \
 	done; \
+	wait $$slice || failed="$$failed signoff-slice"; cat $(BUILD)/signoff/slice.verdict; \
+	wait $$dispatch || failed="$$failed signoff-dispatch"; cat $(BUILD)/signoff/dispatch.verdict; \
+	$(call signoff_level,engine) || failed="$$failed signoff-engine"; \
+	cat $(SIGNOFF_STEPS); \
 	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }
 
 # Sign-off checks that need only the sources
