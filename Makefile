@@ -234,8 +234,8 @@ signoff:
 	$(call signoff_level,slice) > $(BUILD)/signoff/slice.verdict 2>&1 & slice=$$!; \
 	$(call signoff_level,dispatch) > $(BUILD)/signoff/dispatch.verdict 2>&1 & dispatch=$$!; \
 	for target in $(SIGNOFF_MEASURES); do \
-		$(call timed,$$target,'$(MAKE) THREADS=$(SIGNOFF_MEASURE_THREADS) MEASURE_STAGE=final $$target \
-			> $(BUILD)/signoff-$$target.log 2>&1') || failed="$$failed $$target"; \
+		$(call timed,$$target,"$(MAKE) THREADS=$(SIGNOFF_MEASURE_THREADS) MEASURE_STAGE=final $$target \
+			> $(BUILD)/signoff-$$target.log 2>&1") || failed="$$failed $$target"; \
 		echo "$$target: $$(tail -n 1 $(BUILD)/signoff-$$target.log)"; \
 	done; \
 	wait $$slice || failed="$$failed signoff-slice"; cat $(BUILD)/signoff/slice.verdict; \
