@@ -220,7 +220,6 @@ SIGNOFF_MEASURES := check-floorplan check-scan check-slack check-route equiv sca
 SIGNOFF_JOBS_slice := -j 4
 SIGNOFF_JOBS_dispatch := -j 7
 SIGNOFF_JOBS_engine := -j 14
-SIGNOFF_MEASURE_THREADS := 4
 SIGNOFF_STEPS := $(BUILD)/signoff/steps.log
 timed = python3 scripts/timed.py $(SIGNOFF_STEPS) $(1) $(2)
 signoff_level = $(call timed,signoff-$(1),'$(SIGNOFF) run signoff/$(1).toml --record $(SIGNOFF_JOBS_$(1)) \
@@ -234,7 +233,7 @@ signoff:
 	$(call signoff_level,slice) > $(BUILD)/signoff/slice.verdict 2>&1 & slice=$$!; \
 	$(call signoff_level,dispatch) > $(BUILD)/signoff/dispatch.verdict 2>&1 & dispatch=$$!; \
 	for target in $(SIGNOFF_MEASURES); do \
-		$(call timed,$$target,"$(MAKE) THREADS=$(SIGNOFF_MEASURE_THREADS) MEASURE_STAGE=final $$target \
+		$(call timed,$$target,"$(MAKE) MEASURE_STAGE=final $$target \
 			> $(BUILD)/signoff-$$target.log 2>&1") || failed="$$failed $$target"; \
 		echo "$$target: $$(tail -n 1 $(BUILD)/signoff-$$target.log)"; \
 	done; \
