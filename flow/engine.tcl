@@ -72,7 +72,11 @@ set PIN_SIDES {
 # Power grid: M8 and M9 mesh over the partitions' M5 straps
 set PDN_TCL $::env(FLOW_DIR)/pdn_engine.tcl
 set PDN_STRAP_PITCH 5.4
-set PDN_MESH_PITCH 10.8
+# The mesh is fed only at the chip's bumps, 50 um apart for each rail, so the current spreads over
+# M8 and M9 (about 0.4 ohm a square) to the bumps. Straps of 1.6 um every 10.8 um dropped about 2%
+# there alone. The deck's widest strap, 2.0 um, every 6.48 um keeps each net's straps 1.24 um apart.
+set PDN_MESH_WIDTH 2.0
+set PDN_MESH_PITCH 6.48
 
 # Routing
 set MIN_ROUTING_LAYER M2

@@ -4,8 +4,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $PDN_STRAP_PITCH -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch $PDN_MESH_PITCH -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $PDN_MESH_PITCH -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $PDN_MESH_WIDTH -pitch $PDN_MESH_PITCH -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $PDN_MESH_WIDTH -pitch $PDN_MESH_PITCH -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The stacked vias keep the V6 cuts 48 nm apart (45 nm at least) and the M6 pads under 640 nm tall
