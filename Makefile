@@ -243,6 +243,12 @@ signoff:
 	cat $(SIGNOFF_STEPS); \
 	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }
 
+# Feed points of the engine's drop analysis at the chip's bump pitch, written from its routed grid and
+# committed beside its configuration
+.PHONY: bump-sources
+bump-sources: $(BUILD)/engine/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $< signoff/engine_bumps.toml
+
 # Sign-off checks that need only the sources
 signoff-bench:
 	@for level in $(LEVELS); do \
