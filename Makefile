@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/handoff.mk
 -include scripts/measure.mk
 
 SHELL := /bin/bash
