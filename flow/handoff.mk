@@ -121,3 +121,45 @@ $(HANDOFF_DIR)/README.txt: $(foreach level,$(HANDOFF_LEVELS),build/$(level)/hand
 		$(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(call handoff_cell,$(level))) --out $@
 	@echo "Hand-off: wrote $@"
 
+# Bad cases of the slice's views and constraints, each of which must fail. The views are a missing
+# GDS, an empty LEF and SPEF, a Liberty file cut short and the slow model given as the fast one. The
+# constraints source a file, hold scan_en low in shift mode, lack a port's input delays, or lack the
+# setup uncertainty, which must change the slack.
+HANDOFF_BAD := build/handoff_bad
+HANDOFF_GOOD = $(HANDOFF_DIR)/slice/hje_slice
+HANDOFF_BAD_ITEMS := gds lef "lib slow" "corner order" "spef typical" "sdc func" "sdc shift" "sdc capture"
+
+.PHONY: check-handoff-bad
+check-handoff-bad: build/slice/handoff/check.log flow/handoff_check.py flow/handoff_sdc.tcl
+	@echo "Hand-off: bad views of the slice"
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@: > $(HANDOFF_BAD)/empty.lef && : > $(HANDOFF_BAD)/empty.spef
+	@head -n 8000 $(HANDOFF_GOOD)_slow.lib > $(HANDOFF_BAD)/short.lib
+	@{ echo "source constraints/slice.sdc"; cat $(HANDOFF_GOOD)_func.sdc; } > $(HANDOFF_BAD)/func.sdc
+	@sed "s/^set_case_analysis 1 /set_case_analysis 0 /" $(HANDOFF_GOOD)_shift.sdc > $(HANDOFF_BAD)/shift.sdc
+	@grep -v "^set_input_delay .*get_ports {in_valid\[0\]}" $(HANDOFF_GOOD)_capture.sdc > $(HANDOFF_BAD)/capture.sdc
+	@if $(LAYOUT_PYTHON) flow/handoff_check.py --cell hje_slice --netlist $(HANDOFF_GOOD).v \
+		--gds $(HANDOFF_BAD)/missing.gds --lef $(HANDOFF_BAD)/empty.lef --lib slow=$(HANDOFF_BAD)/short.lib \
+		--lib typical=$(HANDOFF_GOOD)_typical.lib --lib fast=$(HANDOFF_GOOD)_slow.lib \
+		--spef slow=$(HANDOFF_GOOD)_slow.spef --spef typical=$(HANDOFF_BAD)/empty.spef --project-sdc constraints/slice.sdc \
+		$(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_BAD)/$(mode).sdc --case $(mode):$(HANDOFF_CASE_$(mode))) \
+		> $(HANDOFF_BAD)/check.log 2>&1; then \
+		cat $(HANDOFF_BAD)/check.log; echo "check-handoff-bad: the bad views passed"; exit 1; \
+	fi
+	@cat $(HANDOFF_BAD)/check.log
+	@grep -q "^Hand-off check of hje_slice: [0-9]* items, 8 failed$$" $(HANDOFF_BAD)/check.log \
+		|| { echo "check-handoff-bad: the check did not end with eight failures"; exit 1; }
+	@for item in $(HANDOFF_BAD_ITEMS); do \
+		grep -q "^FAIL $$item:" $(HANDOFF_BAD)/check.log || { echo "check-handoff-bad: $$item did not fail"; exit 1; }; \
+	done
+	@echo "Hand-off: slice constraints without the setup uncertainty"
+	@grep -v "^set_clock_uncertainty -setup" $(HANDOFF_GOOD)_func.sdc > $(HANDOFF_BAD)/uncertainty.sdc
+	@$(call layout_run,slice,handoff_sdc,handoff_bad,HANDOFF_CORNER=slow HANDOFF_SDC=$(HANDOFF_BAD)/uncertainty.sdc \
+		HANDOFF_SUMMARY=$(HANDOFF_BAD)/uncertainty.txt)
+	@grep -h "^Hand-off: .* corner" build/slice/logs/handoff_func_project_slow.log build/slice/logs/handoff_bad.log
+	@if $(call handoff_compare,build/slice/handoff/func_project_slow.txt,$(HANDOFF_BAD)/uncertainty.txt,$(HANDOFF_BAD)/uncertainty.diff); then \
+		echo "check-handoff-bad: the constraints without the setup uncertainty gave the same figures"; exit 1; \
+	fi
+	@grep -q "^> setup worst slack:" $(HANDOFF_BAD)/uncertainty.diff \
+		|| { echo "check-handoff-bad: the setup worst slack did not change"; exit 1; }
+	@echo "check-handoff-bad: every bad case failed as it must"
