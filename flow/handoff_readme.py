@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+from decimal import ROUND_HALF_UP, Decimal
 from pathlib import Path
 
 KINDS = [
@@ -58,11 +59,12 @@ for item in arguments.level:
             found = dict(re.findall(r"^(setup|hold) worst slack: (\S+) ps$", summary.read_text(), re.M))
             if set(found) != {"setup", "hold"}:
                 sys.exit(f"{summary} gives no worst slack")
-            figures[session] = {side: float(value) for side, value in found.items()}
-        lines.append(f"  {mode} mode, setup and hold worst slack: {figures['alone_slow']['setup']:.2f} and "
-                     f"{figures['alone_slow']['hold']:.2f} at the slow corner, "
-                     f"{figures['alone_fast']['setup']:.2f} and {figures['alone_fast']['hold']:.2f} at the fast corner "
-                     f"({figures['project_fast']['setup']:.2f} and {figures['project_fast']['hold']:.2f} "
+            figures[session] = {side: Decimal(value).quantize(Decimal("0.01"), ROUND_HALF_UP)
+                                for side, value in found.items()}
+        lines.append(f"  {mode} mode, setup and hold worst slack: {figures['alone_slow']['setup']} and "
+                     f"{figures['alone_slow']['hold']} at the slow corner, "
+                     f"{figures['alone_fast']['setup']} and {figures['alone_fast']['hold']} at the fast corner "
+                     f"({figures['project_fast']['setup']} and {figures['project_fast']['hold']} "
                      f"with the level's own)")
 
 if any(item.endswith("=hje_engine") for item in arguments.level):
