@@ -234,7 +234,7 @@ signoff:
 	$(call signoff_level,slice) > $(BUILD)/signoff/slice.verdict 2>&1 & slice=$$!; \
 	$(call signoff_level,dispatch) > $(BUILD)/signoff/dispatch.verdict 2>&1 & dispatch=$$!; \
 	for target in $(SIGNOFF_MEASURES); do \
-		$(call timed,$$target,"$(MAKE) MEASURE_STAGE=final $$target \
+		$(call timed,$$target,"$(MAKE) --no-print-directory MEASURE_STAGE=final $$target \
 			> $(BUILD)/signoff-$$target.log 2>&1") || failed="$$failed $$target"; \
 		echo "$$target: $$(tail -n 1 $(BUILD)/signoff-$$target.log)"; \
 	done; \
