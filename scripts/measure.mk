@@ -200,3 +200,15 @@ check-power-bad:
 	@grep -q "^FAIL idle_power:" build/slice/logs/check_power_bad.log \
 		|| { tail -n 20 build/slice/logs/check_power_bad.log; echo "check-power-bad: the check did not finish"; exit 1; }
 	@echo "check-power-bad: the bad case failed as it must"
+
+# Cells of every level by kind and by the stage that adds them, with the whole engine's sum
+CELL_LEVELS ?= $(LAYOUT_LEVELS)
+
+.PHONY: cell-origins
+cell-origins:
+	@echo "cell origins of $(CELL_LEVELS) in $(MEASURE_ROOT)"
+	@mkdir -p build/engine/logs
+	@CELL_LEVELS="$(CELL_LEVELS)" BUILD_ROOT=$(MEASURE_ROOT) REPORT_ROOT=build FLOW_DIR=flow RUN_COMMIT="$(RUN_COMMIT)" \
+		$(PNR) -exit -no_splash -no_init scripts/cell_origins.tcl > build/engine/logs/cell_origins.log 2>&1 \
+		|| { grep -E "^(Cell origins|Report|Error)" build/engine/logs/cell_origins.log; tail -n 5 build/engine/logs/cell_origins.log; exit 1; }
+	@grep -E "^(Cell origins|Report)" build/engine/logs/cell_origins.log
