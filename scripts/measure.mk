@@ -212,3 +212,26 @@ cell-origins:
 		$(PNR) -exit -no_splash -no_init scripts/cell_origins.tcl > build/engine/logs/cell_origins.log 2>&1 \
 		|| { grep -E "^(Cell origins|Report|Error)" build/engine/logs/cell_origins.log; tail -n 5 build/engine/logs/cell_origins.log; exit 1; }
 	@grep -E "^(Cell origins|Report)" build/engine/logs/cell_origins.log
+
+# A level's hold buffers grouped by launch and capture: each mode at the fast corner, then the setup
+# that the padded paths give up at the slow corner. HOLD_AT judges the need at another margin than
+# the level's own, and HOLD_REPORT names the report.
+HOLD_LEVEL ?= engine
+HOLD_AT ?=
+HOLD_REPORT ?= hold_groups
+HOLD_MODES ?= func shift capture
+HOLD_STAGE ?= final
+hold_db = $(MEASURE_ROOT)/$(HOLD_LEVEL)/$(HOLD_STAGE).odb
+
+.PHONY: hold-groups
+hold-groups:
+	@for mode in $(HOLD_MODES); do \
+		echo "hold groups of $(HOLD_LEVEL) on $(hold_db), $$mode mode, fast corner"; \
+		$(call measure_run,$(HOLD_LEVEL),hold_groups,$(hold_db),$(HOLD_STAGE),hold_groups_$${mode},HOLD_CORNER=fast HOLD_MODE=$$mode) \
+			|| { tail -n 20 build/$(HOLD_LEVEL)/logs/hold_groups_$$mode.log; exit 1; }; \
+		grep -E "^(Hold groups|Report)" build/$(HOLD_LEVEL)/logs/hold_groups_$$mode.log; \
+	done
+	@echo "hold groups of $(HOLD_LEVEL) on $(hold_db), setup at the slow corner"
+	@$(call measure_run,$(HOLD_LEVEL),hold_groups,$(hold_db),$(HOLD_STAGE),hold_groups_setup,HOLD_CORNER=slow HOLD_MODES="$(HOLD_MODES)" HOLD_AT=$(HOLD_AT) HOLD_REPORT=$(HOLD_REPORT)) \
+		|| { tail -n 20 build/$(HOLD_LEVEL)/logs/hold_groups_setup.log; exit 1; }
+	@grep -E "^(Hold groups|Report)" build/$(HOLD_LEVEL)/logs/hold_groups_setup.log
