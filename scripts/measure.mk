@@ -235,3 +235,20 @@ hold-groups:
 	@$(call measure_run,$(HOLD_LEVEL),hold_groups,$(hold_db),$(HOLD_STAGE),hold_groups_setup,HOLD_CORNER=slow HOLD_MODES="$(HOLD_MODES)" HOLD_AT=$(HOLD_AT) HOLD_REPORT=$(HOLD_REPORT)) \
 		|| { tail -n 20 build/$(HOLD_LEVEL)/logs/hold_groups_setup.log; exit 1; }
 	@grep -E "^(Hold groups|Report)" build/$(HOLD_LEVEL)/logs/hold_groups_setup.log
+
+# Cells of each level that its layout could do without: taps in empty row pieces, the scan_en tree
+# against its load, and repair buffers whose nets keep their limits and slack once they are out
+SURPLUS_LEVELS ?= $(LAYOUT_LEVELS)
+SURPLUS_KINDS ?= taps scan_en slew placement setup
+SURPLUS_STAGE ?= final
+
+.PHONY: cell-surplus
+cell-surplus:
+	@for level in $(SURPLUS_LEVELS); do \
+		for kind in $(SURPLUS_KINDS); do \
+			echo "cell surplus of $$level, $$kind, on $(MEASURE_ROOT)/$$level/$(SURPLUS_STAGE).odb"; \
+			$(call measure_run,$$level,cell_surplus,$(MEASURE_ROOT)/$$level/$(SURPLUS_STAGE).odb,$(SURPLUS_STAGE),cell_surplus_$$kind,SURPLUS_KIND=$$kind) \
+				|| { tail -n 20 build/$$level/logs/cell_surplus_$$kind.log; exit 1; }; \
+			grep -E "^(Cell surplus|Report)" build/$$level/logs/cell_surplus_$$kind.log; \
+		done; \
+	done
