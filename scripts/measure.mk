@@ -266,3 +266,16 @@ clock-stages:
 	@$(call measure_run,$(FLAT_LEVEL),clock_stages,-,$(MEASURE_STAGE),clock_stages_slow_$(MEASURE_STAGE),$(flat_env) FLAT_CORNER=slow) \
 		|| { tail -n 20 build/$(FLAT_LEVEL)/logs/clock_stages_slow_$(MEASURE_STAGE).log; exit 1; }
 	@sed -n '/^group /,$$p' build/$(FLAT_LEVEL)/logs/clock_stages_slow_$(MEASURE_STAGE).log
+
+# Clock network power of every level at full load and at idle, from the activity that
+# power-activity records, partitions first
+.PHONY: clock-power
+clock-power:
+	@failed=""; \
+	$(foreach level,$(LAYOUT_LEVELS),\
+		echo "clock power of $(level) on $(call measure_db,$(level))"; \
+		$(call measure_run,$(level),clock_power,$(call measure_db,$(level)),$(MEASURE_STAGE),clock_power_$(MEASURE_STAGE),\
+			$(power_env) POWER_SCOPES="$(POWER_SCOPES_$(level))" POWER_SPEF=$(POWER_SPEF_$(level))) \
+			|| { failed="$$failed $(level)"; tail -n 5 build/$(level)/logs/clock_power_$(MEASURE_STAGE).log; }; \
+		grep -E "^(  |Report)" build/$(level)/logs/clock_power_$(MEASURE_STAGE).log;) \
+	test -z "$$failed" || { echo "clock_power: failed at$$failed"; exit 1; }
