@@ -461,6 +461,108 @@ partition's timing view gives.
    * - skew between registers of different levels
      - 120 ps
 
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+The limits hold at the slow corner with the constraints' 5% late derate on every cell and wire
+delay of the clock path, so 645 ps is 614 ps of delay before the derate. When you give the tree
+builder a target, which it meets without a derate, divide the budget by 1.05.
+
+A partition's latest register is reached through the top tree and then the partition's own tree,
+so the two shares of 300 ps bring it to 600 ps. The 45 ps that remain of 645 ps are what the
+engine's own registers and memory may arrive after the partitions' latest registers, with which
+the top tree balances them. The divided clock passes three more stages (the divider's gate, the
+clock mux and the register file's gate) and has the 120 ps between 645 and 765 ps for them.
+
+The skew limits bound how early a register may be. Inside a partition no register may arrive more
+than 60 ps before the latest, so with the latest at 300 ps none may arrive before 240 ps. The
+free-running port and enable registers, which branch off ahead of the root gate, need that much
+delay on their branch.
+Across the levels, the other 60 ps of the 120 ps limit is the window in which the top tree must
+land the latest register of every partition and of the engine's own logic. A partition whose own
+tree is longer takes its clock that much earlier at its pin.
+
+The budget is counted in stages, a stage being a buffer or gate with the wire that it drives. In
+the release build of 6893d9d a stage whose input slew was at most 30 ps took 31 ps at the slow
+corner with the derate (the median of 37 such stages on the latest paths that ``make clock-stages``
+traced, runs record Clock trees of the release build of 6893d9d). A stage is budgeted at 32 ps, so
+each share of 300 ps holds nine. An input slew of 40 to 70 ps adds 7 to 12 ps to a stage.
+
+.. list-table:: Top tree, from the ``clk`` pin to the first cell inside a partition's pin (ps)
+   :header-rows: 1
+
+   * - stage group
+     - stages
+     - budget
+     - before the derate
+     - release build of 6893d9d, to slice 1
+     - same build, to the dispatch
+   * - ``clk`` pin, root buffer and its net
+     - 1
+     - 40
+     - 38
+     - 45.3
+     - 45.3
+   * - trunk to the partition's pin
+     - 8
+     - 260
+     - 248
+     - 278.9 in 6 stages
+     - 216.1 in 5 stages
+   * - total
+     - 9
+     - 300
+     - 286
+     - 324.2
+     - 261.5
+
+.. list-table:: Partition tree, from the clock pin to a register (ps)
+   :header-rows: 1
+
+   * - stage group
+     - stages
+     - budget
+     - before the derate
+     - release build of 6893d9d, slice 1
+     - same build, dispatch
+   * - pin to the root gate
+     - 1
+     - 32
+     - 30
+     - 60.9 in 2 stages
+     - 77.5 in 2 stages
+   * - gates, from the root gate to the output of a sub-bank's or unit's gate
+     - 3
+     - 96
+     - 91
+     - 85.5 in 3 stages
+     - 111.9 in 4 stages
+   * - leaves, the buffers below that gate and the register's net
+     - 5
+     - 172
+     - 164
+     - 192.8 in 5 stages
+     - 199.3 in 6 stages
+   * - total
+     - 9
+     - 300
+     - 286
+     - 339.1
+     - 388.7
+
+The engine's own registers share the root and the trunk, then pass their unit's gate and its
+leaves. Their latest must arrive by 645 ps and within the window above.
+
+In the release build of 6893d9d the tree would have to give up 42.5 ps at the overflow table's
+memory (687.5 ps), 27.0 ps at the engine's latest flop, 18.4 ps in slice 1 and 5.2 ps in the
+dispatch to meet 645 ps. Against the split, the top tree must give up 24.2 ps to slice 1's pin
+(5.3 ps at the root and 18.9 ps in the trunk, whose stages average 46 ps). The slice's tree must
+give up 39.1 ps, about 29 ps between the pin and the root gate and 21 ps in the leaves, less the
+10 ps that its gates leave. The dispatch's tree must give up 88.7 ps: about 45 ps between the pin
+and the root gate, 16 ps in its gates, where two buffers stand between the root gate and the
+crossbar gate, and 27 ps in its leaves, which have a sixth stage. The divided clock arrives at
+688.0 ps and keeps 77 ps.
+
 Floorplan
 ---------
 
