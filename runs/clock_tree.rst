@@ -1,0 +1,427 @@
+Clock trees of the release build of 6893d9d
+===========================================
+
+The engine's clock enters at the ``clk`` pin on the south edge (80.4, 0 um). A root buffer beside
+it drives a trunk of ``BUFx12`` buffers on M6 and M7 up through the channels to the partitions'
+clock pins and to the branches of the engine's own units, each of which passes its unit's gate. In
+each partition the tree starts at its clock pin, reaches the root gate, then the gate of a sub-bank
+(slice) or of the crossbar, hash lanes or pipeline (dispatch), and below that the leaves. All tree
+buffers are SLVT and the gates RVT.
+
+The layouts are those of commit 6893d9d, built to GDS at every level by its ``make signoff`` run on
+8 threads. They were copied and measured in a clone of 31e8c1c with ``MEASURE_STAGE=final``:
+``make flat-inputs check-clocks clock-stages power-activity check-power clock-power``. The slow
+corner's figures include the constraints' 5% late derate, as the clock check applies it. The
+``make signoff`` run itself measured nothing, because each of its measurement steps ran ``make``
+without its target and so synthesized the engine again after its layout.
+
+Figures
+-------
+
+``make check-clocks`` gives the same figures as on the build of fcf110d:
+
+.. list-table:: Clock tree at the slow corner (ps)
+   :header-rows: 1
+
+   * - item
+     - limit
+     - measured
+   * - insertion, at the overflow table's memory
+     - 645
+     - 687.5
+   * - insertion through the divider
+     - 765
+     - 688.0
+   * - top tree to the slices' pins
+     - 300
+     - 306.4 to 324.2
+   * - top tree to the dispatch's pin
+     - 300
+     - 261.5
+   * - inside a slice
+     - 300
+     - 337.1 to 339.1
+   * - inside the dispatch
+     - 300
+     - 388.7
+   * - skew inside a partition
+     - 60
+     - 33.4 (slice), 22.1 (dispatch)
+   * - skew across levels
+     - 120
+     - 75.3
+
+Latest paths
+------------
+
+``make clock-stages`` traces the latest register of each group. Each row below is a stage with the
+slew and arrival at its input, its cell delay, the wire delay to the next stage's input, and the
+fanout and routed length of the net that it drives, by layer, from the database of the level that
+holds the net. A partition's pin has a row of its own for the part of the net inside it, and the
+wire delay in the row above it covers the whole net.
+
+.. list-table:: Latest register of each group (ps)
+   :header-rows: 1
+
+   * - group
+     - register
+     - arrival
+   * - engine's memory, latest of all
+     - ``u_overflow_table.u_memory.u_macro/clk``
+     - 687.5
+   * - engine's flops
+     - ``u_result_packer.g_port[2].data[21]$_DFF_P_/CLK``
+     - 672.0
+   * - slices
+     - ``u_slice_1/g_bank[0].u_sub_bank.u_bitmap.u_even.u_macro/rclk``
+     - 663.4
+   * - dispatch
+     - ``u_dispatch/g_bank[1].u_queue.entries[898]$_DFFE_PP_/CLK``
+     - 650.2
+   * - divided clock
+     - ``u_axil_regs.s_axil_rdata[20]$_DFFE_PP_/CLK``
+     - 688.0
+
+The latest path of all, to the overflow table's memory:
+
+.. csv-table::
+   :header: "stage", "cell", "slew in (ps)", "cell (ps)", "wire (ps)", "arrival (ps)", "fanout", "routed wire (um)"
+   :widths: 34, 10, 7, 7, 7, 8, 6, 21
+
+   "clk", "port", "19.2", , "5.6", "0.0", "1", "11.5 (M5 2.2, M6 9.3)"
+   "clkbuf_0_clk", "BUFx12", "19.3", "26.4", "13.3", "5.6", "1", "129.9 (M6 33.0, M7 96.8)"
+   "clkbuf_1_0_0_clk", "BUFx12", "46.5", "33.6", "21.7", "45.3", "1", "146.9 (M6 2.1, M7 144.8)"
+   "clkbuf_2_0_0_clk", "BUFx12", "72.3", "36.3", "12.7", "100.7", "1", "113.9 (M6 38.7, M7 75.1)"
+   "clkbuf_3_0_0_clk", "BUFx12", "46.5", "37.4", "17.0", "149.6", "3", "230.7 (M6 52.3, M7 178.0)"
+   "clkbuf_4_0_0_clk", "BUFx12", "66.0", "35.4", "8.9", "204.1", "1", "78.8 (M6 2.5, M7 76.1)"
+   "clkbuf_5_0__f_clk", "BUFx12", "35.9", "32.7", "7.4", "248.3", "4", "114.8 (M5 2.4, M6 91.7, M7 20.5)"
+   "clkbuf_6_0_0_clk", "BUFx12", "36.7", "26.4", "0.0", "288.4", "1", "0.1"
+   "clkbuf_7_0_0_clk", "BUFx12", "12.5", "20.9", "0.4", "314.8", "1", "6.1 (M4 4.9, M5 1.2)"
+   "clkbuf_8_0_0_clk", "BUFx12", "11.2", "23.2", "4.0", "336.1", "1", "52.1 (M6 1.0, M7 51.1)"
+   "clkbuf_9_0_0_clk", "BUFx12", "20.4", "25.5", "3.3", "363.3", "1", "44.8 (M6 5.7, M7 38.9)"
+   "clkbuf_10_0_0_clk", "BUFx12", "18.9", "24.5", "2.5", "392.1", "2", "26.0 (M4 1.7, M5 24.1)"
+   "clkbuf_11_0_0_clk", "BUFx12", "16.5", "23.5", "1.6", "419.1", "1", "19.8 (M4 0.8, M5 6.1, M7 12.6)"
+   "clkbuf_12_0__f_clk", "BUFx12", "14.6", "23.0", "1.5", "444.2", "1", "20.7 (M4 0.6, M5 2.6, M6 1.1, M7 16.4)"
+   "clkbuf_leaf_9_clk", "BUFx12", "14.5", "31.2", "11.5", "468.7", "3", "211.3 (M5 3.6, M6 17.7, M7 189.8)"
+   "u_overflow_table.u_clock_gate.u_icg", "ICGx2", "57.1", "35.9", "0.2", "511.4", "1", "1.8 (M2 1.1, M3 0.7)"
+   "clkbuf_0__017882_", "BUFx12", "17.6", "30.0", "3.7", "547.5", "7", "90.6 (M5 1.2, M6 23.5, M7 65.5)"
+   "clkbuf_3_3__f__017882_", "BUFx12", "31.0", "33.0", "8.6", "581.2", "10", "81.8 (M4 1.2, M5 9.8, M6 32.5, M7 38.0)"
+   "clkbuf_leaf_46__017882_", "BUFx24", "39.1", "34.3", "30.4", "622.8", "32", "91.2 (M2 1.3, M3 2.7, M4 17.8, M5 11.7, M6 4.0, M7 53.6)"
+   "u_overflow_table.u_memory.u_macro/clk", "fakeram_256x128", "73.8", , , "687.5", , 
+
+The slice's path leaves this trunk at ``clkbuf_5_0__f_clk``, whose wire to ``clkbuf_leaf_2_clk``
+takes 8.7 ps:
+
+.. csv-table::
+   :header: "stage", "cell", "slew in (ps)", "cell (ps)", "wire (ps)", "arrival (ps)", "fanout", "routed wire (um)"
+   :widths: 34, 10, 7, 7, 7, 8, 6, 21
+
+   "clkbuf_leaf_2_clk", "BUFx12", "38.9", "30.0", "4.6", "289.7", "1", "31.5 (M6 17.2, M7 14.3)"
+   "u_slice_1/clk", "hje_slice", , , , , "1", "20.2 (M4 14.5, M5 5.7)"
+   "u_slice_1/clkbuf_0_clk", "BUFx12", "22.8", "26.4", "8.1", "324.2", "1", "70.0 (M4 19.3, M5 50.5)"
+   "u_slice_1/clkbuf_leaf_0_clk", "BUFx12", "30.8", "26.1", "0.2", "358.8", "2", "1.1 (M2 0.5, M3 0.6)"
+   "u_slice_1/u_root_gate.u_icg", "ICGx2", "13.5", "24.6", "0.1", "385.1", "1", "0.7 (M2 0.5)"
+   "u_slice_1/clkbuf_0__09490_", "BUFx12", "14.9", "26.5", "5.1", "409.9", "2", "81.4 (M4 46.2, M5 34.9)"
+   "u_slice_1/g_bank[0].u_gate.u_icg", "ICGx2", "27.3", "29.0", "0.1", "441.5", "1", "0.7 (M2 0.6)"
+   "u_slice_1/clkbuf_0__09488_", "BUFx12", "15.7", "26.6", "4.7", "470.6", "2", "87.2 (M4 4.2, M5 82.9)"
+   "u_slice_1/clkbuf_2_1_0__09488_", "BUFx12", "25.4", "28.2", "10.9", "501.9", "3", "98.6 (M4 40.2, M5 58.3)"
+   "u_slice_1/clkbuf_3_2_0__09488_", "BUFx12", "40.7", "29.9", "2.3", "541.0", "2", "32.5 (M4 1.6, M5 30.9)"
+   "u_slice_1/clkbuf_4_6__f__09488_", "BUFx12", "18.3", "34.4", "6.1", "573.3", "17", "82.3 (M4 34.8, M5 46.9)"
+   "u_slice_1/clkbuf_leaf_127__09488_", "BUFx24", "43.0", "40.9", "8.8", "613.7", "26", "25.5 (M2 0.5, M3 1.9, M4 13.1, M5 10.0)"
+   "u_slice_1/g_bank[0].u_sub_bank.u_bitmap.u_even.u_macro/rclk", "fakeregfile_128x64", "41.0", , , "663.4", , 
+
+The dispatch's path leaves the trunk at ``clkbuf_3_0_0_clk``, whose wire to ``clkbuf_4_1__f_clk``
+takes 15.9 ps:
+
+.. csv-table::
+   :header: "stage", "cell", "slew in (ps)", "cell (ps)", "wire (ps)", "arrival (ps)", "fanout", "routed wire (um)"
+   :widths: 34, 10, 7, 7, 7, 8, 6, 21
+
+   "clkbuf_4_1__f_clk", "BUFx12", "63.7", "32.5", "1.8", "202.9", "1", "30.6 (M6 30.1)"
+   "clkbuf_leaf_0_clk", "BUFx12", "18.3", "23.3", "1.0", "237.2", "1", "1.5 (M5 1.0)"
+   "u_dispatch/clk", "hje_dispatch", , , , , "1", "7.8 (M4 4.4, M5 3.4)"
+   "u_dispatch/clkbuf_0_clk", "BUFx24", "12.9", "23.2", "26.5", "261.5", "1", "122.0 (M4 12.3, M5 109.7)"
+   "u_dispatch/clkbuf_leaf_0_clk", "BUFx16f", "81.4", "27.5", "0.3", "311.2", "2", "1.9 (M3 1.5)"
+   "u_dispatch/u_root_gate.u_icg", "ICGx2", "14.6", "29.8", "0.3", "338.9", "1", "1.1 (M2 0.8)"
+   "u_dispatch/clkbuf_0__021351_", "BUFx24", "24.2", "25.7", "0.7", "369.0", "2", "13.6 (M2 1.4, M3 0.8, M4 8.4, M5 3.0)"
+   "u_dispatch/clkbuf_leaf_0__021351_", "BUFx16f", "14.4", "20.4", "3.5", "395.4", "2", "38.6 (M3 0.8, M4 6.9, M5 30.8)"
+   "u_dispatch/u_crossbar_gate.u_icg", "ICGx2", "18.1", "31.2", "0.3", "419.3", "1", "1.7 (M2 1.6)"
+   "u_dispatch/clkbuf_0__021352_", "BUFx24", "24.7", "28.6", "7.0", "450.9", "4", "81.8 (M4 36.2, M5 45.5)"
+   "u_dispatch/clkbuf_2_3_0__021352_", "BUFx16f", "30.6", "24.4", "3.5", "486.4", "2", "62.1 (M4 14.4, M5 47.6)"
+   "u_dispatch/clkbuf_3_4_0__021352_", "BUFx12", "20.6", "28.4", "2.2", "514.3", "2", "51.4 (M4 41.7, M5 9.6)"
+   "u_dispatch/clkbuf_4_8_0__021352_", "BUFx16f", "23.4", "26.5", "8.4", "544.9", "5", "90.4 (M4 35.4, M5 54.9)"
+   "u_dispatch/clkbuf_5_37__f__021352_", "BUFx16f", "37.8", "29.7", "6.0", "579.9", "12", "69.8 (M4 38.1, M5 31.5)"
+   "u_dispatch/clkbuf_leaf_463__021352_", "BUFx12", "33.5", "32.2", "2.5", "615.6", "24", "24.7 (M2 14.1, M3 9.7, M4 0.9)"
+   "u_dispatch/g_bank[1].u_queue.entries[898]$_DFFE_PP_/CLK", "SDFHx1", "24.6", , , "650.2", , 
+
+Where the time goes
+-------------------
+
+.. list-table:: Stage groups of the latest paths (ps)
+   :header-rows: 1
+
+   * - path
+     - group
+     - stages
+     - delay
+   * - overflow table's memory
+     - ``clk`` pin to the root buffer
+     - wire
+     - 5.6
+   * -
+     - root buffer and trunk to the spine's top edge (``clkbuf_0_clk`` to ``clkbuf_5_0__f_clk``)
+     - 6
+     - 282.8
+   * -
+     - descent to the overflow table (``clkbuf_6_0_0_clk`` to ``clkbuf_12_0__f_clk``)
+     - 7
+     - 180.3
+   * -
+     - leaf buffer to the overflow table's gate
+     - 1
+     - 42.7
+   * -
+     - the gate
+     - 1
+     - 36.1
+   * -
+     - below the gate to the memory
+     - 3
+     - 140.0
+   * - slice 1's bitmap memory
+     - ``clk`` pin, root buffer and trunk, as above
+     - 6
+     - 289.7
+   * -
+     - leaf buffer into the slice's pin
+     - 1
+     - 34.5
+   * -
+     - pin to the root gate
+     - 2
+     - 60.9
+   * -
+     - root gate, buffer and sub-bank gate
+     - 3
+     - 85.5
+   * -
+     - leaves
+     - 5
+     - 192.8
+   * - dispatch register
+     - ``clk`` pin, root buffer and trunk to ``clkbuf_3_0_0_clk``
+     - 4
+     - 202.9
+   * -
+     - branch to the dispatch's pin
+     - 2
+     - 58.6
+   * -
+     - pin to the root gate
+     - 2
+     - 77.5
+   * -
+     - root gate, two buffers and crossbar gate
+     - 4
+     - 111.9
+   * -
+     - leaves
+     - 6
+     - 199.3
+
+On the latest path 533.2 ps are cell delay and 154.3 ps wire delay. The root buffer and the trunk
+take 282.8 ps over 815 um of wire, all but 3 um of it on M6 and M7, so the layer is right and the
+drive is not. Each trunk buffer is a ``BUFx12`` that drives 79 to 231 um with up to 40 vias, and
+the next one sees 36 to 72 ps of slew. Those stages take 32.7 to 37.4 ps where the same buffer
+takes 20.9 to 25.5 ps at 11 to 20 ps of slew, which is 45 ps more than 26 ps a stage over the five
+slowest. The heaviest net is that of ``clkbuf_3_0_0_clk``, 230.7 um to three loads with 17.0 ps of
+wire delay.
+
+From the channel above the spine (514 to 521 um) the branch to the overflow table comes back down
+226 um to its gate at 295 um. Seven buffers on nets of 0.1 to 52 um take 180.3 ps of it, of which
+13.3 ps are wire. They hold the engine's own registers back to the partitions' latency, because the
+top tree is balanced with the insertion that each partition's timing view gives. The engine's
+registers arrive at 620.2 to 687.5 ps and the partitions' at 612.2 to 663.4 ps, so the engine's own
+logic waits for the partitions. The memory ends 15.5 ps after the engine's latest flop because it
+hangs on a leaf after the tree is built. Its leaf net is 91 um long with 32 loads, takes 30.4 ps of
+wire delay and gives 73.8 ps of slew at the pin. The leaf buffer above its gate drives 211 um to
+three loads, which leaves 57.1 ps of slew at the gate (35.9 ps) and 76.7 ps at the branch to the
+packer's ports.
+
+Inside the partitions the root gate does not stand at the clock pin. The layout flow places it
+there, but the tree builder moves it to the middle of its loads. The slice's gate stands at (48.5,
+56.8 um), 57 um north of its pin, and the dispatch's at (65.1, 111.9 um), 112 um from its pin. The
+pin then reaches the gate through two buffers (60.9 and 77.5 ps). In the dispatch the first is a
+``BUFx24`` that drives 122 um of M5 with 26.5 ps of wire delay and leaves 81.4 ps of slew at the
+second. The dispatch's root gate is an ``ICGx2``, and two buffers (46.1 ps) stand between it and
+the crossbar gate, 31 um away.
+
+Below the sub-gates the leaves are five stages deep in the slice and six in the dispatch, the same
+depth for every register behind the gate. Slice 1's bitmap memory lies 50 um from the pin, yet its
+clock passes ten stages whose nets hold 500 um of wire, from the sub-bank gate at 74 um back down
+to 27 and 18 um. Its leaf is a ``BUFx24`` with 43.0 ps of input slew and the slowest stage in the
+slice (40.9 ps).
+
+The divided clock shares the trunk to ``clkbuf_3_0_0_clk`` and reaches the divider's gate at 478.7
+ps through eight more buffers. The gate (40.0 ps), the clock mux, which is an ``OA222x2`` cell
+(57.3 ps), and the register file's gate follow, and the latest register arrives at 688.0 ps. The
+engine's latest flop shares the overflow table's path to ``clkbuf_leaf_9_clk`` (468.7 ps) and
+passes two buffers, the packer port's gate and two more buffers to arrive at 672.0 ps.
+
+Clock power
+-----------
+
+``make power-activity`` recorded the workload on the three final netlists in the simulator from
+the first probe beat to the end of the run (3,296 ns), and over 1,000 idle cycles in the ready
+phase. Both runs ended with BENCH PASS at the window starts of the Verilator build of the
+testbench. ``make clock-power`` reads each level's database at the typical corner with its
+extracted wires. Tree cells and gates take their internal and leakage power and the switching of
+their loads' pins, the wires take the rest of the switching, and flops and memories take the
+internal power of their clock pins, which is what is left when their data pins are held still.
+
+.. list-table:: Clock network power, memories aside (mW)
+   :header-rows: 1
+
+   * - level
+     - full load
+     - idle
+     - stops at idle
+   * - one slice (``u_slice_0``)
+     - 21.704
+     - 1.555
+     - 92.8%
+   * - four slices
+     - 86.746
+     - 6.219
+     - 92.8%
+   * - dispatch
+     - 55.369
+     - 4.294
+     - 92.2%
+   * - engine's own logic
+     - 30.988
+     - 4.191
+     - 86.5%
+   * - whole engine
+     - 173.103
+     - 14.704
+     - 91.5%
+
+.. list-table:: Parts of the clock network (mW)
+   :header-rows: 1
+
+   * - part
+     - whole engine, full load
+     - whole engine, idle
+     - engine's own, full load
+     - engine's own, idle
+   * - tree cells
+     - 61.918
+     - 6.706
+     - 10.615
+     - 2.090
+   * - trunk cells on the way to the partitions' pins
+     - 0.195
+     - 0.195
+     - 0.195
+     - 0.195
+   * - clock gates
+     - 0.137
+     - 0.026
+     - 0.093
+     - 0.024
+   * - wire
+     - 11.504
+     - 1.692
+     - 2.174
+     - 0.543
+   * - trunk wire on the way to the partitions' pins
+     - 0.110
+     - 0.110
+     - 0.110
+     - 0.110
+   * - flop clock pins
+     - 99.238
+     - 5.974
+     - 17.799
+     - 1.228
+   * - memory clock pins
+     - 353.500
+     - 0
+     - 0.007
+     - 0
+
+What keeps running at idle is the free clock. In each slice 43 of 404 tree cells still switch, in
+the dispatch 114 of 1,095 and in the engine's own tree 158 of 792. They feed the gates' clock
+inputs and the flops that no gate covers, 460 in each slice, 1,196 in the dispatch and 795 in the
+engine's own logic (``make check-gating``: 94.4%, 94.4% and 95.0% gated).
+
+The engine's own tree (cells, gates and wires) draws 2.962 mW at idle, which is 58% of the engine's
+own standard-cell power at idle (5.064 mW). Only 0.305 mW of it lies on the way to the partitions'
+pins, in 14 trunk cells that also feed the engine's own branches. The rest drives the engine's 45
+gates and its ungated flops across the spine and the strips. Over the whole engine the clock
+network is 56% of the standard cells' power at full load (173.1 of 306.6 mW) and 88% at idle (14.7
+of 16.7 mW).
+
+The memory clock pins come from the fake memories' typical Liberty, which charges 1.345 pJ on each
+edge of each clock pin. That is far above the specification's 2 to 5 mW for a whole memory, so they
+are kept apart.
+
+``make check-power`` without ``POWER_SPEF_LEVEL`` gives standard-cell power without wires, because
+the timer sees none of the extraction until it is written and read back, as the clock power script
+does. For the whole engine it gave 14.560 mW idle against 249.350 mW at full load (5.8%). With each
+level's ``final_typical.spef`` named it gives 16.681 against 306.554 mW (5.4%), the figures used
+above.
+
+Changes to try
+--------------
+
+Nothing in the layout was changed. The gains below are estimates from the tables above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - expected gain (ps)
+     - grounds
+   * - ``BUFx16f`` and ``BUFx24`` beside ``BUFx12`` in the engine's tree, as in the dispatch, so
+       that the trunk's stages see 20 to 30 ps of slew
+     - about 45 at every register of the engine (36 in the dispatch, whose path passes four of
+       the slow stages)
+     - the five slow trunk stages take 45.4 ps more than 26 ps each
+   * - a leaf of its own at the overflow table's memory, and at each slice's bitmap memories
+     - about 25 at the overflow table's memory
+     - 30.4 ps of wire and 73.8 ps of slew on the leaf net of 32 loads that it hangs on
+   * - the root gate held at the pin and fed from the pin's buffer
+     - one stage, 26 to 28 ps, in each partition, with the next row's larger gate
+     - the second buffer ahead of each root gate
+   * - an ``ICGx4`` or ``ICGx5`` root gate that drives the sub-bank or unit gates itself
+     - about 25 in the slice and 40 in the dispatch
+     - the buffer (31.6 ps) and the two buffers (46.1 ps) between the root gate and the next gate
+   * - one level less below the sub-gates, with larger leaf buffers and clusters
+     - about 30 in each partition
+     - leaf stages of 27 to 41 ps
+
+The first two together should bring every register within 645 ps: the memory to about 618 ps, the
+engine's flops to about 627 ps, slice 1 to about 618 ps and the dispatch to about 614 ps, with the
+top tree to slice 1 at about 279 ps. The partitions' own trees need the last three to come within
+300 ps, the slice's to about 258 ps and the dispatch's to about 291 ps. The root gate was tried
+alone, held at the slice's pin through the tree stage on a copy of the placed database: it stayed
+there, but the builder's own estimate of the latency rose by 12 to 16 ps, because the gate's output
+then has to cross the partition. It needs the larger gate or a buffer on its output with it.
+
+A gate on the engine's trunk at each partition's pin would stop little of the trunk itself, at
+most 0.305 mW at idle, since those trunk cells also feed the engine's own registers. It would also
+stop the partitions' free clocks, though, which draw 10.513 mW of the 14.704 mW that the clock
+network draws at idle (6.219 mW in the slices, 4.294 mW in the dispatch). The partitions' port and
+enable registers would then need the engine to open the gate a cycle before any of their inputs
+changes.
+
+Not checked
+-----------
+
+The paths were traced at the slow corner only. The clock check meets every limit at the fast
+corner. The power figures are estimates at the typical corner, from activity that the simulator
+recorded without the cells' timing, with memories that have typical models only. The changes above
+have not been tried on a layout, and the trial of the root gate ran the tree stage alone, so its
+figures are the builder's estimates and not extracted timing.
