@@ -40,7 +40,12 @@ if {$spef ne ""} {
   read_spef $spef
   set parasitics "parasitics of $spef"
 } elseif {$routed} {
+  # The timer sees an extraction only once it is written out and read back, and power without it
+  # leaves out every wire's capacitance.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set extracted [file join $::env(BUILD_DIR) power_extracted.spef]
+  write_spef $extracted
+  read_spef $extracted
   set parasitics "extracted parasitics"
 } else {
   estimate_parasitics -placement
