@@ -101,9 +101,30 @@ foreach {iterm net} $macro_clocks {
       set best_distance $distance
     }
   }
+  # A level that gives its macros a leaf buffer of their own drives each macro pin from a new buffer
+  # beside it, in parallel with the leaf buffer it was nearest, so that the macro shares neither the
+  # leaf's load nor its wire
+  set driver [net_driver $best]
+  if {[info exists CTS_MACRO_OWN_LEAF] && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set leaf_input [[[$driver getInst] findITerm A] getNet]
+    set name clock_macro_[llength [dict keys $macro_leaves]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $CTS_MACRO_OWN_LEAF] $name]
+    set own_net [odb::dbNet_create $block ${name}_net]
+    $own_net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf_input
+    [$buffer findITerm Y] connect $own_net
+    $iterm connect $own_net
+    $buffer setLocation [expr {round($x - 2.0 * $dbu)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set macro_leaves $own_net 1
+    puts [format "Clock tree: %s drives %s/%s from the input of leaf %s" $name [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [[$driver getInst] getName]]
+    continue
+  }
   $iterm connect $best
   dict set macro_leaves $best 1
 }
+global_connect
 puts "Clock tree: macro clock pins hung on the register tree"
 
 # Drive each leaf that took macro clock pins with a larger buffer. A register file's two clock pins

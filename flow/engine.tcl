@@ -104,13 +104,20 @@ set SCAN_OUT_GATE_PATTERN {*.u_gate.u_and}
 
 # Clock tree: from the south clock pin through the channels to the partitions' clock pins, whose
 # insertion the timing views give
-set CTS_BUFFERS BUFx12_ASAP7_75t_SL
-set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
+# The trunk runs 80 to 230 um between buffers, where a BUFx12 left the next stage 36 to 72 ps of
+# slew and took 33 to 37 ps a stage, so the builder may take the larger buffers too.
+set CTS_BUFFERS {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
 set CTS_MACRO_LEAF_BUFFER BUFx24_ASAP7_75t_SL
+# The overflow table's clock pin took a leaf of 32 registers over 91 um, 30 ps of wire and 74 ps of
+# slew, so it gets a buffer of its own.
+set CTS_MACRO_OWN_LEAF BUFx24_ASAP7_75t_SL
 set CTS_CLUSTER_SIZE 32
 # No clock slew limit beyond the libraries' own: the builder still aims at sharp edges on the
 # registers, and the trunks to the far strips need fewer buffers.
-set CTS_MAX_SKEW 100
+# At a bound of 100 ps the gated branches came out up to 50 ps apart, and the flop-to-flop ends
+# between them took about 2,500 hold buffers.
+set CTS_MAX_SKEW 50
 set HOLD_MARGIN 10
 # Test-mode hold on the paths from the reset ports, which pass the synchronizers in those modes
 set TEST_HOLD_PORTS {rst_n s_axil_aresetn}
