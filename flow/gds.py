@@ -152,7 +152,10 @@ def main():
     if faults:
         sys.exit(f"GDS merge: {faults} cells without GDS")
 
-    merged.write(arguments.out)
+    # Write no time stamps, so that a level merged again from the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(arguments.out, options)
     print(f"GDS merge: wrote {arguments.out}")
 
 
