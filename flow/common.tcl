@@ -4,6 +4,9 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 source $::env(FLOW_DIR)/$level.tcl
+if {![info exists DESIGN_LEVEL]} {
+  set DESIGN_LEVEL $level
+}
 set_thread_count $::env(THREADS)
 
 # Options that the place-and-route program adds to OpenROAD's commands, from the tool settings

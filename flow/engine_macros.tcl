@@ -31,7 +31,8 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 set west_right [expr {$core_left + [dict get $plan west_width]}]
 set upper_top [expr {$core_bottom + [lindex [dict get $plan u_slice_0] 1] + [dict get $plan slice_height]}]
 set lower_bottom [expr {$core_bottom + [lindex [dict get $plan u_slice_2] 1]}]
-set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+# The result lanes' stretches are shares of A0's width where a revision sets it
+set lane_width [expr {[info exists A0_DIE_WIDTH] ? $A0_DIE_WIDTH : double([[$block getDieArea] dx]) / $dbu}]
 set spine_bottom [expr {$core_bottom + [lindex [dict get $plan u_slice_2] 1] + [dict get $plan slice_height]}]
 set spine_top [expr {$core_bottom + [lindex [dict get $plan u_slice_0] 1]}]
 set spine_right [expr {$core_left + [lindex [dict get $plan u_dispatch] 0]}]
@@ -42,8 +43,8 @@ set fences {}
 set lane 0
 set lane_spans {}
 foreach {patterns from to} $NORTH_LANE_FENCES {
-  set x0 [expr {$from * $die_width}]
-  set x1 [expr {$to * $die_width}]
+  set x0 [expr {$from * $lane_width}]
+  set x1 [expr {$to * $lane_width}]
   lappend fences north_lane_$lane $patterns [list [list $x0 $upper_top $x1 $core_top]]
   lappend lane_spans [list $x0 $x1]
   incr lane
@@ -60,9 +61,19 @@ foreach span [lsort -real -index 0 $lane_spans] {
 if {$x < $west_right} {
   lappend gaps [list $x $upper_top $west_right $core_top]
 }
+# Without an east region the east input stage takes the east half of the strip east of the blocks,
+# between the south and north strips. The half beside the blocks stays free, as the channel there
+# does in A0, for the cells between the fences and the blocks' pins or the ports, which global
+# placement otherwise pushes out into the channel between the slices, 100 um away.
+if {$EAST_SHARE > 0} {
+  set east_fence [list east_region $UNIT_FENCE_EAST [list [list $west_right $core_bottom $core_right $core_top]]]
+} else {
+  set east_left [expr {($core_left + [dict get $plan blocks_end] + $core_right) / 2.0}]
+  set east_fence [list east_strip $UNIT_FENCE_EAST [list [list $east_left $lower_bottom $core_right $upper_top]]]
+}
 lappend fences \
   north_strip $UNIT_FENCE_NORTH $gaps \
-  east_region $UNIT_FENCE_EAST [list [list $west_right $core_bottom $core_right $core_top]] \
+  {*}$east_fence \
   south_strip $UNIT_FENCE_SOUTH [list [list $core_left $core_bottom $west_right $lower_bottom]] \
   spine_top $UNIT_FENCE_SPINE_TOP [list [list $core_left [expr {$spine_top - $SPINE_TOP_HEIGHT}] $spine_right $spine_top]] \
   spine $UNIT_FENCE_SPINE [list [list $core_left $spine_bottom $spine_right [expr {$spine_top - $SPINE_TOP_HEIGHT}]]]

@@ -2,10 +2,10 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-# Read the netlist
+# Read the netlist, which a revision takes from the level it lays out
 read_lefs
 read_libraries
-read_verilog $build_dir/synth.v
+read_verilog $::env(BUILD_ROOT)/$DESIGN_LEVEL/synth.v
 link_design $DESIGN_NAME
 read_constraints
 

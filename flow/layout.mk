@@ -11,22 +11,32 @@ LAYOUT_CELL_slice := hje_slice
 LAYOUT_CELL_dispatch := hje_dispatch
 LAYOUT_CELL_engine := hje_engine
 
+# Revision B0 lays out the engine's netlist, with its constraints and partitions, in a narrower outline
+LAYOUT_REVISIONS := engine_b0
+LAYOUT_CELL_engine_b0 := hje_engine
+DESIGN_engine_b0 := engine
+design_of = $(or $(DESIGN_$(1)),$(1))
+LAYOUTS := $(LAYOUT_LEVELS) $(LAYOUT_REVISIONS)
+ENGINE_LAYOUTS := engine engine_b0
+
 LAYOUT_FLOORPLAN_STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_power 6_scan
 
 # Run one stage script of a level: $(call layout_run,LEVEL,SCRIPT,LOG,EXTRA_ENV)
 layout_run = mkdir -p build/$(1)/logs && \
 	LEVEL=$(1) BUILD_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc $(4) \
+	THREADS=$(THREADS) SDC_FILE=constraints/$(call design_of,$(1)).sdc $(4) \
 	$(PNR) -exit -no_splash flow/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
 	|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 
 LAYOUT_COMMON := flow/common.tcl flow/layout.mk
 
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(LAYOUT_FLOORPLAN_STAGES) 7_global 8_stitch place,\
+.SECONDARY: $(foreach level,$(LAYOUTS),$(foreach stage,$(LAYOUT_FLOORPLAN_STAGES) 7_global 8_stitch place,\
 	build/$(level)/$(stage).odb build/$(level)/$(stage).def))
 
-# Stage chain of every level
-build/%/1_floorplan.odb: build/%/synth.v constraints/%.sdc flow/floorplan.tcl flow/%.tcl $(LAYOUT_COMMON)
+# Stage chain of every level. A revision takes the netlist and constraints of the level it lays out.
+.SECONDEXPANSION:
+build/%/1_floorplan.odb: build/$$(call design_of,$$*)/synth.v constraints/$$(call design_of,$$*).sdc flow/floorplan.tcl \
+		flow/%.tcl $(LAYOUT_COMMON)
 	@echo "Layout: $* floorplan"
 	@$(call layout_run,$*,floorplan,1_floorplan)
 
@@ -67,18 +77,28 @@ build/%/place.odb: build/%/8_stitch.odb flow/detail_place.tcl
 build/%/place.def build/%/place.v: build/%/place.odb
 	@test -f $@
 
+build/%/4_pins.def: build/%/4_pins.odb
+	@test -f $@
+
 build/%/reports/scan_chains.rpt: build/%/8_stitch.odb
 	@test -f $@
 
 # Level-specific inputs
 build/slice/2_macros.odb: flow/slice_macros.tcl
-build/engine/1_floorplan.odb: flow/engine_plan.tcl \
+$(ENGINE_LAYOUTS:%=build/%/1_floorplan.odb): flow/engine_plan.tcl \
 	build/slice/views/hje_slice.lef build/slice/views/hje_slice_slow.lib \
 	build/dispatch/views/hje_dispatch.lef build/dispatch/views/hje_dispatch_slow.lib
-build/engine/2_macros.odb: flow/engine_macros.tcl flow/engine_plan.tcl
+$(ENGINE_LAYOUTS:%=build/%/2_macros.odb): flow/engine_macros.tcl flow/engine_plan.tcl
 build/slice/5_power.odb build/dispatch/5_power.odb: flow/pdn_partition.tcl
-build/engine/5_power.odb: flow/pdn_engine.tcl
-build/engine/8_stitch.odb: build/slice/8_stitch.odb build/dispatch/8_stitch.odb
+$(ENGINE_LAYOUTS:%=build/%/5_power.odb): flow/pdn_engine.tcl
+$(ENGINE_LAYOUTS:%=build/%/8_stitch.odb): build/slice/8_stitch.odb build/dispatch/8_stitch.odb
+build/engine_b0/1_floorplan.odb: flow/engine.tcl
+
+# B0's pins stand where the engine's pin stage put them, the east ones on the new east edge
+build/engine_b0/4_pins.odb: build/engine_b0/3_taps.odb flow/pins_b0.tcl build/engine/4_pins.def
+	@echo "Layout: engine_b0 pin placement from build/engine/4_pins.def"
+	@$(call layout_run,engine_b0,pins_b0,4_pins,PIN_DEF=build/engine/4_pins.def)
+	@grep -h "^Pin placement:" build/engine_b0/logs/4_pins.log
 
 # Partition views, one corner a session, without the drive of the slow library
 build/%/views/view.sdc: constraints/%.sdc
@@ -104,15 +124,15 @@ $(foreach level,$(LAYOUT_PARTITIONS),$(eval $(call layout_views,$(level))))
 # Pictures of a placed level
 build/%/place.png: build/%/place.def flow/picture.tcl
 	@echo "Layout: $* picture"
-	@LEVEL=$* BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	@LEVEL=$* BUILD_ROOT=build FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
 		PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -no_splash flow/picture.tcl > build/$*/logs/picture.log 2>&1 \
 		|| { tail -n 20 build/$*/logs/picture.log; exit 1; }
 
 # Targets
-.PHONY: place views $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS))
-$(foreach level,$(LAYOUT_LEVELS),$(eval floorplan-$(level): build/$(level)/6_scan.odb))
-$(foreach level,$(LAYOUT_LEVELS),$(eval place-$(level): build/$(level)/place.png))
+.PHONY: place views $(addprefix floorplan-,$(LAYOUTS)) $(addprefix place-,$(LAYOUTS))
+$(foreach level,$(LAYOUTS),$(eval floorplan-$(level): build/$(level)/6_scan.odb))
+$(foreach level,$(LAYOUTS),$(eval place-$(level): build/$(level)/place.png))
 place: $(addprefix place-,$(LAYOUT_LEVELS))
 views: $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(LAYOUT_CELL_$(level)).lef \
 	build/$(level)/views/$(LAYOUT_CELL_$(level))_fast.lib build/$(level)/views/$(LAYOUT_CELL_$(level))_typical.lib)
@@ -183,13 +203,13 @@ check-scan-bad: tests/cases/bad_scan.py tests/cases/bad_scan.tcl
 # Run a stage like layout_run, and end its log with its wall time and peak memory
 layout_stage = mkdir -p build/$(1)/logs && \
 	LEVEL=$(1) BUILD_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
+	THREADS=$(THREADS) SDC_FILE=constraints/$(call design_of,$(1)).sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
 	/usr/bin/time -f "Stage $(3): %e s wall, %M kB peak" \
 	$(PNR) -exit -no_splash flow/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
 	|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }; \
 	tail -n 1 build/$(1)/logs/$(3).log
 
-.SECONDARY: $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,cts global_route route eco final,build/$(level)/$(stage).odb) \
+.SECONDARY: $(foreach level,$(LAYOUTS),$(foreach stage,cts global_route route eco final,build/$(level)/$(stage).odb) \
 	$(addprefix build/$(level)/,final.def final.v final_slow.spef final_typical.spef final_fast.spef))
 
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
@@ -223,6 +243,7 @@ build/%/eco.odb: build/%/route.odb flow/eco.tcl
 	@grep -h "^Routed repair:" build/$*/logs/eco.log
 
 build/engine/final.odb: build/engine/eco.odb
+build/engine_b0/final.odb: build/engine_b0/eco.odb
 
 build/%/final.odb: build/%/route.odb flow/finish.tcl
 	@echo "Layout: $* fill, final database and parasitics"
@@ -241,6 +262,8 @@ GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 GDS_ALLOW_EMPTY := fakeram.*|fakeregfile.*
 GDS_BLOCKS_engine := $(foreach level,$(LAYOUT_PARTITIONS),--block $(LAYOUT_CELL_$(level)) build/$(level)/final.gds)
 GDS_BLOCK_LEFS_engine := $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(LAYOUT_CELL_$(level)).lef)
+GDS_BLOCKS_engine_b0 := $(GDS_BLOCKS_engine)
+GDS_BLOCK_LEFS_engine_b0 := $(GDS_BLOCK_LEFS_engine)
 
 build/%/final.gds: build/%/final.def flow/gds.py
 	@echo "Layout: $* GDS merge"
@@ -250,22 +273,22 @@ build/%/final.gds: build/%/final.def flow/gds.py
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > build/$*/logs/gds.log 2>&1 \
 		|| { tail -n 20 build/$*/logs/gds.log; exit 1; }
 	@tail -n 1 build/$*/logs/gds.log
-build/engine/final.gds: $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/final.gds)
+$(ENGINE_LAYOUTS:%=build/%/final.gds): $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/final.gds)
 
 # Picture of a routed level
 build/%/final.png: build/%/final.def flow/picture.tcl
 	@echo "Layout: $* routed picture"
-	@LEVEL=$* BUILD_ROOT=build PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
+	@LEVEL=$* BUILD_ROOT=build FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ \
 		PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -gui -no_splash flow/picture.tcl > build/$*/logs/final_picture.log 2>&1 \
 		|| { tail -n 20 build/$*/logs/final_picture.log; exit 1; }
 
 # Targets
-.PHONY: $(foreach stage,cts global-route route gds,$(addprefix $(stage)-,$(LAYOUT_LEVELS)))
-$(foreach level,$(LAYOUT_LEVELS),$(eval cts-$(level): build/$(level)/cts.odb))
-$(foreach level,$(LAYOUT_LEVELS),$(eval global-route-$(level): build/$(level)/congestion.png))
-$(foreach level,$(LAYOUT_LEVELS),$(eval route-$(level): build/$(level)/final.odb))
-$(foreach level,$(LAYOUT_LEVELS),$(eval gds-$(level): build/$(level)/final.gds build/$(level)/final.png))
+.PHONY: $(foreach stage,cts global-route route gds,$(addprefix $(stage)-,$(LAYOUTS)))
+$(foreach level,$(LAYOUTS),$(eval cts-$(level): build/$(level)/cts.odb))
+$(foreach level,$(LAYOUTS),$(eval global-route-$(level): build/$(level)/congestion.png))
+$(foreach level,$(LAYOUTS),$(eval route-$(level): build/$(level)/final.odb))
+$(foreach level,$(LAYOUTS),$(eval gds-$(level): build/$(level)/final.gds build/$(level)/final.png))
 
 # GDS merge of a bad case, whose R cell has no GDS among the cells given, which must fail
 .PHONY: check-gds-bad

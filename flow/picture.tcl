@@ -1,6 +1,7 @@
 # Layout picture
 
 set platform_dir $::env(PLATFORM_DIR)
+source $::env(FLOW_DIR)/$::env(LEVEL).tcl
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -8,10 +9,8 @@ foreach tag {R L SL} {
 foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram_256x128} {
   read_lef $platform_dir/lef/$macro.lef
 }
-if {$::env(LEVEL) eq "engine"} {
-  foreach view {slice/views/hje_slice dispatch/views/hje_dispatch} {
-    read_lef $::env(BUILD_ROOT)/$view.lef
-  }
+foreach block $BLOCKS {
+  read_lef $::env(BUILD_ROOT)/$block/views/[dict get $BLOCK_CELLS $block].lef
 }
 read_def $::env(PICTURE_DEF)
 
