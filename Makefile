@@ -36,6 +36,13 @@ RESET_CYCLES_slice := 4
 RESET_CYCLES_dispatch := 4
 RESET_CYCLES_engine := 16
 
+# Revision B0 is the engine's netlist in another outline
+TOP_engine_b0 := $(TOP_engine)
+BOXES_engine_b0 := $(BOXES_engine)
+CONTROL_RULE_engine_b0 := $(CONTROL_RULE_engine)
+RESETS_engine_b0 := $(RESETS_engine)
+RESET_CYCLES_engine_b0 := $(RESET_CYCLES_engine)
+
 # Partition views, once the layout has written them from the partition's current netlist
 view_of = $(BUILD)/$(1)/views/$(TOP_$(1))_slow.lib
 ENGINE_BLOCK_LIBS ?= $(foreach level,slice dispatch,\
@@ -47,7 +54,7 @@ json_list = $(shell python3 -c 'import json, sys; print("\n".join(json.load(open
 design_files = $(call json_list,designs/$(1).json,["files"])
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) sim-verilator sim-four-state signoff-bench \
-	$(addprefix early-,$(LEVELS)) $(addprefix equiv-,$(LEVELS)) equiv clean FORCE
+	$(addprefix early-,$(LAYOUTS)) $(addprefix equiv-,$(LAYOUTS)) equiv clean FORCE
 .PRECIOUS: $(BUILD)/%/synth.inputs $(BUILD)/%/synth.v $(SIM_DIR)/bench.inputs
 .SECONDEXPANSION:
 
@@ -79,15 +86,16 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.inputs
 	@$(call synth_summary,$(@D)/synth.log)
 
 # Equivalence of each level's last netlist with its RTL: the routed netlist, with its scan chains, clock
-# trees and repairs
-$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/final.v))
+# trees and repairs. A revision takes the synthesis hints of the level it lays out.
+$(foreach level,$(LAYOUTS),$(eval NETLIST_$(level) ?= $(BUILD)/$(level)/final.v))
 
 equiv: $(addprefix equiv-,$(LEVELS))
 
-$(addprefix equiv-,$(LEVELS)): equiv-%: $(BUILD)/%/synth.v $$(NETLIST_$$*)
+$(addprefix equiv-,$(LAYOUTS)): equiv-%: $(BUILD)/$$(call design_of,$$*)/synth.v $$(NETLIST_$$*)
 	@echo "equivalence of $(NETLIST_$*) with the RTL of $(TOP_$*)"
-	@printf '%s\n' $(abspath $(call design_files,$*)) > $(BUILD)/$*/rtl.f
-	@$(call equiv_check,$(TOP_$*),$(NETLIST_$*),$(BUILD)/$*/rtl.f,$(BUILD)/$*/hints,$(BUILD)/$*/equiv,$(BOXES_$*),$(CONTROL_RULE_$*),$(RESETS_$*),$(RESET_CYCLES_$*))
+	@mkdir -p $(BUILD)/$*
+	@printf '%s\n' $(abspath $(call design_files,$(call design_of,$*))) > $(BUILD)/$*/rtl.f
+	@$(call equiv_check,$(TOP_$*),$(NETLIST_$*),$(BUILD)/$*/rtl.f,$(BUILD)/$(call design_of,$*)/hints,$(BUILD)/$*/equiv,$(BOXES_$*),$(CONTROL_RULE_$*),$(RESETS_$*),$(RESET_CYCLES_$*))
 
 # Testbench
 BENCH_FILES = $(call design_files,engine) $(wildcard sim/*.sv) $(call json_list,designs/engine.json,["bench"]["files"])
@@ -135,7 +143,8 @@ MACRO_MODELS := $(wildcard sim/fake*.sv)
 GATE_NETLIST_slice ?= $(BUILD)/slice/final.v
 GATE_NETLIST_dispatch ?= $(BUILD)/dispatch/final.v
 GATE_NETLIST_engine ?= $(BUILD)/engine/final.v
-gate_netlists = $(GATE_NETLIST_$(1)) $(if $(filter engine,$(1)),$(GATE_NETLIST_slice) $(GATE_NETLIST_dispatch))
+GATE_NETLIST_engine_b0 ?= $(BUILD)/engine_b0/final.v
+gate_netlists = $(GATE_NETLIST_$(1)) $(if $(filter engine,$(call design_of,$(1))),$(GATE_NETLIST_slice) $(GATE_NETLIST_dispatch))
 
 # Write the file list of a gate-level run: $(call gate_files,FOLDER,NETLISTS,TESTBENCH)
 gate_files = mkdir -p $(1) && \
@@ -154,8 +163,8 @@ scan_shift = $(call gate_files,$(1),$(3),tb/scan_shift_tb.sv) && \
 	echo "shift simulation of $(2): exit $$status after $$((SECONDS - start)) s"; \
 	test $$status -eq 0 && grep -q "^SCAN SHIFT PASS$$" $(1)/shift.log
 
-.PHONY: $(addprefix scan-shift-,$(LEVELS)) scan-shift-bad
-$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: $$(call gate_netlists,$$*) $(BUILD)/%/reports/scan_chains.rpt \
+.PHONY: $(addprefix scan-shift-,$(LAYOUTS)) scan-shift-bad
+$(addprefix scan-shift-,$(LAYOUTS)): scan-shift-%: $$(call gate_netlists,$$*) $(BUILD)/%/reports/scan_chains.rpt \
 		tb/scan_shift_tb.sv scripts/cell_models.py
 	@echo "scan shift through $(call gate_netlists,$*)"
 	@$(call scan_shift,$(BUILD)/$*/scan_shift,$(TOP_$*),$(call gate_netlists,$*),$(BUILD)/$*/reports/scan_chains.rpt)
@@ -191,9 +200,10 @@ sim-reset:
 	@printf '%s\n' $(RESET_RTL) tb/reset_x_tb.sv > $(BUILD)/engine/reset_rtl/files.f
 	@$(call reset_x,$(BUILD)/engine/reset_rtl,$(call sim_run,$(BUILD)/engine/reset_rtl/cache,$(BUILD)/engine/reset_rtl/files.f,reset_x_tb))
 
-sim-reset-netlist: $(call gate_netlists,engine) tb/reset_x_tb.sv scripts/cell_models.py
-	@$(call gate_files,$(BUILD)/engine/reset_netlist,$(call gate_netlists,engine),tb/reset_x_tb.sv)
-	@$(call reset_x,$(BUILD)/engine/reset_netlist,$(call gate_sim_run,$(BUILD)/engine/reset_netlist/cache,$(BUILD)/engine/reset_netlist/files.f,reset_x_tb))
+# The netlist run takes the netlist of FLAT_LEVEL, the engine or engine_b0, with the partitions'
+sim-reset-netlist: $$(call gate_netlists,$$(FLAT_LEVEL)) tb/reset_x_tb.sv scripts/cell_models.py
+	@$(call gate_files,$(BUILD)/$(FLAT_LEVEL)/reset_netlist,$(call gate_netlists,$(FLAT_LEVEL)),tb/reset_x_tb.sv)
+	@$(call reset_x,$(BUILD)/$(FLAT_LEVEL)/reset_netlist,$(call gate_sim_run,$(BUILD)/$(FLAT_LEVEL)/reset_netlist/cache,$(BUILD)/$(FLAT_LEVEL)/reset_netlist/files.f,reset_x_tb))
 
 # The bad case drops the reset of s_axil_bvalid, so that output alone must stay unknown
 sim-reset-bad: tests/cases/drop_reset.py tb/reset_x_tb.sv
@@ -259,13 +269,13 @@ signoff-bench:
 	done
 
 # Early constraint check on the placed layout, or on the netlist before there is one
-$(addprefix early-,$(LEVELS)): early-%: $(BUILD)/%/synth.v
+$(addprefix early-,$(LAYOUTS)): early-%: $(BUILD)/$$(call design_of,$$*)/synth.v
 	$(SIGNOFF) run signoff/$*.toml --early $(firstword $(wildcard $(BUILD)/$*/place.def) $<) --out $(BUILD)/$*/signoff-early
 
 # Placed slack of each level against the pending list, and a bad case that must fail
 .PHONY: check-slack check-slack-bad
 check-slack:
-	@tclsh scripts/check_slack.tcl signoff/pending $(foreach level,$(LEVELS),$(level):$(BUILD)/$(level)/reports/place_wns.rpt)
+	@tclsh scripts/check_slack.tcl signoff/pending $(foreach level,$(MEASURE_LEVELS),$(level):$(BUILD)/$(level)/reports/place_wns.rpt)
 
 check-slack-bad:
 	@if tclsh scripts/check_slack.tcl tests/cases/slack_bad/pending slice:tests/cases/slack_bad/place_wns.rpt \
@@ -280,8 +290,8 @@ check-slack-bad:
 # Routed slack and router violations of each level against the pending list, and a bad case that
 # must fail
 .PHONY: check-route check-route-bad
-check-route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
-	@tclsh scripts/check_route.tcl signoff/pending $(foreach level,$(LEVELS),$(level):$(BUILD)/$(level)/reports)
+check-route: $$(foreach level,$$(MEASURE_LEVELS),$(BUILD)/$$(level)/final.odb)
+	@tclsh scripts/check_route.tcl signoff/pending $(foreach level,$(MEASURE_LEVELS),$(level):$(BUILD)/$(level)/reports)
 
 check-route-bad:
 	@if tclsh scripts/check_route.tcl tests/cases/route_bad/pending slice:tests/cases/route_bad \

@@ -142,9 +142,9 @@ views: $(foreach level,$(LAYOUT_PARTITIONS),build/$(level)/views/$(LAYOUT_CELL_$
 check_floorplan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_SETTINGS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) \
 	BUILD_ROOT=build $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
 
-check-floorplan: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/place.def)
+check-floorplan: $$(foreach level,$$(MEASURE_LEVELS),build/$$(level)/place.def)
 	@failed=""; \
-	for level in $(LAYOUT_LEVELS); do \
+	for level in $(MEASURE_LEVELS); do \
 		CHECK_REPORT=build/$$level/reports/utilization_place.rpt RUN_COMMIT="$(RUN_COMMIT)" \
 			$(call check_floorplan,$$level,build/$$level/place.def,flow/$$level.tcl) \
 			> build/$$level/logs/check_floorplan.log 2>&1 || failed="$$failed $$level"; \
@@ -171,9 +171,9 @@ check-floorplan-bad:
 check_scan = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_REPORT=$(3) CHECK_SETTINGS=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
 	BUILD_ROOT=build $(OPENROAD) -exit -no_splash -no_init scripts/check_scan.tcl
 
-check-scan: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/place.def)
+check-scan: $$(foreach level,$$(MEASURE_LEVELS),build/$$(level)/place.def)
 	@failed=""; \
-	for level in $(LAYOUT_LEVELS); do \
+	for level in $(MEASURE_LEVELS); do \
 		$(call check_scan,$$level,build/$$level/place.def,build/$$level/reports/scan_chains.rpt,flow/$$level.tcl) \
 			> build/$$level/logs/check_scan.log 2>&1 || failed="$$failed $$level"; \
 		grep -E "^(Checking|Declared|PASS|FAIL|  |Scan check)" build/$$level/logs/check_scan.log; \

@@ -76,7 +76,7 @@ if {[llength [get_clocks -quiet axil_clk]]} {
 set core [gather clk $divided]
 lassign [spread [concat {*}[dict values $core]]] earliest latest
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-if {$level ne "engine"} {
+if {$DESIGN_LEVEL ne "engine"} {
   judge partition_tree [expr {[lindex $latest 0] <= $most_inside}] \
     [format "%.1f ps at %s, limit %.0f ps" {*}$latest $most_inside]
   judge partition_skew [expr {$skew <= $most_partition_skew}] \
@@ -85,7 +85,7 @@ if {$level ne "engine"} {
 }
 
 # Judge the engine's insertion delay and skew over every register of clk
-if {$level eq "engine"} {
+if {$DESIGN_LEVEL eq "engine"} {
   judge insertion [expr {[lindex $latest 0] <= $most_insertion}] \
     [format "%.1f ps at %s, limit %.0f ps" {*}$latest $most_insertion]
   judge skew [expr {$skew <= $most_skew}] \

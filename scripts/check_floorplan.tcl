@@ -18,17 +18,20 @@ proc judge {name passed text} {
   }
 }
 
+# Read the settings, in which a revision names the level that it lays out
+puts "Checking the $level floorplan in $def_file"
+source $::env(CHECK_SETTINGS)
+set design [expr {[info exists DESIGN_LEVEL] ? $DESIGN_LEVEL : $level}]
+
 # Targets
-set utilization_target [dict get {slice 62.0 dispatch 60.0 engine {}} $level]
+set utilization_target [dict get {slice 62.0 dispatch 60.0 engine {}} $design]
 set utilization_tolerance 2.0
 set least_halo 1.0
-set top_layer [dict get {slice M5 dispatch M5 engine M7} $level]
+set top_layer [dict get {slice M5 dispatch M5 engine M7} $design]
 set west_share 0.9
 set channel_limit 12.0
 
-# Read the settings and the layout
-puts "Checking the $level floorplan in $def_file"
-source $::env(CHECK_SETTINGS)
+# Read the layout
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
@@ -36,10 +39,8 @@ foreach tag {R L SL} {
 foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram_256x128} {
   read_lef $platform_dir/lef/$macro.lef
 }
-if {$level eq "engine"} {
-  foreach partition {slice/views/hje_slice dispatch/views/hje_dispatch} {
-    read_lef $::env(BUILD_ROOT)/$partition.lef
-  }
+foreach block $BLOCKS {
+  read_lef $::env(BUILD_ROOT)/$block/views/[dict get $BLOCK_CELLS $block].lef
 }
 read_def $def_file
 
@@ -55,6 +56,7 @@ proc um {value} {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
+set frozen_width [expr {[info exists A0_DIE_WIDTH] ? $A0_DIE_WIDTH : $die_width}]
 set die_height [um [$die dy]]
 puts [format "Die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height \
   [um [$core dx]] [um [$core dy]]]
@@ -194,13 +196,13 @@ foreach bterm [$block getBTerms] {
         }
       }
       dict incr sides $side
-      if {$side ne [expected_side $level $name]} {
+      if {$side ne [expected_side $design $name]} {
         incr misplaced
         if {$misplaced <= 5} {
           puts "  $name is on the $side edge"
         }
       }
-      if {$level eq "engine" && $side in {top bottom} && $x > $west_share * $die_width} {
+      if {$design eq "engine" && $side in {top bottom} && $x > $west_share * $frozen_width} {
         incr beyond_west
       }
     }
@@ -208,9 +210,9 @@ foreach bterm [$block getBTerms] {
 }
 judge pin_sides [expr {$misplaced == 0 && [dict get $sides left] == 0}] \
   "$misplaced pins off their side; west [dict get $sides left], east [dict get $sides right], north [dict get $sides top], south [dict get $sides bottom]"
-if {$level eq "engine"} {
-  judge west_pins [expr {$beyond_west == 0}] \
-    "$beyond_west north or south pins beyond [expr {int($west_share * 100)}]% of the width"
+if {$design eq "engine"} {
+  judge west_pins [expr {$beyond_west == 0}] [format "%d north or south pins beyond %.0f%% of the A0 width, %.3f um" \
+    $beyond_west [expr {100 * $west_share}] [expr {$west_share * $frozen_width}]]
 }
 
 # Judge the routing layers
@@ -218,7 +220,7 @@ judge routing_layers [expr {$MAX_ROUTING_LAYER eq $top_layer && $high_pins == 0}
   "signals $MIN_ROUTING_LAYER to $MAX_ROUTING_LAYER, $high_pins signal pins above $top_layer, target M1 to $top_layer"
 
 # Judge the macro columns
-if {$level eq "slice"} {
+if {$design eq "slice"} {
   set columns {}
   foreach macro $macros {
     set master [[$macro getMaster] getName]
@@ -269,7 +271,7 @@ if {$level eq "slice"} {
 }
 
 # Judge the slices and channels
-if {$level eq "engine"} {
+if {$design eq "engine"} {
   set dispatch [$block findInst u_dispatch]
   set spine [expr {([um [[$dispatch getBBox] yMin]] + [um [[$dispatch getBBox] yMax]]) / 2.0}]
   set wrong 0

@@ -29,10 +29,8 @@ foreach tag {R L SL} {
 foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram_256x128} {
   read_lef $platform_dir/lef/$macro.lef
 }
-if {$level eq "engine"} {
-  foreach partition {slice/views/hje_slice dispatch/views/hje_dispatch} {
-    read_lef $::env(BUILD_ROOT)/$partition.lef
-  }
+foreach block $BLOCKS {
+  read_lef $::env(BUILD_ROOT)/$block/views/[dict get $BLOCK_CELLS $block].lef
 }
 read_def $def_file
 set block [ord::get_db_block]

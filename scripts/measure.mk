@@ -5,24 +5,32 @@ MEASURE_STAGE ?= place
 MEASURE_ROOT ?= build
 measure_db = $(MEASURE_ROOT)/$(1)/$(MEASURE_STAGE).odb
 
+# The top of a measured run and the levels under it, partitions first: the engine, revision B0
+# (engine_b0) or a partition alone
+FLAT_LEVEL ?= engine
+FLAT_PARTS_engine := slice dispatch engine
+FLAT_PARTS_engine_b0 := slice dispatch engine_b0
+FLAT_PARTS_slice := slice
+FLAT_PARTS_dispatch := dispatch
+MEASURE_LEVELS = $(or $(FLAT_PARTS_$(FLAT_LEVEL)),$(error FLAT_LEVEL=$(FLAT_LEVEL) names no level))
+
 # The commit that names each run, marked where the checkout holds changes
 RUN_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- 2>/dev/null || echo " with changes")
 
 # Run one measurement script: $(call measure_run,LEVEL,SCRIPT,DATABASE,STAGE,LOG,EXTRA_ENV)
 measure_run = mkdir -p build/$(1)/logs && $(6) \
 	LEVEL=$(1) BUILD_ROOT=$(MEASURE_ROOT) REPORT_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	THREADS=$(THREADS) SDC_FILE=constraints/$(1).sdc RUN_COMMIT="$(RUN_COMMIT)" MEASURE_DB=$(3) \
+	THREADS=$(THREADS) SDC_FILE=constraints/$(call design_of,$(1)).sdc RUN_COMMIT="$(RUN_COMMIT)" MEASURE_DB=$(3) \
 	MEASURE_STAGE=$(4) $(PNR) -exit -no_splash scripts/$(2).tcl > build/$(1)/logs/$(5).log 2>&1
 
-# Run a script on every level, partitions first, and print its verdicts
+# Run a script on every measured level, partitions first, and print its verdicts
 define measure_levels
 	@failed=""; \
-	for level in $(LAYOUT_LEVELS); do \
-		echo "$(1) of $$level on $(call measure_db,$$level)"; \
-		$(call measure_run,$$level,$(1),$(call measure_db,$$level),$(MEASURE_STAGE),$(1)_$(MEASURE_STAGE)) \
-			|| failed="$$failed $$level"; \
-		grep -E "^(PASS|FAIL|OPEN|NOTE|  |Report)" build/$$level/logs/$(1)_$(MEASURE_STAGE).log; \
-	done; \
+	$(foreach level,$(MEASURE_LEVELS),\
+		echo "$(1) of $(level) on $(call measure_db,$(level))"; \
+		$(call measure_run,$(level),$(1),$(call measure_db,$(level)),$(MEASURE_STAGE),$(1)_$(MEASURE_STAGE)) \
+			|| failed="$$failed $(level)"; \
+		grep -E "^(PASS|FAIL|OPEN|NOTE|  |Report)" build/$(level)/logs/$(1)_$(MEASURE_STAGE).log;) \
 	test -z "$$failed" || { echo "$(1): failed at$$failed"; exit 1; }
 endef
 
@@ -55,19 +63,17 @@ check-vt-bad:
 
 # Each level's netlist and parasitics for flat timing, written from its database unless others
 # are named
-FLAT_LEVEL ?= engine
 FLAT_CLOCK_TREE ?= $(if $(filter place,$(MEASURE_STAGE)),0,1)
-$(foreach level,$(LAYOUT_LEVELS),$(eval FLAT_NETLIST_$(level) ?= build/$(level)/flat/$(MEASURE_STAGE).v))
-$(foreach level,$(LAYOUT_LEVELS),$(eval FLAT_SPEF_$(level) ?= build/$(level)/flat/$(MEASURE_STAGE).spef))
+$(foreach level,$(LAYOUTS),$(eval FLAT_NETLIST_$(level) ?= build/$(level)/flat/$(MEASURE_STAGE).v))
+$(foreach level,$(LAYOUTS),$(eval FLAT_SPEF_$(level) ?= build/$(level)/flat/$(MEASURE_STAGE).spef))
 
-# The levels of a flat run, and where each level's parasitics go in it
-FLAT_PARTS_engine := slice dispatch engine
-FLAT_PARTS_slice := slice
-FLAT_PARTS_dispatch := dispatch
-FLAT_PATHS_slice := $(if $(filter engine,$(FLAT_LEVEL)),u_slice_0 u_slice_1 u_slice_2 u_slice_3,-)
-FLAT_PATHS_dispatch := $(if $(filter engine,$(FLAT_LEVEL)),u_dispatch,-)
+# Where each level's parasitics go in a flat run
+FLAT_PATHS_slice := $(if $(filter engine,$(call design_of,$(FLAT_LEVEL))),u_slice_0 u_slice_1 u_slice_2 u_slice_3,-)
+FLAT_PATHS_dispatch := $(if $(filter engine,$(call design_of,$(FLAT_LEVEL))),u_dispatch,-)
 FLAT_PATHS_engine := -
-flat_env = FLAT_TOP=$(LAYOUT_CELL_$(FLAT_LEVEL)) FLAT_SDC=constraints/$(FLAT_LEVEL).sdc FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+FLAT_PATHS_engine_b0 := -
+flat_env = FLAT_TOP=$(LAYOUT_CELL_$(FLAT_LEVEL)) FLAT_SDC=constraints/$(call design_of,$(FLAT_LEVEL)).sdc \
+	FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	FLAT_NETLISTS="$(foreach level,$(FLAT_PARTS_$(FLAT_LEVEL)),$(FLAT_NETLIST_$(level)))" \
 	FLAT_SPEFS="$(foreach level,$(FLAT_PARTS_$(FLAT_LEVEL)),$(foreach path,$(FLAT_PATHS_$(level)),$(path) $(FLAT_SPEF_$(level))))"
 
@@ -90,12 +96,11 @@ bad_timing_env = FLAT_TOP=hje_slice FLAT_SDC=tests/cases/bad_timing.sdc FLAT_CLO
 .PHONY: flat-inputs flat-timing flat-timing-bad check-clocks check-clocks-bad
 
 flat-inputs:
-	@for level in $(LAYOUT_LEVELS); do \
-		echo "flat inputs of $$level from $(call measure_db,$$level)"; \
-		$(call measure_run,$$level,flat_inputs,$(call measure_db,$$level),$(MEASURE_STAGE),flat_inputs_$(MEASURE_STAGE),\
+	@$(foreach level,$(MEASURE_LEVELS),\
+		echo "flat inputs of $(level) from $(call measure_db,$(level))"; \
+		$(call measure_run,$(level),flat_inputs,$(call measure_db,$(level)),$(MEASURE_STAGE),flat_inputs_$(MEASURE_STAGE),\
 			FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE)) \
-			|| { tail -n 20 build/$$level/logs/flat_inputs_$(MEASURE_STAGE).log; exit 1; }; \
-	done
+			|| { tail -n 20 build/$(level)/logs/flat_inputs_$(MEASURE_STAGE).log; exit 1; };) true
 
 flat-timing:
 	$(call flat_corners,flat_timing)
@@ -124,11 +129,13 @@ check-clocks-bad:
 # Record the workload's activity on every level's netlist at once, from the first probe beat to the
 # end of the run (full load), and again over an idle window added at its end
 POWER_DIR := build/power
+POWER_RUN := $(MEASURE_STAGE)$(if $(filter-out engine,$(FLAT_LEVEL)),_$(FLAT_LEVEL))
 POWER_IDLE_CYCLES ?= 1000
 POWER_CLOCK_TREE ?= $(FLAT_CLOCK_TREE)
 POWER_SCOPES_slice := hje_tb/dut/u_slice_0 hje_tb/dut/u_slice_1 hje_tb/dut/u_slice_2 hje_tb/dut/u_slice_3
 POWER_SCOPES_dispatch := hje_tb/dut/u_dispatch
 POWER_SCOPES_engine := hje_tb/dut
+POWER_SCOPES_engine_b0 := hje_tb/dut
 POWER_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # Testbench built from the RTL of the netlists, which gives the windows' times
 POWER_BENCH ?= build/engine/sim/verilator/Vhje_tb
@@ -151,37 +158,37 @@ power-activity: $(POWER_DIR)/cells/models.f $(POWER_BENCH)
 	@echo "window times of the workload from $(POWER_BENCH)"
 	@$(POWER_BENCH) +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) > $(POWER_DIR)/windows.log
 	@{ echo rtl/hje_pkg.sv; cat $<; ls sim/fake*.sv; \
-		$(foreach level,$(LAYOUT_LEVELS),echo $(FLAT_NETLIST_$(level));) \
-		echo tb/hje_model_pkg.sv; echo tb/hje_tb.sv; } > $(POWER_DIR)/gates_$(MEASURE_STAGE).f
+		$(foreach level,$(MEASURE_LEVELS),echo $(FLAT_NETLIST_$(level));) \
+		echo tb/hje_model_pkg.sv; echo tb/hje_tb.sv; } > $(POWER_DIR)/gates_$(POWER_RUN).f
 	@full=$$(awk '/^FIGURE probe_start_ns/ {printf "%d", $$3 * 1000}' $(POWER_DIR)/windows.log); \
 	idle=$$(awk '/^FIGURE idle_start_ns/ {printf "%d", $$3 * 1000}' $(POWER_DIR)/windows.log); \
 	test -n "$$full" -a -n "$$idle" || { echo "power-activity: no window in $(POWER_DIR)/windows.log"; exit 1; }; \
-	echo "gate-level workload of the $(MEASURE_STAGE) netlists, full load from $$full ps and idle from $$idle ps"; \
-	$(call sim_activity,$(POWER_DIR)/cache_$(MEASURE_STAGE),$(POWER_DIR)/gates_$(MEASURE_STAGE).f,hje_tb,\
-		$(POWER_DIR)/full_$(MEASURE_STAGE).saif,hje_tb.dut,$$full) +test=workload \
-		> $(POWER_DIR)/full_$(MEASURE_STAGE).log 2>&1; \
-	$(call sim_activity,$(POWER_DIR)/cache_$(MEASURE_STAGE)_idle,$(POWER_DIR)/gates_$(MEASURE_STAGE).f,hje_tb,\
-		$(POWER_DIR)/idle_$(MEASURE_STAGE).saif,hje_tb.dut,$$idle) +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) \
-		> $(POWER_DIR)/idle_$(MEASURE_STAGE).log 2>&1; \
+	echo "gate-level workload of the $(MEASURE_STAGE) netlists of $(FLAT_LEVEL), full load from $$full ps and idle from $$idle ps"; \
+	$(call sim_activity,$(POWER_DIR)/cache_$(POWER_RUN),$(POWER_DIR)/gates_$(POWER_RUN).f,hje_tb,\
+		$(POWER_DIR)/full_$(POWER_RUN).saif,hje_tb.dut,$$full) +test=workload \
+		> $(POWER_DIR)/full_$(POWER_RUN).log 2>&1; \
+	$(call sim_activity,$(POWER_DIR)/cache_$(POWER_RUN)_idle,$(POWER_DIR)/gates_$(POWER_RUN).f,hje_tb,\
+		$(POWER_DIR)/idle_$(POWER_RUN).saif,hje_tb.dut,$$idle) +test=workload +idle_cycles=$(POWER_IDLE_CYCLES) \
+		> $(POWER_DIR)/idle_$(POWER_RUN).log 2>&1; \
 	for window in full:probe_start_ns idle:idle_start_ns; do \
-		log=$(POWER_DIR)/$${window%%:*}_$(MEASURE_STAGE).log; \
+		log=$(POWER_DIR)/$${window%%:*}_$(POWER_RUN).log; \
 		grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log \
 			|| { tail -n 20 $$log; echo "power-activity: the $${window%%:*} run failed on the netlists"; exit 1; }; \
 		grep -q "^FIGURE $${window#*:} " $$log && \
 			test "$$(grep "^FIGURE $${window#*:} " $$log)" = "$$(grep "^FIGURE $${window#*:} " $(POWER_DIR)/windows.log)" \
 			|| { echo "power-activity: $${window#*:} differs between the netlists and $(POWER_BENCH)"; exit 1; }; \
-		echo "$${window%%:*} run passed, activity in $(POWER_DIR)/$${window%%:*}_$(MEASURE_STAGE).saif"; \
+		echo "$${window%%:*} run passed, activity in $(POWER_DIR)/$${window%%:*}_$(POWER_RUN).saif"; \
 	done
 
 # Idle against full-load power of every level, partitions first, with the parasitics of
 # POWER_SPEF_LEVEL where it is named
-power_env = POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) POWER_FULL_SAIF=$(POWER_DIR)/full_$(MEASURE_STAGE).saif \
-	POWER_IDLE_SAIF=$(POWER_DIR)/idle_$(MEASURE_STAGE).saif
+power_env = POWER_CLOCK_TREE=$(POWER_CLOCK_TREE) POWER_FULL_SAIF=$(POWER_DIR)/full_$(POWER_RUN).saif \
+	POWER_IDLE_SAIF=$(POWER_DIR)/idle_$(POWER_RUN).saif
 
 .PHONY: power-activity check-power check-power-bad
 check-power:
 	@failed=""; \
-	$(foreach level,$(LAYOUT_LEVELS),\
+	$(foreach level,$(MEASURE_LEVELS),\
 		echo "check_power of $(level) on $(call measure_db,$(level))"; \
 		$(call measure_run,$(level),check_power,$(call measure_db,$(level)),$(MEASURE_STAGE),check_power_$(MEASURE_STAGE),\
 			$(power_env) POWER_SCOPES="$(POWER_SCOPES_$(level))" POWER_SPEF=$(POWER_SPEF_$(level))) \
