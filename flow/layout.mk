@@ -305,6 +305,26 @@ check-gds-bad:
 	@grep "^GDS merge: .* \(has no GDS\|stays empty\)" build/ci/gds_bad.log
 	@echo "check-gds-bad: the bad case failed as it must"
 
+# Pins of revision B0 against A0 from both routed layouts, and a bad case in which one north pin of
+# B0 stands a track east of its A0 place, so that the comparison must fail on that pin alone
+.PHONY: pins-b0 pins-b0-bad
+pins-b0: build/engine/final.def build/engine_b0/final.def scripts/compare_pins.py
+	@python3 scripts/compare_pins.py build/engine/final.def build/engine_b0/final.def --run "$(RUN_COMMIT)" \
+		--out doc/pins_b0.rst
+
+PINS_BAD := build/pins_bad
+pins-b0-bad: build/engine/final.def build/engine_b0/final.def scripts/compare_pins.py tests/cases/move_pin.py
+	@mkdir -p $(PINS_BAD)
+	@python3 tests/cases/move_pin.py build/engine_b0/final.def 'm_axis_tdata[0]' 0.048 $(PINS_BAD)/final.def
+	@status=0; \
+	python3 scripts/compare_pins.py build/engine/final.def $(PINS_BAD)/final.def --run "$(RUN_COMMIT)" \
+		--target pins-b0-bad --out $(PINS_BAD)/pins_b0.rst > $(PINS_BAD)/compare.log 2>&1 || status=$$?; \
+	grep -E "^(FAIL|pins:)" $(PINS_BAD)/compare.log; \
+	test $$status -eq 1 || { tail -n 5 $(PINS_BAD)/compare.log; echo "pins-b0-bad: the comparison exited with $$status, not 1"; exit 1; }
+	@grep -q "^FAIL m_axis_tdata\[0\]: x " $(PINS_BAD)/compare.log && grep -Eq "^pins: [0-9]+ kept, 1 broken$$" $(PINS_BAD)/compare.log \
+		|| { echo "pins-b0-bad: the comparison did not fail on m_axis_tdata[0] alone"; exit 1; }
+	@echo "pins-b0-bad: the moved pin failed as it must"
+
 # The README's picture: the routed engine, scaled down
 .PHONY: readme-picture
 readme-picture: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.png)
