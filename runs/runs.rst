@@ -292,6 +292,24 @@ aside.
      - 0
      - 85,570
      - 12,065.2
+   * - build of 514a5de
+     - engine_b0
+     - GDS
+     - +4.73
+     - 0.00
+     - +2.73
+     - 179
+     - 0
+     - 84,085
+     - 12,100.5
+
+The row of the build of 514a5de is revision B0, laid out on 8 threads in a clone's build folder
+from the engine's netlist, views and pin stage of the release build of 6893d9d, whose A0 layouts it
+copied; all three A0 levels, laid out again there with B0's flow, gave the same final DEF and
+netlist. B0's die is 224.208 x 775.44 um and its placed slack -48.52 ps (Coriander-HJE layout
+flow, section Revision B0). The sign-off command's slack check on this layout fails hold at FF by
+7.78 ps on 31 ends from ``m_axis_tready`` into the north lanes, which the flow reads at +2.73 ps, and
+its worst setup is +9.76 ps; the same check on A0's layout of that build reads +1.70 ps of hold.
 
 The row of the build of fcf110d comes from a build folder of the main checkout, laid out on 8 threads
 from a clean folder with the same steps as the release build of 12ea662; the slice and the dispatch
