@@ -3,9 +3,9 @@
 Pins of revision B0 against A0
 ==============================
 
-This record compares the routed layouts build/engine/final.def (A0, written 2026-12-22 16:39 UTC)
-and build/engine_b0/final.def (B0, written 2026-12-22 17:50 UTC), as read at commit 4bc8efe. The A0
-die is 249.156 x 775.440 um and the B0 die 224.208 x 775.440 um.
+This record compares the routed layouts build/engine/final.def (A0, written 2026-12-22 16:58 UTC)
+and build/engine_b0/final.def (B0, written 2026-12-22 18:27 UTC), as read at commit 9f8fcf6 with
+changes. The A0 die is 249.156 x 775.440 um and the B0 die 224.208 x 775.440 um.
 
 Coordinates are the centres of the pin shapes in um, x from the west edge and y from the south edge.
 A north or south pin keeps the rule where B0 has it on the same edge and layer at the same x and y.
