@@ -222,8 +222,9 @@ sim-reset-bad: tests/cases/drop_reset.py tb/reset_x_tb.sv
 # synthesis reads the partitions' timing views only where they stand when make starts.
 #
 # Schedule, on 15 cores and 47 GB: the build; then the slice's and the dispatch's runs side by side
-# with the measurements; then the engine's run alone, since its check of levels reads the
-# partitions' passing runs under build/signoff. Each step's wall time and peak memory go to
+# with the measurements; then the engine's and revision B0's runs, one after the other, since each
+# check of levels reads the partitions' passing runs under build/signoff and each run takes up to
+# 34 GB; then the drop on the engine's mesh from those runs' power. Each step's wall time and peak memory go to
 # build/signoff/steps.log (the flow guide, section Whole sign-off, gives a measured run).
 SIGNOFF_MEASURES := check-floorplan check-scan check-slack check-route equiv scan-shift-slice scan-shift-dispatch \
 	scan-shift-engine sim-reset sim-reset-netlist check-gating check-vt flat-inputs flat-timing check-clocks \
@@ -231,6 +232,7 @@ SIGNOFF_MEASURES := check-floorplan check-scan check-slack check-route equiv sca
 SIGNOFF_JOBS_slice := -j 4
 SIGNOFF_JOBS_dispatch := -j 7
 SIGNOFF_JOBS_engine := -j 14
+SIGNOFF_JOBS_engine_b0 := -j 14
 SIGNOFF_STEPS := $(BUILD)/signoff/steps.log
 timed = python3 scripts/timed.py $(SIGNOFF_STEPS) $(1) $(2)
 signoff_level = $(call timed,signoff-$(1),'$(SIGNOFF) run signoff/$(1).toml --record $(SIGNOFF_JOBS_$(1)) \
@@ -251,14 +253,46 @@ signoff:
 	wait $$slice || failed="$$failed signoff-slice"; cat $(BUILD)/signoff/slice.verdict; \
 	wait $$dispatch || failed="$$failed signoff-dispatch"; cat $(BUILD)/signoff/dispatch.verdict; \
 	$(call signoff_level,engine) || failed="$$failed signoff-engine"; \
+	$(call signoff_level,engine_b0) || failed="$$failed signoff-engine_b0"; \
+	$(call timed,mesh-drop,"$(MAKE) --no-print-directory mesh-drop > $(BUILD)/signoff-mesh-drop.log 2>&1") \
+		|| failed="$$failed mesh-drop"; \
+	grep -h "^[A-Z]* mesh_drop" $(BUILD)/signoff-mesh-drop.log; \
 	cat $(SIGNOFF_STEPS); \
 	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }
 
 # Feed points of the engine's drop analysis at the chip's bump pitch, written from its routed grid and
 # committed beside its configuration
 .PHONY: bump-sources
-bump-sources: $(BUILD)/engine/final.def scripts/bump_sources.py
-	python3 scripts/bump_sources.py $< signoff/engine_bumps.toml
+bump-sources: $(BUILD)/engine/final.def $(BUILD)/engine_b0/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(BUILD)/engine/final.def signoff/engine_bumps.toml
+	python3 scripts/bump_sources.py $(BUILD)/engine_b0/final.def signoff/engine_b0_bumps.toml
+
+# Drop on the engine's M8 and M9 mesh with each partition's current spread over its outline, from the
+# levels' whole sign-off runs. It stands in for the sign-off drop analysis, which draws a hardened
+# block's whole current at one node at its centre.
+MESH_DROP = python3 scripts/mesh_drop.py --def $(BUILD)/engine/final.def \
+	--block hje_slice 97.2 233.28 $(BUILD)/signoff/slice/report.json \
+	--block hje_dispatch 142.56 250.56 $(BUILD)/signoff/dispatch/report.json \
+	--report $(BUILD)/signoff/engine/report.json
+
+.PHONY: mesh-drop mesh-drop-bad
+mesh-drop:
+	$(MESH_DROP) --bumps signoff/engine_bumps.toml
+
+# The same mesh fed by one point a net, which must fail
+mesh-drop-bad:
+	@mkdir -p $(BUILD)/ci
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		print("[power]"); \
+		[print("sources.%s = [\n%s\n]" % (net, re.search(r"sources\.%s = \[\n(.*?),?\n" % net, text).group(1))) for net in ("VDD", "VSS")]' \
+		signoff/engine_bumps.toml > $(BUILD)/ci/bumps_one.toml
+	@if $(MESH_DROP) --bumps $(BUILD)/ci/bumps_one.toml > $(BUILD)/ci/mesh_drop_bad.log 2>&1; then \
+		cat $(BUILD)/ci/mesh_drop_bad.log; echo "mesh-drop-bad: the bad case passed"; exit 1; \
+	fi
+	@grep -q "^FAIL mesh_drop_VDD" $(BUILD)/ci/mesh_drop_bad.log && grep -q "^FAIL mesh_drop_VSS" $(BUILD)/ci/mesh_drop_bad.log \
+		|| { cat $(BUILD)/ci/mesh_drop_bad.log; echo "mesh-drop-bad: the check did not finish"; exit 1; }
+	@grep "^FAIL" $(BUILD)/ci/mesh_drop_bad.log
+	@echo "mesh-drop-bad: the bad case failed as it must"
 
 # Sign-off checks that need only the sources
 signoff-bench:

@@ -1,4 +1,4 @@
-include = "signoff/engine_b0.limits.toml"
+include = ["signoff/engine_b0.limits.toml", "signoff/engine_b0_bumps.toml"]
 design = "designs/engine.json"
 patience = 3
 
