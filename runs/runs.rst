@@ -302,6 +302,36 @@ aside.
      - 0
      - 84,085
      - 12,100.5
+   * - build of 1c4cf09
+     - engine
+     - GDS
+     - +5.48
+     - 0.00
+     - +3.43
+     - 573
+     - 0
+     - 85,968
+     - 12,164.5
+   * - release build of 7961049
+     - engine
+     - GDS
+     - +9.15
+     - 0.00
+     - +3.32
+     - 547
+     - 0
+     - 85,968
+     - 12,164.5
+   * - build of 9f8fcf6
+     - engine_b0
+     - GDS
+     - +3.99
+     - 0.00
+     - -6.11
+     - 240
+     - 0
+     - 84,199
+     - 12,062.8
 
 The row of the build of 514a5de is revision B0, laid out on 8 threads in a clone's build folder
 from the engine's netlist, views and pin stage of the release build of 6893d9d, whose A0 layouts it
@@ -310,6 +340,21 @@ netlist. B0's die is 224.208 x 775.44 um and its placed slack -48.52 ps (Coriand
 flow, section Revision B0). The sign-off command's slack check on this layout fails hold at FF by
 7.78 ps on 31 ends from ``m_axis_tready`` into the north lanes, which the flow reads at +2.73 ps, and
 its worst setup is +9.76 ps; the same check on A0's layout of that build reads +1.70 ps of hold.
+
+The row of the build of 1c4cf09 gives the engine with the M8 and M9 mesh widened to 2.0 um straps
+every 6.48 um (Coriander-HJE layout flow, section Power grid); the clone of c79f6af laid it out the
+same. The mesh's stacked vias moved the placement (placed slack -76.52 ps from -42.80), and the
+routed tree reached the overflow table's memory 712.6 ps after the clk pin (from 687.5), while flat
+hold missed by 15.81 ps at the fast corner. The release build of 7961049 (``make signoff``, Whole
+sign-off runs, fifth round) adds e8b434d's tree: BUFx12 to BUFx24 with a BUFx24 root in place of
+BUFx12 alone, whose trunk stages had taken 33 to 37 ps at 36 to 72 ps of input slew, a leaf buffer of
+its own for the overflow table's clock pin, and a skew bound of 50 ps. Insertion fell to 637.0 ps,
+skew across levels to 46.4 ps, and flat timing met setup (+13.30 ps) and hold (+1.25 ps); the routed
+repair had nothing left to mend. Its partitions are those of fcf110d's build. The row of the build of
+9f8fcf6 is revision B0 on the same flow, in a build folder of the main checkout: 641.9 ps of
+insertion, placed slack -9.26 ps, and a hold miss of 6.11 ps from ``m_axis_tready`` into the north
+lanes that the routed repair could not close within setup (+3.99 ps); signoff/pending gives the
+cause.
 
 The row of the build of fcf110d comes from a build folder of the main checkout, laid out on 8 threads
 from a clean folder with the same steps as the release build of 12ea662; the slice and the dispatch

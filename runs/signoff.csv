@@ -17,19 +17,19 @@ dispatch,wire_length_um,1.3078e+06
 engine,bench_cycles,11736
 engine,bench_probe_start_ns,5083.68
 engine,bench_probe_tuples_per_cycle,7.301
-engine,cell_area_um2,12458.2
-engine,core_area_um2,188269
-engine,die_area_um2,192667
+engine,cell_area_um2,12274.6
+engine,core_area_um2,188798
+engine,die_area_um2,193206
 engine,excepted_endpoints,152
 engine,exceptions,5
-engine,hold_slack_ns,0.000913
+engine,hold_slack_ns,-0.006431
 engine,max_delays_ns,7
 engine,period_ns,0.714
-engine,power_mw,39.0736
-engine,setup_slack_ns,0.002431
+engine,power_mw,844.789
+engine,setup_slack_ns,0.012658
 engine,synth_cells,50659
 engine,timed_endpoints,101475
-engine,wire_length_um,1.14603e+06
+engine,wire_length_um,1.1391e+06
 slice,bench_cycles,11736
 slice,bench_probe_start_ns,5083.68
 slice,bench_probe_tuples_per_cycle,7.301
