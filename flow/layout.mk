@@ -327,8 +327,8 @@ pins-b0-bad: build/engine/final.def build/engine_b0/final.def scripts/compare_pi
 
 # The README's picture: the routed engine, scaled down
 .PHONY: readme-picture
-readme-picture: $(foreach level,$(LAYOUT_LEVELS),build/$(level)/final.png)
-	@for level in $(LAYOUT_LEVELS); do \
+readme-picture: $(foreach level,$(LAYOUT_LEVELS) $(LAYOUT_REVISIONS),build/$(level)/final.png)
+	@for level in $(LAYOUT_LEVELS) $(LAYOUT_REVISIONS); do \
 		convert build/$$level/final.png -resize 260x doc/layout_$$level.png; \
 		echo "wrote doc/layout_$$level.png from build/$$level/final.png"; \
 	done
