@@ -36,9 +36,10 @@ in the west 90% of A0. B0 is held to the outline and pin rules below.
    * - west pins
      - none
 
-B0 is being laid out with the same flow. Its pins are compared one by one with A0's in the generated
-table B0 against A0 pin comparison, which you use in place of the A0 figures of this guide when you
-place B0. Its port budgets, clocks, resets and scan chains are those of A0.
+B0 is laid out with the same flow, from A0's netlist and placed pins; in the build of 9f8fcf6 its die
+is 224.208 x 775.44 um (173,860 um2) and its east pins stand 24.948 um west of A0's. Its pins are
+compared one by one with A0's in the generated table Pins of revision B0 against A0, in which all
+1,375 pins keep the rule; use it in place of the A0 figures of this guide when you place B0. Its port budgets, clocks, resets and scan chains are those of A0.
 
 Outline and pins
 ----------------
@@ -319,11 +320,9 @@ master's inputs hold margin of their own.
 
 The engine's tree runs from the ``clk`` pin to the partitions' clock pins and the top's registers,
 and each partition's tree starts at its clock pin. The figures below were measured on the routed
-levels of the build of fcf110d with ``make MEASURE_STAGE=final check-clocks``. The flow's final
-clock report of the release build of 6893d9d gives the same latest arrival of ``clk``, 687.46 ps at
-the overflow table's memory, and 687.98 ps on ``axil_clk``.
+levels of the release build of 7961049 with ``make MEASURE_STAGE=final check-clocks``.
 
-.. list-table:: Clock tree, build of fcf110d
+.. list-table:: Clock tree, release build of 7961049
    :header-rows: 1
 
    * - figure
@@ -332,28 +331,28 @@ the overflow table's memory, and 687.98 ps on ``axil_clk``.
      - fast corner (ps)
    * - insertion delay, ``clk`` pin to a register
      - 645
-     - 687.5 (open)
-     - 468.7
+     - 637.0
+     - 438.0
    * - insertion delay through the divider
      - 765
-     - 688.0
-     - 446.5
+     - 648.9
+     - 430.6
    * - engine's tree, ``clk`` pin to a partition's clock pin
      - 300
-     - 306.4 to 324.2 to the slices (open), 261.5 to the dispatch
-     - not recorded
+     - 285.5 to 301.0 to the slices (open), 239.2 to the dispatch
+     - 204.9 to 218.6, and 173.9
    * - inside a partition, clock pin to a register
      - 300
-     - up to 339.1 in a slice and 388.7 in the dispatch (open)
-     - not recorded
+     - up to 339.9 in a slice and 388.7 in the dispatch (open)
+     - up to 220.6 and 261.7
    * - skew within a partition
      - 60
      - 33.4
-     - not recorded
+     - 26.8
    * - skew across levels
      - 120
-     - 75.3
-     - not recorded
+     - 46.4
+     - 40.5
 
 Resets
 ------
@@ -456,11 +455,10 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS`` at the kit's 0.7 V. Their pins are the vertical M9 straps of the
-engine's mesh, which run from 2.151 to 773.289 um above the south edge. The mesh is given in the
-table below, with the strap counts and first centers read from the routed DEF of the release build
-of 6893d9d. ``VDD`` and ``VSS`` straps alternate 5.4 um apart on M8 and M9. Stacked vias join the
-mesh to the engine's own M5 straps and to the partitions' M5 straps, which the partitions use as
-their supply pins.
+engine's mesh. The mesh is given in the table below, with the strap counts and first centers read from
+the routed DEF of the release build of 7961049. ``VDD`` and ``VSS`` straps alternate 3.24 um apart on
+M8 and M9. Stacked vias join the mesh to the engine's own M5 straps and to the partitions' M5 straps,
+which the partitions use as their supply pins.
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -472,14 +470,14 @@ their supply pins.
      - straps
    * - M9 (supply pins)
      - vertical
-     - 1.6
-     - 10.8
-     - ``VDD`` 22 from 9.56 um, ``VSS`` 23 from 4.16 um off the west edge
+     - 2.0
+     - 6.48
+     - ``VDD`` 37 from 7.40 um, ``VSS`` 38 from 4.16 um off the west edge
    * - M8
      - horizontal
-     - 1.6
-     - 10.8
-     - ``VDD`` 71, ``VSS`` 72
+     - 2.0
+     - 6.48
+     - 119 of each net
    * - M5, engine's own cells
      - vertical
      - 0.12
@@ -492,15 +490,14 @@ their supply pins.
      -
 
 Feed both nets onto the M9 straps from the chip's bumps at their 50 um pitch over the whole die.
-Between 4.16 and 241.76 um from the west edge every point lies within 5.4 um of a strap of each net,
-so a bump can drop onto a strap of its own net wherever it stands. Static drop is at most 3% of the
-supply per rail, split as 2% for the engine's mesh and 1% within a partition. The measured drops
-below come from the whole sign-off runs of the release build of 12ea662 (Whole sign-off runs, third
-round), whose analysis feeds each net along the whole length of its M9 straps and loads the mesh
-with each partition's power from its own run. The drop with feeds at 50 um alone has not been
-analysed, and neither has the grid of the later builds, whose M5 to M8 vias were changed.
+Every point of the die lies within 3.24 um of a strap of each net, so a bump's pad lands on straps of
+its own net wherever it stands. Static drop is at most 3% of the supply per rail, split as 2% for
+the engine's mesh and 1% within a partition. The sign-off runs take the feed points of a bump grid
+from the die's south-west corner, VDD at 25 um plus multiples of 50 um and VSS half a pitch off,
+each bump on a 16 um pad. If your bump grid sits elsewhere, regenerate the points with ``make
+bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the drop again.
 
-.. list-table:: Static drop, release build of 12ea662
+.. list-table:: Static drop, release build of 7961049
    :header-rows: 1
 
    * - level
@@ -508,7 +505,9 @@ analysed, and neither has the grid of the later builds, whose M5 to M8 vias were
      - measured
    * - engine's mesh
      - 2% (14 mV)
-     - 0.69% (4.83 mV)
+     - 0.99% (VDD) and 1.86% (VSS) on the M8 and M9 mesh (``make mesh-drop``, without the via
+       stacks and rails below M8); the sign-off analysis reads 11.0%, because it draws each
+       partition's current at one node (open)
    * - slice
      - 1% (7 mV)
      - 0.45% (3.15 mV)
@@ -519,31 +518,35 @@ analysed, and neither has the grid of the later builds, whose M5 to M8 vias were
 The same runs give each level's power in the testbench's workload at the typical corner, on
 extracted parasitics. The memories have typical models only, so these figures are estimates.
 
-.. list-table:: Power in the workload, release build of 12ea662
+.. list-table:: Power in the workload, release build of 7961049
    :header-rows: 1
 
    * - level
      - power (mW)
    * - slice, each of four
-     - 176.6 (147.5 of it the memories)
+     - 176.6
    * - dispatch
      - 100.2
-   * - engine's own logic
-     - 39.1
-   * - whole engine, the sum
-     - 845.8, about 1.21 A at 0.7 V
+   * - engine's own logic and the overflow table's memory
+     - 38.1
+   * - whole engine
+     - 844.8, about 1.21 A at 0.7 V
 
 At idle, with the clocks running and no traffic, the standard cells of the whole engine draw
-14.560 mW against 249.350 mW at full load (``make MEASURE_STAGE=final check-power``, build of
-fcf110d, macros aside).
+16.969 mW against 307.899 mW at full load (``make MEASURE_STAGE=final check-power``, release build
+of 7961049, macros aside).
 
 Views
 -----
 
 ``make handoff`` builds the views that you place and time the engine with, for each of the levels
-``slice``, ``dispatch``, ``engine`` and ``engine_b0``, under ``build/handoff/LEVEL/``. The target is
-being written now in ``flow/handoff.mk``, and the layout flow guide (Coriander-HJE layout flow) lists
-how each view is made.
+``slice``, ``dispatch`` and ``engine``, under ``build/handoff/LEVEL/``, from the routed databases,
+in about two minutes; the layout flow guide (Coriander-HJE layout flow, section Hand-off views) lists
+how each view is made. ``make handoff HANDOFF_LEVELS=engine_b0`` builds B0's, which no run has
+checked yet. Each mode's SDC is written from the routed netlist and gives the project's own slack at
+the slow corner; at the fast corner it differs by up to 3.3 ps, because the project's constraints
+choose the register that port delays count from at each corner and one SDC holds one choice. The
+engine's Liberty relates every arc to ``clk``, so you declare the divided clock at the chip level.
 
 .. list-table::
    :header-rows: 1
@@ -580,37 +583,26 @@ the project's own checks passing. The open items are these:
    * - item
      - figure
      - run
-   * - clock insertion delay, slow corner
-     - 687.5 ps against 645 ps
-     - build of fcf110d
+   * - hold from ``m_axis_tready`` into the north lanes, fast corner, every mode
+     - -6.36 ps on 16 registers in the engine's sign-off run (the flow reads +3.32 ps); B0 -6.11 ps in
+       the flow
+     - release build of 7961049, build of 9f8fcf6
+   * - engine's drop in the sign-off model of a hardened block
+     - 11.0% (VDD) and 7.7% (VSS) at the partitions' centres; 0.99% and 1.86% on the mesh
+     - release build of 7961049
    * - engine's tree to the slices' clock pins
-     - 306.4 to 324.2 ps against 300 ps
-     - build of fcf110d
+     - up to 301.0 ps against 300 ps
+     - release build of 7961049
    * - trees inside the partitions
-     - 388.7 ps in the dispatch and up to 339.1 ps in a slice, against 300 ps
-     - build of fcf110d
+     - 388.7 ps in the dispatch and up to 339.9 ps in a slice, against 300 ps
+     - release build of 7961049
    * - engine's placed slack, ideal clocks
-     - -42.80 ps against -36 ps (routed +7.96 ps)
-     - build of fcf110d
+     - -76.52 ps against -36 ps (routed +9.15 ps)
+     - release build of 7961049
    * - flat timing of the placed levels, ideal clocks
-     - -62.53 ps setup at the slow corner and -3.43 ps hold at the fast corner (routed +13.30 and
-       +1.09 ps)
-     - build of fcf110d
-   * - rule deck on the grid's stacked vias
-     - 111,635 markers of V6 spacing, and 1,834 and 42 of two M6 width rules
-     - release build of 12ea662, not yet judged on the changed vias
-   * - check of levels
-     - the partitions' passing runs not found where the engine's run looks for them
-     - release build of 12ea662
-   * - die height
-     - 773.28 um against 775.44 um, now 775.44 um in the DEF but not yet judged
-     - release build of 12ea662, release build of 6893d9d
-   * - drop with feeds at the 50 um bump pitch
-     - not analysed
-     -
+     - -105.34 ps setup at the slow corner and -3.43 ps hold at the fast corner (routed +13.30 and
+       +1.25 ps)
+     - release build of 7961049
    * - both resets together in mid-traffic
      - not simulated
-     -
-   * - B0 layout and ``make handoff``
-     - in progress
      -
