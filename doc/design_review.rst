@@ -121,5 +121,9 @@ Cases from a second review
      - The engine's drop analysis loads its mesh only with its own cells and one 256x128 macro, so the
        mesh over the partitions is checked almost unloaded.
      - moderate
-     - Each slice and the dispatch draws its full power over its M5 straps in the engine's analysis.
-     - engine's static drop analysis (not run yet)
+     - Each slice and the dispatch draws its own run's full power in the engine's analysis. The
+       sign-off analysis draws it at one node at each block's centre, so ``make mesh-drop`` also
+       spreads it over the block's outline on the M8 and M9 mesh.
+     - engine's whole run of the release build of 7961049 (each slice 176.6 mW, the dispatch
+       100.2 mW, 844.8 mW in all; 11.0% at a slice's centre node, open) and ``make mesh-drop``
+       (0.99% and 1.86%)
