@@ -254,9 +254,11 @@ signoff:
 	wait $$dispatch || failed="$$failed signoff-dispatch"; cat $(BUILD)/signoff/dispatch.verdict; \
 	$(call signoff_level,engine) || failed="$$failed signoff-engine"; \
 	$(call signoff_level,engine_b0) || failed="$$failed signoff-engine_b0"; \
-	$(call timed,mesh-drop,"$(MAKE) --no-print-directory mesh-drop > $(BUILD)/signoff-mesh-drop.log 2>&1") \
-		|| failed="$$failed mesh-drop"; \
-	grep -h "^[A-Z]* mesh_drop" $(BUILD)/signoff-mesh-drop.log; \
+	for level in engine engine_b0; do \
+		$(call timed,mesh-drop-$$level,"$(MAKE) --no-print-directory MESH_LEVEL=$$level mesh-drop \
+			> $(BUILD)/signoff-mesh-drop-$$level.log 2>&1") || failed="$$failed mesh-drop-$$level"; \
+		grep -h "^[A-Z]* mesh_drop" $(BUILD)/signoff-mesh-drop-$$level.log; \
+	done; \
 	cat $(SIGNOFF_STEPS); \
 	test -z "$$failed" || { echo "signoff: failed at$$failed"; exit 1; }
 
@@ -270,14 +272,15 @@ bump-sources: $(BUILD)/engine/final.def $(BUILD)/engine_b0/final.def scripts/bum
 # Drop on the engine's M8 and M9 mesh with each partition's current spread over its outline, from the
 # levels' whole sign-off runs. It stands in for the sign-off drop analysis, which draws a hardened
 # block's whole current at one node at its centre.
-MESH_DROP = python3 scripts/mesh_drop.py --def $(BUILD)/engine/final.def \
+MESH_LEVEL ?= engine
+MESH_DROP = python3 scripts/mesh_drop.py --def $(BUILD)/$(MESH_LEVEL)/final.def \
 	--block hje_slice 97.2 233.28 $(BUILD)/signoff/slice/report.json \
 	--block hje_dispatch 142.56 250.56 $(BUILD)/signoff/dispatch/report.json \
-	--report $(BUILD)/signoff/engine/report.json
+	--report $(BUILD)/signoff/$(MESH_LEVEL)/report.json
 
 .PHONY: mesh-drop mesh-drop-bad
 mesh-drop:
-	$(MESH_DROP) --bumps signoff/engine_bumps.toml
+	$(MESH_DROP) --bumps signoff/$(MESH_LEVEL)_bumps.toml
 
 # The same mesh fed by one point a net, which must fail
 mesh-drop-bad:
