@@ -6,6 +6,36 @@ shift and capture) at the slow, typical and fast corners. Its figures go to ``ru
 record gives the verdict lines of each run, the diagnosis and the fix that followed, newest round
 first.
 
+Revision B0, build of 9f8fcf6, stopped
+--------------------------------------
+
+B0's whole run read the layout of the build of 9f8fcf6 in the main checkout's build folder, with the
+partitions' passing runs of the make signoff of 7961049 copied under ``build/signoff`` (their GDS are
+byte-equal), on 6 cores. It was killed by the kernel after 52 minutes, when the machine's memory ran
+out: a second ``make signoff`` had been started by mistake beside it (``make -n`` runs a recipe line
+that calls make, and the signoff rule's schedule is one such line), and its slice and dispatch runs
+took the memory. The checks that had reported by then:
+
+.. code-block:: text
+
+    PASS  equiv, bench, coverage, gatesim, mutants, rtl, lvs, macros, power, routing, electrical,
+          parasitics, corners, clocks, sdc, constrained, exceptions, design, size, structure, grid,
+          crossings, placement, lock
+    FAIL  slack        57 of 63 items passed, 846 s
+            fail hold/func/FF: -0.01734 ns (at least 0), m_axis_tready to
+            u_result_packer.u_north_stage.g_lane[2].u_lane.skid_valid[3]$_DFFE_PP_/D; 38 of 33200 endpoints miss
+            fail hold/func/TT: -0.002523 ns, same path, 1 endpoint (and the same in shift and capture)
+    FAIL  ir           0 of 2 items passed, 1452 s
+            fail drop/VDD: 11.15 % (at most 2), 78.1 mV at u_slice_1 (163.302, 639.36)
+            fail drop/VSS: 7.6969 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+
+The deck, the checks of levels and goals and the record had not reported, so B0 has no verdict. Its
+misses are A0's: hold on the ``m_axis_tready`` paths, here worse because the flow itself left them at
+-6.11 ps, and the drop at the partitions' centre nodes. ``make mesh-drop MESH_LEVEL=engine_b0``, with
+the power of A0's run (same netlists and workload), gives 10.63 mV (1.52%) on VDD and 13.20 mV
+(1.89%) on VSS. B0's mutants left two survivors of the kinds listed in Testbench, section Mutants that
+no run catches.
+
 Fifth round: make signoff of 7961049
 ------------------------------------
 
