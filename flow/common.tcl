@@ -64,6 +64,20 @@ proc read_constraints {} {
   source $::platform_dir/setRC.tcl
 }
 
+# Extract a routed DEF into a SPEF file, in a session of the extractor (flow/extract.tcl), with its log
+# beside the level's others
+proc extract_def {def spef tag} {
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  set log $::build_dir/logs/extract_$tag.log
+  if {[catch {exec $::env(EXTRACTOR) -exit -no_splash $::env(FLOW_DIR)/extract.tcl >& $log} error]} {
+    error "extraction of $def failed ($error); see $log"
+  }
+  if {![file exists $spef]} {
+    error "extraction of $def wrote no $spef; see $log"
+  }
+}
+
 # Keep signals and clocks to the level's layers
 proc set_layers {} {
   set_routing_layers -signal $::MIN_ROUTING_LAYER-$::MAX_ROUTING_LAYER \

@@ -8,8 +8,9 @@ set block [ord::get_db_block]
 
 # Time the routed wires as the finishing stage will extract them
 proc extract_routed {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/eco.spef
+  write_def $::build_dir/eco_extract.def
+  extract_def $::build_dir/eco_extract.def $::build_dir/eco.spef eco
+  file delete $::build_dir/eco_extract.def
   foreach corner {slow fast} {
     read_spef -corner $corner $::build_dir/eco.spef
   }
@@ -141,4 +142,3 @@ if {$setup_slack < $ROUTED_SETUP_MARGIN * 1e-12 || $hold_slack < $ROUTED_HOLD_MA
 }
 
 save_stage eco
-file delete $build_dir/eco.spef

@@ -144,3 +144,12 @@ set ROUTED_SETUP_MARGIN 5
 # Hold slack beyond the margin that a hold buffer on such a path must leave to come out: the delay of
 # the repair's buffers at the fast corner, 11 to 16 ps on these paths
 set HOLD_BUFFER_DELAY 20
+
+# Hold padding after the routed repair, at the ends that a session of one corner and one mode finds
+# under this margin (flow/hold_ends.tcl). Those sessions count the port delays from the register
+# nearest each corner's own mean arrival, as the sign-off timing does; the routed repair's session
+# holds both corners and read the north lanes' m_axis_tready ends up to 10 ps better.
+set CORNER_HOLD_MARGIN 3
+# Buffers to pad with, from least to most delay
+set HOLD_PAD_BUFFERS {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set HOLD_PAD_MAX 4

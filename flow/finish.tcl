@@ -2,8 +2,15 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-# A level with a routed hold repair finishes from its database
-load_stage [expr {[info exists ROUTED_HOLD_MARGIN] ? "eco" : "route"}] {slow fast}
+# A level with a routed repair finishes from its database, or from the one of the hold padding after it
+if {[info exists ::env(FINISH_FROM)]} {
+  set from $::env(FINISH_FROM)
+} elseif {[info exists ROUTED_HOLD_MARGIN]} {
+  set from eco
+} else {
+  set from route
+}
+load_stage $from {slow fast}
 set reports $build_dir/reports
 
 # Fill the rows and join every new supply pin
@@ -15,10 +22,11 @@ check_placement -verbose -report_file_name $reports/final_check.rpt
 save_stage final
 write_verilog $build_dir/final.v
 
-# Extract once; the platform's rules hold one model, so every corner takes the same parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-foreach corner {slow typical fast} {
-  write_spef $build_dir/final_$corner.spef
+# Extract once, from the final DEF; the platform's rules hold one model, so every corner takes the
+# same parasitics
+extract_def $build_dir/final.def $build_dir/final_slow.spef final
+foreach corner {typical fast} {
+  file copy -force $build_dir/final_slow.spef $build_dir/final_$corner.spef
 }
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final_$corner.spef

@@ -203,13 +203,14 @@ check-scan-bad: tests/cases/bad_scan.py tests/cases/bad_scan.tcl
 # Run a stage like layout_run, and end its log with its wall time and peak memory
 layout_stage = mkdir -p build/$(1)/logs && \
 	LEVEL=$(1) BUILD_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	THREADS=$(THREADS) SDC_FILE=constraints/$(call design_of,$(1)).sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(4) \
+	THREADS=$(THREADS) SDC_FILE=constraints/$(call design_of,$(1)).sdc LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	EXTRACTOR=$(OPENROAD) $(4) \
 	/usr/bin/time -f "Stage $(3): %e s wall, %M kB peak" \
 	$(PNR) -exit -no_splash flow/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
 	|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }; \
 	tail -n 1 build/$(1)/logs/$(3).log
 
-.SECONDARY: $(foreach level,$(LAYOUTS),$(foreach stage,cts global_route route eco final,build/$(level)/$(stage).odb) \
+.SECONDARY: $(foreach level,$(LAYOUTS),$(foreach stage,cts global_route route eco eco_hold final,build/$(level)/$(stage).odb) build/$(level)/hold/eco.done \
 	$(addprefix build/$(level)/,final.def final.v final_slow.spef final_typical.spef final_fast.spef))
 
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
@@ -237,17 +238,38 @@ build/%/route.odb: build/%/global_route.odb flow/detail_route.tcl
 	@cat build/$*/reports/route_drc_count.rpt
 
 # Setup and hold repair on the routed database, where a level asks for it
-build/%/eco.odb: build/%/route.odb flow/eco.tcl
+build/%/eco.odb: build/%/route.odb flow/eco.tcl flow/extract.tcl
 	@echo "Layout: $* routed setup and hold repair"
 	@$(call layout_stage,$*,eco,eco)
 	@grep -h "^Routed repair:" build/$*/logs/eco.log
 
-build/engine/final.odb: build/engine/eco.odb
-build/engine_b0/final.odb: build/engine_b0/eco.odb
+# Hold at one corner and one mode in each session, as the sign-off timing times it, at the corners
+# where hold binds, and padding of the ends that come out short
+HOLD_CORNERS := fast typical
+HOLD_MODES := func shift capture
+build/%/hold/eco.done: build/%/eco.odb flow/hold_ends.tcl
+	@echo "Layout: $* hold ends at each corner and mode"
+	@rm -rf build/$*/hold && mkdir -p build/$*/hold
+	@pids=""; for corner in $(HOLD_CORNERS); do for mode in $(HOLD_MODES); do \
+		( $(call layout_run,$*,hold_ends,hold_ends_$${corner}_$$mode,HOLD_CORNER=$$corner HJE_MODE=$$mode \
+			HOLD_STAGE=eco THREADS=2) ) & pids="$$pids $$!"; done; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
+	@grep -h "^Hold ends:" build/$*/logs/hold_ends_*.log
+	@touch $@
 
-build/%/final.odb: build/%/route.odb flow/finish.tcl
+build/%/eco_hold.odb: build/%/eco.odb build/%/hold/eco.done flow/hold_eco.tcl flow/extract.tcl
+	@echo "Layout: $* hold padding at the short ends"
+	@$(call layout_stage,$*,hold_eco,eco_hold,HOLD_CORNERS="$(HOLD_CORNERS)")
+	@grep -h "^Hold padding: [0-9a-z]* \(buffers\|ends\|nets\)\|^Hold padding: worst" build/$*/logs/eco_hold.log
+
+FINISH_ENV_engine := FINISH_FROM=eco_hold
+FINISH_ENV_engine_b0 := FINISH_FROM=eco_hold
+build/engine/final.odb: build/engine/eco_hold.odb
+build/engine_b0/final.odb: build/engine_b0/eco_hold.odb
+
+build/%/final.odb: build/%/route.odb flow/finish.tcl flow/extract.tcl
 	@echo "Layout: $* fill, final database and parasitics"
-	@$(call layout_stage,$*,finish,final)
+	@$(call layout_stage,$*,finish,final,$(FINISH_ENV_$*))
 	@cat build/$*/reports/final_slack.rpt
 
 build/%/final.def build/%/final.v build/%/final_slow.spef build/%/final_typical.spef build/%/final_fast.spef: build/%/final.odb

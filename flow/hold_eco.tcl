@@ -1,0 +1,132 @@
+# Hold padding at the ends that the sessions of one corner found short (flow/hold_ends.tcl)
+#
+# Each listed end gets buffers right in front of its data pin, so that every path into the pin gains
+# the same delay, until its hold slack in this session has risen by the largest shortfall that any
+# corner and mode gave it. A buffer that would leave the pin's setup slack under the routed setup
+# margin comes out again, and the end is reported as still short.
+
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_stage eco {slow fast}
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+set block [ord::get_db_block]
+set reports $build_dir/reports
+
+# Largest shortfall of each end over the listed corners and modes
+set short {}
+set files [glob -nocomplain $build_dir/hold/eco_*.tsv]
+set corners $::env(HOLD_CORNERS)
+if {[llength $files] != [llength $corners] * 3} {
+  error "expected the hold ends of [llength $corners] corners in three modes, found [llength $files] lists"
+}
+foreach path $files {
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    lassign [split $line \t] pin corner slack
+    set need [expr {$CORNER_HOLD_MARGIN - $slack}]
+    if {![dict exists $short $pin] || [dict get $short $pin] < $need} {
+      dict set short $pin $need
+    }
+  }
+  close $file
+}
+puts "Hold padding: [dict size $short] ends short at some corner"
+
+# Note every cell's place and kind, so that the wires of moved, resized and new cells can be taken up
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+set added 0
+set open_ends {}
+
+# Time a trial buffer of one kind in front of the pin, and take it out again: {setup_slack hold_gain}
+proc trial_pad {pin master hold_before} {
+  set cell [insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name hold_trial \
+    -net_name hold_trial_net]
+  set name [get_full_name $cell]
+  set result [list [get_property $pin slack_max] [expr {[get_property $pin slack_min] - $hold_before}]]
+  if {[get_cells -quiet $name] eq ""} {
+    error "the trial buffer $name is not in the design"
+  }
+  remove_buffers $name
+  return $result
+}
+
+dict for {name need} $short {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  set hold_before [get_property $pin slack_min]
+  set gain 0.0
+  set count 0
+  # Each round puts in the buffer of least delay that closes the end, else the one of most delay that
+  # keeps setup above the margin
+  while {$gain < $need && $count < $HOLD_PAD_MAX} {
+    set best ""
+    foreach master $HOLD_PAD_BUFFERS {
+      lassign [trial_pad $pin $master [expr {$hold_before + $gain}]] setup step
+      if {$setup < $ROUTED_SETUP_MARGIN} {
+        break
+      }
+      set best $master
+      if {$gain + $step >= $need} {
+        break
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    insert_buffer -buffer_cell $best -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad_net
+    incr count
+    incr added
+    set gain [expr {[get_property $pin slack_min] - $hold_before}]
+  }
+  if {$gain < $need} {
+    lappend open_ends $name
+  }
+  puts [format "Hold padding: %s short by %.2f ps, %d buffers, %.2f ps gained, setup %.2f ps" $name $need \
+    $count $gain [get_property $pin slack_max]]
+}
+puts "Hold padding: $added buffers, [llength $open_ends] ends still short"
+detailed_placement
+
+# Take up the wires of every net on a moved, resized or new cell for the router to lay again
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] &&
+      [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "Hold padding: [dict size $nets] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_hold_drc.rpt -bottom_routing_layer $::MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+
+save_stage eco_hold
+extract_def $build_dir/eco_hold.def $build_dir/eco_hold.spef eco_hold
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_hold.spef
+}
+puts [format "Hold padding: worst setup slack %.2f ps, worst hold slack %.2f ps after" \
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
