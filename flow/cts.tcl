@@ -17,9 +17,18 @@ if {[info exists CTS_ROOT_GATE]} {
   set core [$block getCoreArea]
   set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
   set y [expr {double([$core yMin]) / $dbu}]
+  # A level may give the root gate a larger cell, to drive the partition's trunk itself
+  if {[info exists CTS_ROOT_GATE_CELL]} {
+    replace_cell $gate [lindex [get_lib_cells */$CTS_ROOT_GATE_CELL] 0]
+  }
   place_inst -name [get_full_name $gate] -location [list $x $y]
-  puts [format "Clock tree: root gate %s at %.3f %.3f" [get_full_name $gate] $x $y]
+  puts [format "Clock tree: root gate %s (%s) at %.3f %.3f" [get_full_name $gate] [get_property $gate ref_name] $x $y]
   detailed_placement
+  # A level may hold the gate there through the tree and the repairs, which otherwise move it towards
+  # its loads and put the pin's wire ahead of it
+  if {[info exists CTS_ROOT_GATE_HOLD] && $CTS_ROOT_GATE_HOLD} {
+    [sta::sta_to_db_inst $gate] setPlacementStatus FIRM
+  }
 }
 
 # Take the macros' clock pins off the tree builder
