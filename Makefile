@@ -229,6 +229,9 @@ sim-reset-bad: tests/cases/drop_reset.py tb/reset_x_tb.sv
 SIGNOFF_MEASURES := check-floorplan check-scan check-slack check-route equiv scan-shift-slice scan-shift-dispatch \
 	scan-shift-engine sim-reset sim-reset-netlist check-gating check-vt flat-inputs flat-timing check-clocks \
 	power-activity check-power
+# Revision B0's own measurements, with its netlist in the engine's place (FLAT_LEVEL=engine_b0)
+SIGNOFF_MEASURES_B0 := scan-shift-engine_b0 sim-reset-netlist check-gating check-vt flat-inputs flat-timing \
+	check-clocks power-activity check-power
 SIGNOFF_JOBS_slice := -j 4
 SIGNOFF_JOBS_dispatch := -j 7
 SIGNOFF_JOBS_engine := -j 14
@@ -241,7 +244,7 @@ signoff_level = $(call timed,signoff-$(1),'$(SIGNOFF) run signoff/$(1).toml --re
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_STEPS)
-	@$(call timed,build,'$(MAKE) gds-slice gds-dispatch views && $(MAKE) gds-engine')
+	@$(call timed,build,'$(MAKE) gds-slice gds-dispatch views && $(MAKE) gds-engine gds-engine_b0')
 	@failed=""; \
 	$(call signoff_level,slice) > $(BUILD)/signoff/slice.verdict 2>&1 & slice=$$!; \
 	$(call signoff_level,dispatch) > $(BUILD)/signoff/dispatch.verdict 2>&1 & dispatch=$$!; \
@@ -249,6 +252,11 @@ signoff:
 		$(call timed,$$target,"$(MAKE) --no-print-directory MEASURE_STAGE=final $$target \
 			> $(BUILD)/signoff-$$target.log 2>&1") || failed="$$failed $$target"; \
 		echo "$$target: $$(tail -n 1 $(BUILD)/signoff-$$target.log)"; \
+	done; \
+	for target in $(SIGNOFF_MEASURES_B0); do \
+		$(call timed,b0-$$target,"$(MAKE) --no-print-directory MEASURE_STAGE=final FLAT_LEVEL=engine_b0 $$target \
+			> $(BUILD)/signoff-b0-$$target.log 2>&1") || failed="$$failed b0-$$target"; \
+		echo "b0 $$target: $$(tail -n 1 $(BUILD)/signoff-b0-$$target.log)"; \
 	done; \
 	wait $$slice || failed="$$failed signoff-slice"; cat $(BUILD)/signoff/slice.verdict; \
 	wait $$dispatch || failed="$$failed signoff-dispatch"; cat $(BUILD)/signoff/dispatch.verdict; \
