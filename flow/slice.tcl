@@ -62,17 +62,14 @@ set PLACE_DENSITY 0.68
 set SCAN_CHAIN_CONSTANT SLICE_CHAINS
 set SCAN_TREE_BUFFER BUFx4f_ASAP7_75t_R
 
-# Clock tree: the root gate stands at the clock pin, held there through the tree and the repairs, as
-# an ICGx4 in SLVT that drives the trunk itself; the trunk may take the larger buffers. In trials of
-# the tree stage on one placement the builder put the latest register at 296.6 ps against 321.6 ps
-# with a BUFx12 tree and an ICGx2 that the repairs moved 57 um north of the pin (runs record Clock
-# tree). Larger clusters and a higher slew aim gained no more.
+# Clock tree: the root gate stands at the clock pin. An ICGx4 in SLVT held there through the tree
+# (CTS_ROOT_GATE_CELL, CTS_ROOT_GATE_HOLD) shortened the partitions' trees, but the engine's tree
+# built over those views clocked the north lanes later against the mean arrival, and their hold
+# from m_axis_tready missed by up to 64 ps (runs record Clock tree), so the levels leave it out.
 set CTS_ROOT_GATE u_root_gate.u_icg
 set CTS_ROOT_PORT clk
-set CTS_ROOT_GATE_CELL ICGx4_ASAP7_75t_SL
-set CTS_ROOT_GATE_HOLD 1
-set CTS_BUFFERS {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
+set CTS_BUFFERS BUFx12_ASAP7_75t_SL
+set CTS_ROOT_BUFFER BUFx12_ASAP7_75t_SL
 set CTS_MACRO_LEAF_BUFFER BUFx24_ASAP7_75t_SL
 set CTS_CLUSTER_SIZE 24
 set CTS_MAX_SKEW 50

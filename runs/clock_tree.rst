@@ -417,6 +417,61 @@ network draws at idle (6.219 mW in the slices, 4.294 mW in the dispatch). The pa
 enable registers would then need the engine to open the gate a cycle before any of their inputs
 changes.
 
+Trials of the partitions' trees
+-------------------------------
+
+The tree stage of each partition was run alone on the placed database of a build of 0c55dfd with the
+flow of bb5b698, one setting changed at a time (4 threads, one placement each). The figures are the
+builder's own estimates at the slow corner (``CTS-0901``), and the slack is the stage's repair
+result at placement parasitics.
+
+.. list-table:: Tree stage trials
+   :header-rows: 1
+
+   * - level and setting
+     - latency (ps)
+     - setup, hold (ps)
+   * - slice as built (``ICGx2`` root gate that the repairs move 57 um north, ``BUFx12`` tree)
+     - 308.9 to 321.6
+     - +4.43, +9.67
+   * - slice, ``BUFx12`` to ``BUFx24`` with a ``BUFx24`` root
+     - 302.7 to 313.0
+     - -0.18, +8.45
+   * - slice, the same with an ``ICGx4`` in SLVT held at the pin
+     - 287.5 to 296.6
+     - +4.37, +10.01
+   * - slice, the same with clusters of 32
+     - 277.5 to 293.3
+     - +0.37, +8.33
+   * - slice, clusters of 32 and the slew aim raised to 56 ps (``-load_ratio 0.9``)
+     - 281.7 to 294.8
+     - +5.23, +10.02
+   * - slice, clusters of 48 and the slew aim raised to 75 ps
+     - 295.6 to 313.1
+     - +2.76, +9.04
+   * - dispatch as built (``ICGx2`` root gate that the repairs move 112 um)
+     - 358.6 to 370.8
+     - +2.34, +19.91
+   * - dispatch, ``ICGx4`` in SLVT held at the pin
+     - 344.9 to 357.1
+     - +11.57, +22.24
+   * - dispatch, the same with clusters of 32
+     - 354.2 to 365.5
+     - -39.88, +2.04
+
+The larger root gate held at the pin gained 25 ps in the slice and 14 ps in the dispatch; larger
+clusters and a higher slew aim gained no more, because the trees stay ten to twelve stages deep
+below the gate. The build of e5bc2b7 laid out both partitions with the gate and the slice's larger
+buffers, and the engine over their views. With the extraction of bb5b698 the flat clock check then
+read the partitions' trees at 317.0 to 319.3 ps (slices) and 373.2 ps (dispatch), the engine's tree
+at 302.0 to 315.2 ps to the slices' pins and 246.4 ps to the dispatch's, and the insertion at 632.3
+ps, because the engine's tree balances its own registers, 584.8 to 629.5 ps from the pin, with the
+partitions' latency and took up what the partitions gave back. The engine's tree built over those
+views clocked the north lanes 11 to 35 ps after the mean arrival at the fast corner, and hold from
+``m_axis_tready`` into them missed by up to 12.61 ps in A0 and 64.16 ps in revision B0 (80 and 108
+ends), more than the setup slack of those paths leaves room to pad. The partitions were laid out
+again without the change (flow comments in each level's settings).
+
 Not checked
 -----------
 
