@@ -152,4 +152,4 @@ set HOLD_BUFFER_DELAY 20
 set CORNER_HOLD_MARGIN 3
 # Buffers to pad with, from least to most delay
 set HOLD_PAD_BUFFERS {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
-set HOLD_PAD_MAX 4
+set HOLD_PAD_MAX 6

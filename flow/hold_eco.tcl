@@ -1,9 +1,9 @@
 # Hold padding at the ends that the sessions of one corner found short (flow/hold_ends.tcl)
 #
-# Each listed end gets buffers right in front of its data pin, so that every path into the pin gains
-# the same delay, until its hold slack in this session has risen by the largest shortfall that any
-# corner and mode gave it. A buffer that would leave the pin's setup slack under the routed setup
-# margin comes out again, and the end is reported as still short.
+# Each listed end gets buffers on its shortest path, in front of the input pin of that path with most
+# setup slack that a buffer fits, until its hold slack in this session has risen by the largest shortfall that any corner
+# and mode gave it. A buffer that would leave that pin's setup slack under the routed setup margin
+# comes out again, and an end that no buffer fits is reported as still short.
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
@@ -45,12 +45,14 @@ global_route -start_incremental
 set added 0
 set open_ends {}
 
-# Time a trial buffer of one kind in front of the pin, and take it out again: {setup_slack hold_gain}
-proc trial_pad {pin master hold_before} {
-  set cell [insert_buffer -buffer_cell $master -load_pins [list $pin] -buffer_name hold_trial \
+# Time a trial buffer of one kind in front of a pin, and take it out again: the setup slack left at
+# the pin and the hold slack gained at the end
+proc trial_pad {at end master} {
+  set before [get_property $end slack_min]
+  set cell [insert_buffer -buffer_cell $master -load_pins [list $at] -buffer_name hold_trial \
     -net_name hold_trial_net]
   set name [get_full_name $cell]
-  set result [list [get_property $pin slack_max] [expr {[get_property $pin slack_min] - $hold_before}]]
+  set result [list [get_property $at slack_max] [expr {[get_property $end slack_min] - $before}]]
   if {[get_cells -quiet $name] eq ""} {
     error "the trial buffer $name is not in the design"
   }
@@ -58,41 +60,64 @@ proc trial_pad {pin master hold_before} {
   return $result
 }
 
-dict for {name need} $short {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports $name]
+# The input pins along the end's shortest path, the end first, with the setup slack of each; a buffer
+# in front of one of them delays every path through it, so the one with most setup slack costs least
+proc path_inputs {end} {
+  set paths [find_timing_paths -path_delay min -to $end -group_path_count 1 -endpoint_path_count 1]
+  set inputs {}
+  foreach point [lreverse [get_property [lindex $paths 0] points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    lappend inputs [list $pin [get_property $pin slack_max]]
   }
-  set hold_before [get_property $pin slack_min]
+  return $inputs
+}
+
+dict for {name need} $short {
+  set end [get_pins -quiet $name]
+  if {$end eq ""} {
+    set end [get_ports $name]
+  }
+  set hold_before [get_property $end slack_min]
   set gain 0.0
   set count 0
-  # Each round puts in the buffer of least delay that closes the end, else the one of most delay that
+  # Each round pads in front of an input pin of the shortest path, trying the pins from most setup
+  # slack down, with the buffer of least delay that closes the end, else the one of most delay that
   # keeps setup above the margin
   while {$gain < $need && $count < $HOLD_PAD_MAX} {
     set best ""
-    foreach master $HOLD_PAD_BUFFERS {
-      lassign [trial_pad $pin $master [expr {$hold_before + $gain}]] setup step
-      if {$setup < $ROUTED_SETUP_MARGIN} {
-        break
+    foreach input [lsort -real -decreasing -index 1 [path_inputs $end]] {
+      set at [lindex $input 0]
+      foreach master $HOLD_PAD_BUFFERS {
+        lassign [trial_pad $at $end $master] setup step
+        if {$setup < $ROUTED_SETUP_MARGIN} {
+          break
+        }
+        set best [list $at $master]
+        if {$gain + $step >= $need} {
+          break
+        }
       }
-      set best $master
-      if {$gain + $step >= $need} {
+      if {$best ne ""} {
         break
       }
     }
     if {$best eq ""} {
       break
     }
-    insert_buffer -buffer_cell $best -load_pins [list $pin] -buffer_name hold_pad -net_name hold_pad_net
+    lassign $best at master
+    insert_buffer -buffer_cell $master -load_pins [list $at] -buffer_name hold_pad -net_name hold_pad_net
     incr count
     incr added
-    set gain [expr {[get_property $pin slack_min] - $hold_before}]
+    set gain [expr {[get_property $end slack_min] - $hold_before}]
   }
   if {$gain < $need} {
     lappend open_ends $name
   }
   puts [format "Hold padding: %s short by %.2f ps, %d buffers, %.2f ps gained, setup %.2f ps" $name $need \
-    $count $gain [get_property $pin slack_max]]
+    $count $gain [get_property $end slack_max]]
 }
 puts "Hold padding: $added buffers, [llength $open_ends] ends still short"
 detailed_placement

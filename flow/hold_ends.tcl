@@ -17,7 +17,12 @@ read_db $build_dir/$stage.odb
 read_constraints
 set_layers
 set_propagated_clock [all_clocks]
-read_spef $build_dir/$stage.spef
+# The stage's own SPEF, or the finishing stage's file of this corner
+if {[file exists $build_dir/$stage.spef]} {
+  read_spef $build_dir/$stage.spef
+} else {
+  read_spef $build_dir/final_$corner.spef
+}
 
 set ends [find_timing_paths -path_delay min -slack_max $CORNER_HOLD_MARGIN -group_path_count 100000 \
   -endpoint_path_count 1]

@@ -257,6 +257,20 @@ build/%/hold/eco.done: build/%/eco.odb flow/hold_ends.tcl
 	@grep -h "^Hold ends:" build/$*/logs/hold_ends_*.log
 	@touch $@
 
+# The same sessions on the final database, as a report of what the padding left
+build/%/hold/final.done: build/%/final.odb flow/hold_ends.tcl
+	@echo "Layout: $* hold ends of the final database at each corner and mode"
+	@mkdir -p build/$*/hold && rm -f build/$*/hold/final_*.tsv
+	@pids=""; for corner in $(HOLD_CORNERS); do for mode in $(HOLD_MODES); do \
+		( $(call layout_run,$*,hold_ends,hold_final_$${corner}_$$mode,HOLD_CORNER=$$corner HJE_MODE=$$mode \
+			HOLD_STAGE=final THREADS=2) ) & pids="$$pids $$!"; done; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
+	@grep -h "^Hold ends:" build/$*/logs/hold_final_*.log
+	@touch $@
+
+.PHONY: $(addprefix hold-final-,$(ENGINE_LAYOUTS))
+$(foreach level,$(ENGINE_LAYOUTS),$(eval hold-final-$(level): build/$(level)/hold/final.done))
+
 build/%/eco_hold.odb: build/%/eco.odb build/%/hold/eco.done flow/hold_eco.tcl flow/extract.tcl
 	@echo "Layout: $* hold padding at the short ends"
 	@$(call layout_stage,$*,hold_eco,eco_hold,HOLD_CORNERS="$(HOLD_CORNERS)")
