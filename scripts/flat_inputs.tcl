@@ -24,9 +24,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
+  # The layout flow's extraction (flow/extract.tcl), which the sign-off timing's equals
   puts "Extracting the routed wires"
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $folder/$stage.spef
+  write_def $folder/$stage.def
+  extract_def $folder/$stage.def $folder/$stage.spef flat_$stage
+  file delete $folder/$stage.def
 } else {
   puts "Estimating the wires from the placement"
   estimate_parasitics -placement -spef_file $folder/$stage.spef

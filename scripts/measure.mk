@@ -21,6 +21,7 @@ RUN_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --
 measure_run = mkdir -p build/$(1)/logs && $(6) \
 	LEVEL=$(1) BUILD_ROOT=$(MEASURE_ROOT) REPORT_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	THREADS=$(THREADS) SDC_FILE=constraints/$(call design_of,$(1)).sdc RUN_COMMIT="$(RUN_COMMIT)" MEASURE_DB=$(3) \
+	EXTRACTOR=$(OPENROAD) \
 	MEASURE_STAGE=$(4) $(PNR) -exit -no_splash scripts/$(2).tcl > build/$(1)/logs/$(5).log 2>&1
 
 # Run a script on every measured level, partitions first, and print its verdicts
