@@ -1,0 +1,142 @@
+Layout timing against sign-off timing
+=====================================
+
+The engine's whole sign-off runs failed hold from ``m_axis_tready`` into the north lanes where the
+layout flow read it as met: -6.36 ps against +3.32 ps in A0 (release build of 7961049) and -17.34
+ps against -6.11 ps in revision B0 (build of 9f8fcf6). This record gives the two causes that were
+found, the changes to the flow, and their figures.
+
+Extraction
+----------
+
+Revision B0's routed layout of 9f8fcf6 was timed at the fast corner in a session of one corner and
+one mode, once with the flow's own SPEF and once with the SPEF of its stopped sign-off run; only the
+parasitics differed (``tools/logs/extraction.txt`` has the figures and the options tried).
+
+.. list-table:: Fast corner, func mode, m_axis_tready into north lane 2's skid_valid[3]
+   :header-rows: 1
+
+   * - parasitics
+     - mean clock arrival (ps)
+     - clock at the lane register (ps)
+     - hold slack (ps)
+   * - the flow's extraction
+     - 403.0
+     - 433.0
+     - -5.72
+   * - the sign-off run's extraction
+     - 422.9
+     - 461.0
+     - -16.35
+
+Both files give each net about the same resistance and capacitance (clock net
+``clknet_1_0_0_clk``: 1,881 ohm and 20.96 fF against 1,887 ohm and 21.96 fF), but the flow's in 40
+pieces where the sign-off's has 8, and the timer reads more wire delay from the coarser network: the
+stages that drive the trunk's long nets took 1.4 to 8.6 ps more each on this path, and the lane's
+clock arrived 28.0 ps later in all. No option of the layout program's extraction moved the figures
+by more than 1.3 ps. OpenROAD's extractor, with the platform's rules and the kit's via resistances,
+wrote a SPEF equal to the sign-off run's after the header, so every routed stage now extracts with
+it (``flow/extract.tcl``; Coriander-HJE layout flow, section Extraction), and the measurements read
+the same files.
+
+Port reference at each corner
+-----------------------------
+
+The port delays count from the register at the mean clock arrival. The layout sessions hold the
+slow and the fast corner together and take one register for both, the one nearest the mean over the
+two; the sign-off timing takes, at each corner, the register nearest that corner's mean. On the
+engine of the build of bb5b698 (new extraction), the routed repair's session read hold at +2.47 ps
+before its repair, and the sessions of one corner read -0.63 ps at the fast corner and -9.07 ps at
+the typical corner in the test modes, on 7 and 45 ends of the north lanes. The stage ``eco_hold``
+now pads the ends that those sessions list (section Hold at one corner of the flow guide).
+
+The north lanes' margin
+-----------------------
+
+At the fast corner the hold check of a port path sets the reference register's early clock against
+the lane register's late clock, each with the constraints' 5% derate. On the engine of the build of
+e5bc2b7 the worst path ran from the reference, ``u_east_stage.keep_error``, clocked at 360.42 ps
+(early), through 72.4 ps of the north stage's ready logic into ``u_lane_0.skid_valid[0]``, clocked at
+432.12 ps (late), and missed by 12.62 ps with 8 ps of uncertainty and 5.31 ps of hold time. The same
+logic carries the setup paths from the 357 ps input budget, so padding costs setup: a ``BUFx2`` in
+RVT took 11.6 to 12.9 ps at the fast corner and 24.4 to 27.5 ps at the slow corner in revision B0's
+sign-off run, 2.1 to 2.4 times as much.
+
+Figures
+-------
+
+.. list-table:: Hold ends at one corner and mode, before and after padding
+   :header-rows: 1
+
+   * - layout
+     - routed repair's session: setup, hold (ps)
+     - one-corner sessions before padding
+     - padding
+     - final database
+   * - A0, e5bc2b7 (partitions' root gates held at the pin)
+     - +4.42, +4.24
+     - FF -12.61 (80 ends)
+     - B: 118 buffers, 33 ends short
+     - not timed
+   * - B0, e5bc2b7
+     - +4.28, -36.63
+     - FF -64.16 in shift and capture, -32.47 in func (108 ends); TT -18.05
+     - B: 181 buffers, 79 ends short
+     - not timed
+   * - A0, e5bc2b7 with the engine's skew bound at 30 ps
+     - -0.95, +1.16
+     - FF -2.41 (4 ends)
+     - B: 5 buffers, none short
+     - setup -1.37 ps (both corners)
+   * - B0, e5bc2b7 with the engine's skew bound at 30 ps
+     - -58.87, +1.18
+     - FF -10.86 (68 ends)
+     - B: 13 buffers, 63 ends short
+     - setup -58.87 ps (both corners)
+   * - A0, c21315d (partitions as before)
+     - +13.18, +3.29
+     - FF -0.63 (7 ends); TT -9.07 in shift and capture (45 ends)
+     - B: 54 buffers, 4 ends short
+     - one corner: FF +4.87; TT -0.51 in shift and capture
+   * - B0, c21315d
+     - +3.69, -6.04
+     - FF -10.61 (36 ends); TT +6.41
+     - B: 39 buffers, 3 ends short
+     - one corner: FF +1.90; TT +13.98
+   * - A0, c21315d
+     - as above
+     - as above
+     - C: 55 buffers, 3 ends short
+     - setup -5.41 ps (both corners)
+   * - B0, c21315d
+     - as above
+     - as above
+     - C: 39 buffers, 3 ends short
+     - setup -4.09 ps (both corners)
+   * - A0, 9d443c9
+     - as above
+     - as above
+     - D: 58 buffers, 1 end short
+     - one corner: FF +9.43, TT +2.58 (shift and capture), SS setup +19.91 (func)
+   * - B0, 9d443c9
+     - as above
+     - as above
+     - D: 39 buffers, 3 ends short
+     - one corner: FF +1.99 (shift and capture), TT +13.98, SS setup +0.64 (func)
+
+The versions of the padding: A put the buffers at the end's data pin (first build of e5bc2b7: 65
+buffers and 43 ends short in A0, 101 buffers and 92 ends short in B0); B in front of the input of the end's
+shortest path with most setup slack, with the trial buffer's setup read from the timer; C the same,
+with the setup cost bounded by 2.5 times the trial's hold gain at the fast corner in place of the
+timer's reading, which the timer read too high on split nets, but the routed result then missed
+setup; D as B, trying the path's other inputs, from most setup slack down, where no buffer fits the
+first. D is the flow's stage. Rows of the same layout differ only in the padding stage and after it.
+The ends still short under D are north-lane registers whose padding the setup margin of 5 ps stops;
+the final database keeps at least 1.99 ps of hold at each corner and mode that the sessions time.
+
+Not checked
+-----------
+
+The one-corner sessions time the database before fill; the final database's check shows what fill
+and the finishing stage's extraction changed. The slow corner's hold is not listed by the stage,
+since every run so far kept more than 20 ps there.
