@@ -6,6 +6,75 @@ shift and capture) at the slow, typical and fast corners. Its figures go to ``ru
 record gives the verdict lines of each run, the diagnosis and the fix that followed, newest round
 first.
 
+Sixth round: make signoff of b29e35d
+------------------------------------
+
+One ``make signoff`` in a clean clone of b29e35d, on 15 cores with ``THREADS`` at 8 and ``make -j
+2``, built every level and revision to GDS, ran the project's measurements for A0 and B0 beside the
+partitions' runs, then the engine's and B0's runs. The flow now extracts every routed layout as the
+sign-off run does and pads the hold ends that sessions of one corner find (record Layout timing
+against sign-off timing); the partitions' layouts are those of the flow before that round's trial of
+their root gates.
+
+The slice and the dispatch passed every check (``SIGNOFF PASS``, 28 and 27 checks): the slice with
++17.27 ps of setup and +9.56 ps of hold, a drop of 0.45%, the dispatch with +5.00 and +17.29 ps and
+0.34%. The engine:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed, 1624 s
+            fail drop/VDD: 10.995 % (at most 2), 77 mV at u_slice_0 (55.302, 639.36)
+            fail drop/VSS: 7.6947 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+    PASS  drc          3 of 3 items passed, 2278 s
+    FAIL  slack        61 of 66 items passed, 799 s
+            fail hold/shift/TT: -0.011255 ns (at least 0), m_axis_tready to
+            u_result_packer.u_north_stage.g_lane[5].u_lane.skid_valid[2]$_DFFE_PP_/D; 69 of 33200 endpoints miss
+            fail hold/capture/TT: the same
+            fail pending/hold/func/FF, shift/FF, capture/FF: nothing fails under the pending row: remove the row
+    PASS  clocks       18 of 18 items passed, 1867 s
+    PASS  levels       2 of 2 items passed
+    PASS  goals        7 of 7 items passed
+    SIGNOFF FAIL engine (not signed off): 27 passed; failed: slack; open: ir; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+Setup is met by +19.85 ps and hold at the fast corner by +2.04 ps in every mode, where the run of
+7961049 missed it by 6.36 ps; the pending rows of those misses are removed. At the typical corner the
+test modes miss hold by 11.26 ps on the same north-lane ends. There the run counts the port delays
+from ``u_axil_regs.s_axil_rdata[5]``, whose clock passes the clock mux (an ``OA222``) and the register
+file's gate and reaches it at 432.1 ps early, while the flow's session of that corner and mode counts
+from north lane 6's ``data[53]`` (447.1 ps) and read +3.59 ps on the worst end; the mean arrival is
+489.74 ps in both, so the two pick different registers near it. The drop analysis read 11.00% with the
+command of version 1.6d, the same figure as before for the same model of a hardened block, so its
+rows stay ``tool:`` rows.
+
+Revision B0's run read its layout of the same build:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed, 1415 s
+            fail drop/VDD: 11.151 % (at most 2), 78.1 mV at u_slice_1 (163.302, 639.36)
+            fail drop/VSS: 7.6966 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+    PASS  drc          3 of 3 items passed, 2109 s
+    FAIL  slack        63 of 69 items passed, 372 s
+            fail pending/hold/func/FF, func/TT, shift/FF, shift/TT, capture/FF, capture/TT: nothing fails
+            under the pending row: remove the row
+    PASS  clocks       18 of 18 items passed, 1551 s
+    PASS  levels       2 of 2 items passed
+    PASS  goals        5 of 5 items passed
+    SIGNOFF FAIL engine_b0 (not signed off): 27 passed; failed: slack; open: ir; not applicable:
+    frozen, antenna, rebuilt, faults, record
+
+B0 meets setup (+6.41 ps) and hold (+3.69 ps at the fast corner, +13.98 ps at the typical) in every
+mode, where its run of 9f8fcf6 missed hold by 17.34 ps; its slack fails only on the six pending rows
+of those misses, now removed. With them gone, its one open check is the drop in the command's model
+of a hardened block. ``make mesh-drop`` read 0.98% (VDD) and 1.86% (VSS) for A0 and 1.52% and 1.89%
+for B0 from these runs' power.
+
+The command took 2 h 21 min, rebuild included (flow guide, section Whole sign-off). Besides the two
+engines' runs, it reports failures of the measurements ``check-clocks`` (A0's insertion, 666.4 ps at
+slice 1's bitmap memory against 645 ps) and B0's ``flat-timing`` (hold -2.44 ps at the fast corner
+on the north lanes), both listed in ``signoff/pending`` with their causes.
+
 Revision B0, build of 9f8fcf6, stopped
 --------------------------------------
 
