@@ -332,6 +332,54 @@ aside.
      - 0
      - 84,199
      - 12,062.8
+   * - make signoff of b29e35d
+     - slice
+     - GDS
+     - +23.21
+     - 0.00
+     - +9.56
+     - 39
+     - 0
+     - 39,003
+     - 5,749.6
+   * - make signoff of b29e35d
+     - dispatch
+     - GDS
+     - +2.16
+     - 0.00
+     - +16.87
+     - 1,236
+     - 0
+     - 143,734
+     - 21,148.7
+   * - make signoff of b29e35d
+     - engine
+     - GDS
+     - +4.09
+     - 0.00
+     - +10.15
+     - 655
+     - 0
+     - 84,537
+     - 12,082.2
+   * - make signoff of b29e35d
+     - engine_b0
+     - GDS
+     - +2.61
+     - 0.00
+     - +6.56
+     - 176
+     - 0
+     - 83,472
+     - 12,063.7
+
+The rows of the make signoff of b29e35d come from a clean clone on 8 threads, with every routed
+layout extracted as the sign-off run extracts it and the engines' hold padded from sessions of one
+corner (records Layout timing against sign-off timing and Whole sign-off runs, sixth round). The
+routed repair of the engine read +13.14 ps of setup and +2.47 ps of hold before it, and the hold
+padding put 58 buffers into A0 and 39 into B0. The trial layouts of e5bc2b7 (partitions' root gates
+held at the pin) and of the engine's skew bound at 30 ps are in the same record, with their figures;
+none of them was kept.
 
 The row of the build of 514a5de is revision B0, laid out on 8 threads in a clone's build folder
 from the engine's netlist, views and pin stage of the release build of 6893d9d, whose A0 layouts it

@@ -134,6 +134,23 @@ first. D is the flow's stage. Rows of the same layout differ only in the padding
 The ends still short under D are north-lane registers whose padding the setup margin of 5 ps stops;
 the final database keeps at least 1.99 ps of hold at each corner and mode that the sessions time.
 
+Sign-off result
+---------------
+
+The make signoff of b29e35d (flow D) judged both engines (Whole sign-off runs, sixth round). The
+sign-off timing read A0 at +19.85 ps of setup and +2.04 ps of hold at the fast corner in every mode,
+and B0 at +6.41 and +3.69 ps with every corner met; the flow's sessions of one corner had read
++9.43 ps (A0) and +1.99 ps (B0) at the fast corner. A0 missed hold at the typical corner in shift and
+capture mode by 11.26 ps, where the flow's session of that corner read +3.59 ps on the same end. Both
+timings put the mean arrival at 489.74 ps, but the sign-off run counted the port delays from
+``u_axil_regs.s_axil_rdata[5]``, whose clock passes the clock mux (an ``OA222``) and the register
+file's gate, and whose early clock arrives at 432.1 ps, while the layout session chose north lane 6's
+``data[53]`` (447.1 ps). The constraints' helper chooses the register by its own reading of each
+register's arrival, in one way under the sign-off timer and in another under the layout program, and
+the two readings differ for a register whose clock reaches it by more than one input of the mux.
+Next: hold that mux's unused clock input out of the test modes in the constraints, or pad from the
+reference that the sign-off timer chooses.
+
 Not checked
 -----------
 
