@@ -320,9 +320,10 @@ master's inputs hold margin of their own.
 
 The engine's tree runs from the ``clk`` pin to the partitions' clock pins and the top's registers,
 and each partition's tree starts at its clock pin. The figures below were measured on the routed
-levels of the release build of 7961049 with ``make MEASURE_STAGE=final check-clocks``.
+levels of the make signoff of b29e35d with ``make MEASURE_STAGE=final check-clocks``, on parasitics
+extracted as the sign-off run extracts them.
 
-.. list-table:: Clock tree, release build of 7961049
+.. list-table:: Clock tree of A0, make signoff of b29e35d
    :header-rows: 1
 
    * - figure
@@ -331,28 +332,28 @@ levels of the release build of 7961049 with ``make MEASURE_STAGE=final check-clo
      - fast corner (ps)
    * - insertion delay, ``clk`` pin to a register
      - 645
-     - 637.0
-     - 438.0
+     - 666.4 (open; B0 637.7)
+     - 471.2
    * - insertion delay through the divider
      - 765
-     - 648.9
-     - 430.6
+     - 717.2
+     - 475.4
    * - engine's tree, ``clk`` pin to a partition's clock pin
      - 300
-     - 285.5 to 301.0 to the slices (open), 239.2 to the dispatch
-     - 204.9 to 218.6, and 173.9
+     - 305.6 to 327.6 to the slices (open), 247.7 to the dispatch
+     - 219.6 to 245.4, and 182.2
    * - inside a partition, clock pin to a register
      - 300
-     - up to 339.9 in a slice and 388.7 in the dispatch (open)
-     - up to 220.6 and 261.7
+     - up to 342.0 in a slice and 390.9 in the dispatch (open)
+     - up to 223.3 and 268.4
    * - skew within a partition
      - 60
-     - 33.4
-     - 26.8
+     - 34.9
+     - 29.6
    * - skew across levels
      - 120
-     - 46.4
-     - 40.5
+     - 53.8
+     - 57.9
 
 Resets
 ------
@@ -497,7 +498,7 @@ from the die's south-west corner, VDD at 25 um plus multiples of 50 um and VSS h
 each bump on a 16 um pad. If your bump grid sits elsewhere, regenerate the points with ``make
 bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the drop again.
 
-.. list-table:: Static drop, release build of 7961049
+.. list-table:: Static drop, make signoff of b29e35d
    :header-rows: 1
 
    * - level
@@ -505,9 +506,9 @@ bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the
      - measured
    * - engine's mesh
      - 2% (14 mV)
-     - 0.99% (VDD) and 1.86% (VSS) on the M8 and M9 mesh (``make mesh-drop``, without the via
-       stacks and rails below M8); the sign-off analysis reads 11.0%, because it draws each
-       partition's current at one node (open)
+     - A0 0.98% (VDD) and 1.86% (VSS), B0 1.52% and 1.89%, on the M8 and M9 mesh (``make
+       mesh-drop``, without the via stacks and rails below M8); the sign-off analysis reads 11.0%
+       (B0 11.15%), because it draws each partition's current at one node (open)
    * - slice
      - 1% (7 mV)
      - 0.45% (3.15 mV)
@@ -518,7 +519,7 @@ bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the
 The same runs give each level's power in the testbench's workload at the typical corner, on
 extracted parasitics. The memories have typical models only, so these figures are estimates.
 
-.. list-table:: Power in the workload, release build of 7961049
+.. list-table:: Power in the workload, make signoff of b29e35d
    :header-rows: 1
 
    * - level
@@ -528,13 +529,13 @@ extracted parasitics. The memories have typical models only, so these figures ar
    * - dispatch
      - 100.2
    * - engine's own logic and the overflow table's memory
-     - 38.1
+     - 37.9
    * - whole engine
-     - 844.8, about 1.21 A at 0.7 V
+     - 844.5 (B0 845.1), about 1.21 A at 0.7 V
 
 At idle, with the clocks running and no traffic, the standard cells of the whole engine draw
-16.969 mW against 307.899 mW at full load (``make MEASURE_STAGE=final check-power``, release build
-of 7961049, macros aside).
+16.955 mW against 307.660 mW at full load (``make MEASURE_STAGE=final check-power``, make signoff
+of b29e35d, macros aside).
 
 Views
 -----
@@ -583,25 +584,30 @@ the project's own checks passing. The open items are these:
    * - item
      - figure
      - run
-   * - hold from ``m_axis_tready`` into the north lanes, fast corner, every mode
-     - -6.36 ps on 16 registers in the engine's sign-off run (the flow reads +3.32 ps); B0 -6.11 ps in
-       the flow
-     - release build of 7961049, build of 9f8fcf6
-   * - engine's drop in the sign-off model of a hardened block
-     - 11.0% (VDD) and 7.7% (VSS) at the partitions' centres; 0.99% and 1.86% on the mesh
-     - release build of 7961049
+   * - A0's hold from ``m_axis_tready`` into the north lanes, typical corner, shift and capture
+     - -11.26 ps on 69 registers in the engine's sign-off run (the fast corner and B0 meet hold)
+     - make signoff of b29e35d
+   * - engines' drop in the sign-off model of a hardened block
+     - A0 11.0% (VDD) and 7.7% (VSS) at the partitions' centres, B0 11.15% and 7.70%; on the mesh
+       A0 0.98% and 1.86%, B0 1.52% and 1.89%
+     - make signoff of b29e35d
+   * - A0's insertion delay
+     - 666.4 ps against 645 ps (B0 637.7 ps)
+     - make signoff of b29e35d
    * - engine's tree to the slices' clock pins
-     - up to 301.0 ps against 300 ps
-     - release build of 7961049
+     - up to 327.6 ps against 300 ps in A0 (B0 up to 298.3 ps)
+     - make signoff of b29e35d
    * - trees inside the partitions
-     - 388.7 ps in the dispatch and up to 339.9 ps in a slice, against 300 ps
-     - release build of 7961049
+     - 390.9 ps in the dispatch and up to 342.0 ps in a slice, against 300 ps
+     - make signoff of b29e35d
+   * - flat hold across the levels at the fast corner
+     - A0 -12.44 ps, B0 -2.44 ps, on the north lanes' ``m_axis_tready`` paths
+     - make signoff of b29e35d
    * - engine's placed slack, ideal clocks
-     - -76.52 ps against -36 ps (routed +9.15 ps)
-     - release build of 7961049
+     - A0 -159.31 ps, B0 -12.30 ps against -36 ps (routed +4.09 and +2.61 ps)
+     - make signoff of b29e35d
    * - flat timing of the placed levels, ideal clocks
-     - -105.34 ps setup at the slow corner and -3.43 ps hold at the fast corner (routed +13.30 and
-       +1.25 ps)
+     - -105.34 ps setup at the slow corner and -3.43 ps hold at the fast corner
      - release build of 7961049
    * - both resets together in mid-traffic
      - not simulated

@@ -147,7 +147,8 @@ timings put the mean arrival at 489.74 ps, but the sign-off run counted the port
 file's gate, and whose early clock arrives at 432.1 ps, while the layout session chose north lane 6's
 ``data[53]`` (447.1 ps). The constraints' helper chooses the register by its own reading of each
 register's arrival, in one way under the sign-off timer and in another under the layout program, and
-the two readings differ for a register whose clock reaches it by more than one input of the mux.
+the two readings likely differ for a register whose clock reaches it by more than one input of the
+mux (not yet confirmed).
 Next: hold that mux's unused clock input out of the test modes in the constraints, or pad from the
 reference that the sign-off timer chooses.
 
