@@ -36,6 +36,9 @@ if {$mode eq "func"} {
 } else {
   # In the test modes the clock mux passes clk to the register file and to the forwarded port.
   create_generated_clock -name s_axil_aclk -source [get_ports clk] -divide_by 1 [get_ports s_axil_aclk]
+  # With test_mode at 1 the mux's output is clk, whatever the divided clock does (the clock mux's RTL,
+  # which the equivalence check proves the netlist equal to), so clk stops at the divider's gate.
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins u_clock_divider.u_gate.u_icg/GCLK]
 }
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -152,6 +152,26 @@ mux (not yet confirmed).
 Next: hold that mux's unused clock input out of the test modes in the constraints, or pad from the
 reference that the sign-off timer chooses.
 
+The clock mux in the test modes
+-------------------------------
+
+Synthesis built the clock mux as ``OA222x2``: (not test_mode or clk) and (test_mode or divided) and
+(clk or divided). With ``test_mode`` at 1 the first term passes clk, the second is held at 1, and the
+third, which the timer can't see to be redundant, passes both clk and the divided clock, whose gate
+the divider drives from clk. In the test modes the register file's registers thus took clk by three
+routes, one of them through the divider's clock gate, and their early and late arrivals lay far
+apart around the mean, which made one of them the sign-off timer's port reference with an early
+arrival 57.6 ps before the mean. The mux's output doesn't depend on the divided clock while
+``test_mode`` is 1 (the mux's RTL, which the equivalence checks prove the netlists equal to), so the
+constraints now stop clk at the divider's gate output in shift and capture mode
+(``set_sense -type clock -stop_propagation``).
+
+A sign-off timing run (``--only slack,sdc,exceptions,clocks``, own output folder) of the routed
+layouts of b29e35d with only that line added then chose ``u_result_packer.g_queue[1].u_queue.entries[4][15]``
+as the reference in the test modes and read hold at the typical corner at +13.7 ps in shift and
+capture (from -11.26 ps), at the fast corner +2.0 ps in every test mode as before, and +17.2 ps
+(typical) and +11.6 ps (fast) in func mode.
+
 Not checked
 -----------
 
