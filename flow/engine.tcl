@@ -113,6 +113,11 @@ set CTS_MACRO_LEAF_BUFFER BUFx24_ASAP7_75t_SL
 # slew, so it gets a buffer of its own.
 set CTS_MACRO_OWN_LEAF BUFx24_ASAP7_75t_SL
 set CTS_CLUSTER_SIZE 32
+# The trunk's nets run 50 to 180 um on M6 and M7 and gave the next buffer up to 92 ps of slew. Laid
+# at twice the width and spacing (CLOCK_TRUNK_NDR, 185 nets), they took the latest sink from 666.4 to
+# 665.1 ps only, since the wider wire's capacitance ate what its resistance gave (runs record Clock
+# tree), so the engine leaves it out.
+set CLOCK_TRUNK_NDR 0
 # No clock slew limit beyond the libraries' own: the builder still aims at sharp edges on the
 # registers, and the trunks to the far strips need fewer buffers.
 # At a bound of 100 ps the gated branches came out up to 50 ps apart, and the flop-to-flop ends

@@ -472,6 +472,47 @@ views clocked the north lanes 11 to 35 ps after the mean arrival at the fast cor
 ends), more than the setup slack of those paths leaves room to pad. The partitions were laid out
 again without the change (flow comments in each level's settings).
 
+Trunk wires at double width and spacing
+---------------------------------------
+
+The engine's trunk nets run 50 to 180 um on M6 and M7 between buffers, and on the build of b29e35d
+the root buffer's net left 54.7 ps of slew at the next buffer and that buffer's net 92.2 ps. The
+global route stage can lay every clock net that drives no register (the trunk, 185 nets at the
+engine) at twice the width and spacing on M4 to M7 (``CLOCK_TRUNK_NDR``). It was tried on a build of
+4b2c991 with that setting at the engine alone, from the engine's global route on (the tree itself
+unchanged), and measured with ``make flat-inputs check-clocks clock-stages MEASURE_STAGE=final``:
+
+.. list-table:: Trunk at double width (slow corner, ps)
+   :header-rows: 1
+
+   * - item
+     - build of b29e35d
+     - double width and spacing
+   * - insertion, at slice 1's bitmap memory
+     - 666.4
+     - 665.1
+   * - top tree to slice 1's pin, to the dispatch's pin
+     - 327.6, 247.7
+     - 326.1, 241.9
+   * - the engine's own registers
+     - 621.6 to 665.8
+     - 617.7 to 663.9
+   * - wire delay of the root buffer's net, of the next buffer's net
+     - 17.1, 29.5
+     - 21.1, 22.0
+   * - slew at the second trunk buffer's input
+     - 92.2
+     - 70.2
+
+The slew fell, but the wider wire's capacitance took back most of what its lower resistance gave,
+and the insertion moved by 1.3 ps. The routed repair then left setup at -0.83 ps with 9 hold ends
+still short, so the engine leaves the setting off (flow comment in its settings). With the
+dispatch's pin at 242 to 248 ps, as early as the trunk reaches it, and 391 ps inside the dispatch,
+the dispatch's registers end at about 633 to 639 ps; the engine's tree balances its own registers
+and the slices with them, within its skew bound of 50 ps, so the latest sink lands 20 to 30 ps
+later. Only a shorter tree inside the dispatch, or a tighter bound, lowers that floor, and both were
+tried (above, and the engine's bound of 30 ps in the record Layout timing against sign-off timing).
+
 Not checked
 -----------
 
