@@ -22,6 +22,33 @@ proc tool_args {command} {
   return {}
 }
 
+# The kit's clock gates pass CLK to GCLK under a condition, ENA or SE, which the timer reads as no arc
+# at all once SE is held at 1, as scan_en holds it in shift mode, so the gated registers lose their
+# clock there. A session that sets ::GATES_TIMED reads a copy of the sequential library, made under
+# the build folder, whose clock gates pass CLK to GCLK without that condition.
+proc gates_timed_copy {file} {
+  set copy $::env(BUILD_ROOT)/liberty/[file tail $file]
+  if {[file exists $copy]} {
+    return $copy
+  }
+  file mkdir [file dirname $copy]
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set count [regsub -all {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} \
+    text]
+  if {!$count} {
+    error "no clock gate condition on GCLK in $file"
+  }
+  set partial $copy.[pid]
+  set out [open $partial w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $partial $copy
+  puts "Libraries: $count clock gate conditions left out of [file tail $file]"
+  return $copy
+}
+
 # Read one corner's libraries; the macros have a typical view only. With scene set, the libraries
 # belong to that corner of a session that holds several.
 proc read_libraries {{corner slow} {scene ""}} {
@@ -31,7 +58,11 @@ proc read_libraries {{corner slow} {scene ""}} {
   foreach vt $::VT_LIST {
     foreach {group file} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz
                           AO 211120.lib.gz OA 211120.lib.gz} {
-      read_liberty {*}$scope $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$file
+      set path $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$file
+      if {$group eq "SEQ" && [info exists ::GATES_TIMED] && $::GATES_TIMED} {
+        set path [gates_timed_copy $path]
+      }
+      read_liberty {*}$scope $path
     }
   }
   foreach macro $::MACRO_CELLS {

@@ -5,6 +5,9 @@
 # session with one corner counts from the register nearest that corner's own mean. At the engine the
 # two differ by up to 10 ps of hold at the north lanes' registers, so this session loads one corner
 # and one mode, and lists each end whose hold slack is under the level's margin for the next stage.
+# It runs in OpenROAD's own timer, from the stage's DEF, because the constraints' helper ranks the
+# registers there as in the sign-off timing, and leaves the memories out, where its branch for the
+# place-and-route program chose a memory's clock pin (flow guide, section Hold at one corner).
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
@@ -12,17 +15,21 @@ set corner $::env(HOLD_CORNER)
 set mode $::env(HJE_MODE)
 set stage $::env(HOLD_STAGE)
 
+# Clock gates pass the clock in every mode, as in the sign-off timing
+set GATES_TIMED 1
 read_libraries $corner
-read_db $build_dir/$stage.odb
-read_constraints
-set_layers
-set_propagated_clock [all_clocks]
-# The stage's own SPEF, or the finishing stage's file of this corner
+read_lefs
+read_def $build_dir/$stage.def
+# The stage's own SPEF, or the finishing stage's file of this corner, read before the constraints as
+# the sign-off timing reads it, since the constraints choose each port's reference register by the
+# clock arrivals that the session has then
 if {[file exists $build_dir/$stage.spef]} {
   read_spef $build_dir/$stage.spef
 } else {
   read_spef $build_dir/final_$corner.spef
 }
+read_constraints
+set_propagated_clock [all_clocks]
 
 set ends [find_timing_paths -path_delay min -slack_max $CORNER_HOLD_MARGIN -group_path_count 100000 \
   -endpoint_path_count 1]

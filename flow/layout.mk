@@ -21,11 +21,12 @@ ENGINE_LAYOUTS := engine engine_b0
 
 LAYOUT_FLOORPLAN_STAGES := 1_floorplan 2_macros 3_taps 4_pins 5_power 6_scan
 
-# Run one stage script of a level: $(call layout_run,LEVEL,SCRIPT,LOG,EXTRA_ENV)
+# Run one stage script of a level: $(call layout_run,LEVEL,SCRIPT,LOG,EXTRA_ENV[,PROGRAM]), in the
+# place-and-route program unless another is named
 layout_run = mkdir -p build/$(1)/logs && \
 	LEVEL=$(1) BUILD_ROOT=build BUILD_DIR=build/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	THREADS=$(THREADS) SDC_FILE=constraints/$(call design_of,$(1)).sdc $(4) \
-	$(PNR) -exit -no_splash flow/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
+	$(or $(5),$(PNR)) -exit -no_splash flow/$(2).tcl > build/$(1)/logs/$(3).log 2>&1 \
 	|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 
 LAYOUT_COMMON := flow/common.tcl flow/layout.mk
@@ -252,7 +253,7 @@ build/%/hold/eco.done: build/%/eco.odb flow/hold_ends.tcl
 	@rm -rf build/$*/hold && mkdir -p build/$*/hold
 	@pids=""; for corner in $(HOLD_CORNERS); do for mode in $(HOLD_MODES); do \
 		( $(call layout_run,$*,hold_ends,hold_ends_$${corner}_$$mode,HOLD_CORNER=$$corner HJE_MODE=$$mode \
-			HOLD_STAGE=eco THREADS=2) ) & pids="$$pids $$!"; done; done; \
+			HOLD_STAGE=eco THREADS=2,$(OPENROAD)) ) & pids="$$pids $$!"; done; done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
 	@grep -h "^Hold ends:" build/$*/logs/hold_ends_*.log
 	@touch $@
@@ -263,7 +264,7 @@ build/%/hold/final.done: build/%/final.odb flow/hold_ends.tcl
 	@mkdir -p build/$*/hold && rm -f build/$*/hold/final_*.tsv
 	@pids=""; for corner in $(HOLD_CORNERS); do for mode in $(HOLD_MODES); do \
 		( $(call layout_run,$*,hold_ends,hold_final_$${corner}_$$mode,HOLD_CORNER=$$corner HJE_MODE=$$mode \
-			HOLD_STAGE=final THREADS=2) ) & pids="$$pids $$!"; done; done; \
+			HOLD_STAGE=final THREADS=2,$(OPENROAD)) ) & pids="$$pids $$!"; done; done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed = 0
 	@grep -h "^Hold ends:" build/$*/logs/hold_final_*.log
 	@touch $@
