@@ -123,14 +123,25 @@ proc read_corners {} {
   }
 }
 
-# Open the database of an earlier stage, at the slow corner or at both
-proc load_stage {stage {corners slow}} {
+# Open the database of an earlier stage, at the slow corner or at both. A routed stage gives its
+# extracted SPEF, which is read before the constraints, as the sign-off timing reads it: they choose
+# each port's reference register by the clock arrivals that the session holds when they are read.
+proc load_stage {stage {corners slow} {spef ""}} {
   if {$corners eq "slow"} {
     read_libraries
   } else {
     read_corners
   }
   read_db $::build_dir/$stage.odb
+  if {$spef ne ""} {
+    if {$corners eq "slow"} {
+      read_spef $spef
+    } else {
+      foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+      }
+    }
+  }
   read_constraints
   set_layers
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {

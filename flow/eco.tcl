@@ -2,11 +2,14 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage route {slow fast}
+# Time the routed wires as the finishing stage will extract them, from the routed stage's DEF before
+# the constraints are read
+extract_def $build_dir/route.def $build_dir/eco.spef eco
+load_stage route {slow fast} $build_dir/eco.spef
 set reports $build_dir/reports
 set block [ord::get_db_block]
 
-# Time the routed wires as the finishing stage will extract them
+# Extract the changed database again
 proc extract_routed {} {
   write_def $::build_dir/eco_extract.def
   extract_def $::build_dir/eco_extract.def $::build_dir/eco.spef eco
@@ -15,7 +18,6 @@ proc extract_routed {} {
     read_spef -corner $corner $::build_dir/eco.spef
   }
 }
-extract_routed
 proc worst_slacks {} {
   set slacks {}
   foreach check {max min} {

@@ -10,7 +10,8 @@ if {[info exists ::env(FINISH_FROM)]} {
 } else {
   set from route
 }
-load_stage $from {slow fast}
+# A routed repair's database comes with its extracted SPEF
+load_stage $from {slow fast} [expr {[file exists $build_dir/$from.spef] ? "$build_dir/$from.spef" : ""}]
 set reports $build_dir/reports
 
 # Fill the rows and join every new supply pin

@@ -7,10 +7,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage eco {slow fast}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco.spef
-}
+load_stage eco {slow fast} $build_dir/eco.spef
 set block [ord::get_db_block]
 set reports $build_dir/reports
 
