@@ -172,6 +172,60 @@ as the reference in the test modes and read hold at the typical corner at +13.7 
 capture (from -11.26 ps), at the fast corner +2.0 ps in every test mode as before, and +17.2 ps
 (typical) and +11.6 ps (fast) in func mode.
 
+Reading order and gated clocks
+------------------------------
+
+With the mux's line in place, the engine built from ee2723e to 8066379 still came out of the hold
+padding with two ends of north lane 4 short at the fast corner, and a sign-off timing run
+(``--only slack``) read -3.95 ps on them in every mode. Three differences between the flow's sessions
+and the sign-off timing were found on that build:
+
+#. The sign-off timing reads the parasitics before the constraints; the flow's sessions read them
+   after. The constraints' helper picks each port's reference register by the clock arrivals that the
+   session holds when it runs, so the flow chose registers by their unextracted arrivals. At the fast
+   corner in shift mode the session so counted from ``u_overflow_table.dropped`` (early clock
+   385.5 ps) where, with the SPEF read first, it counts from ``g_queue[4].entries[7][40]`` (401.0 ps).
+#. The kit's clock gates pass ``CLK`` to ``GCLK`` under the condition ``ENA`` or ``SE``, which the
+   timer reads as no arc once ``scan_en`` holds ``SE`` at 1, so in shift mode the flow's sessions
+   clocked 791 of 15,910 registers and averaged the port reference over those. The sign-off timing
+   clocks them all.
+#. The helper's branch for the place-and-route program ranks the memories' clock pins among the
+   registers, where the branch of OpenROAD's timer, which the sign-off timing takes, leaves them out.
+
+The flow now reads each routed stage's SPEF before the constraints (the routed repair, the hold
+padding and the finishing stage, which hold both corners, and the sessions of one corner), and the
+sessions of one corner read a copy of the sequential library without the gates' condition and run
+in OpenROAD (flow guide, section Hold at one corner). Figures of the engine from the same routed
+databases, the flow's sessions against the sign-off timing run on the final layout (``--only slack``,
+own output folder):
+
+.. list-table:: Engine timing with the new reading order (ps)
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - routed repair's session before the repair, old order: setup, hold
+     - +5.92, -6.25 or +10.97, -12.04 (the log does not say which revision)
+     - the other pair
+   * - the same, new order
+     - +19.44, -15.75
+     - +13.51, -15.09
+   * - routed repair after, new order: setup, hold
+     - +5.24, -3.36
+     - +1.63, +3.59
+   * - hold padding (sessions of one corner)
+     - 11 ends, 12 buffers, none short
+     - none listed
+   * - one-corner sessions on the final database: fast, typical hold (worst mode)
+     - +3.13, +14.28
+     - +3.78, +13.16
+   * - sign-off timing: setup, hold
+     - +4.54, +3.14
+     - +1.79, +3.78
+
+The flow's sessions and the sign-off timing now agree to 0.7 ps of setup and 0.01 ps of hold.
+
 Not checked
 -----------
 
