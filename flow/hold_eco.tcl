@@ -3,13 +3,18 @@
 # Each listed end gets buffers on its shortest path, in front of the input pin of that path with most
 # setup slack that a buffer fits, until its hold slack in this session has risen by the largest shortfall that any corner
 # and mode gave it. A buffer that would leave that pin's setup slack under the routed setup margin
-# comes out again, and an end that no buffer fits is reported as still short.
+# comes out again. Where no buffer fits, the cells of the path take their twins of a higher threshold
+# voltage, one at a time, under the same margin, and an end that neither closes is reported as still
+# short.
 
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
 load_stage eco {slow fast} $build_dir/eco.spef
 set block [ord::get_db_block]
 set reports $build_dir/reports
+
+# Setup slack that a pad or a swap must leave: the routed margin
+set pad_setup_margin $ROUTED_SETUP_MARGIN
 
 # Largest shortfall of each end over the listed corners and modes
 set short {}
@@ -72,6 +77,34 @@ proc path_inputs {end} {
   return $inputs
 }
 
+# The driving cells along the end's shortest path, the end's driver first
+proc path_cells {end} {
+  set paths [find_timing_paths -path_delay min -to $end -group_path_count 1 -endpoint_path_count 1]
+  set cells {}
+  foreach point [lreverse [get_property [lindex $paths 0] points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    lappend cells [list [get_cells -of_objects $pin] $pin]
+  }
+  return $cells
+}
+
+# The same cell in the next higher threshold voltage, if the libraries hold it
+proc higher_vt {master} {
+  foreach {from to} {_SL _L _L _R} {
+    if {[string match *_ASAP7_75t$from $master]} {
+      set twin [string range $master 0 end-[string length $from]]$to
+      if {[get_lib_cells -quiet */$twin] ne ""} {
+        return $twin
+      }
+    }
+  }
+  return ""
+}
+
+set swapped 0
 dict for {name need} $short {
   set end [get_pins -quiet $name]
   if {$end eq ""} {
@@ -89,7 +122,7 @@ dict for {name need} $short {
       set at [lindex $input 0]
       foreach master $HOLD_PAD_BUFFERS {
         lassign [trial_pad $at $end $master] setup step
-        if {$setup < $ROUTED_SETUP_MARGIN} {
+        if {$setup < $pad_setup_margin} {
           break
         }
         set best [list $at $master]
@@ -110,13 +143,45 @@ dict for {name need} $short {
     incr added
     set gain [expr {[get_property $end slack_min] - $hold_before}]
   }
+  # Where no buffer closes the end, each cell of its shortest path, from the end back, takes its twin
+  # of the next higher threshold voltage while the setup slack through the cell stays above the
+  # margin. A swap costs setup about twice the hold that it gains, as a buffer does, but in steps of
+  # a few picoseconds, where the least buffer takes 12 ps or more at the fast corner.
+  set swaps 0
+  set tried {}
+  while {$gain < $need} {
+    set done 0
+    foreach entry [path_cells $end] {
+      lassign $entry cell pin
+      set cell_name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      set twin [higher_vt $master]
+      if {$twin eq "" || [dict exists $tried $cell_name,$twin]} {
+        continue
+      }
+      dict set tried $cell_name,$twin 1
+      replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+      if {[get_property $pin slack_max] < $pad_setup_margin} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      incr swaps
+      incr swapped
+      set done 1
+      break
+    }
+    if {!$done} {
+      break
+    }
+    set gain [expr {[get_property $end slack_min] - $hold_before}]
+  }
   if {$gain < $need} {
     lappend open_ends $name
   }
-  puts [format "Hold padding: %s short by %.2f ps, %d buffers, %.2f ps gained, setup %.2f ps" $name $need \
-    $count $gain [get_property $end slack_max]]
+  puts [format "Hold padding: %s short by %.2f ps, %d buffers, %d swaps, %.2f ps gained, setup %.2f ps" $name \
+    $need $count $swaps $gain [get_property $end slack_max]]
 }
-puts "Hold padding: $added buffers, [llength $open_ends] ends still short"
+puts "Hold padding: $added buffers, $swapped cells swapped to a higher threshold voltage, [llength $open_ends] ends still short"
 detailed_placement
 
 # Take up the wires of every net on a moved, resized or new cell for the router to lay again
