@@ -472,6 +472,47 @@ views clocked the north lanes 11 to 35 ps after the mean arrival at the fast cor
 ends), more than the setup slack of those paths leaves room to pad. The partitions were laid out
 again without the change (flow comments in each level's settings).
 
+Root gates held at the pin, again, with hold read as the sign-off reads it
+--------------------------------------------------------------------------
+
+The trial of e5bc2b7 was judged on hold from sessions that read the constraints before the
+parasitics and left the gated registers unclocked in shift mode (record Layout timing against sign-off
+timing, section Reading order and gated clocks). With those sessions mended, both partitions were laid
+out again with the ``ICGx4`` root gates held at the pin and the slice's larger trunk buffers, in a
+clone of 04699b9 with that change alone, and both engines over their views; the hold padding also
+had the threshold-voltage swaps of the next commit. Figures from ``make flat-inputs check-clocks
+MEASURE_STAGE=final`` and ``make hold-final-LEVEL`` on that build:
+
+.. list-table:: Partitions' root gates at the pin (slow corner for the tree, fast corner for hold; ps)
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - insertion
+     - 633.1, at a result packer flop
+     - 650.9, at slice 0's dense memory
+   * - top tree to the slices' pins, to the dispatch's
+     - 300.0 to 311.0, 242.8
+     - 293.0 to 333.6, 228.6
+   * - inside the partitions: dispatch, slices
+     - 373.2, 316.9 to 319.2
+     - the same views
+   * - skew across levels
+     - 46.7
+     - 74.1
+   * - hold after padding, sessions of one corner
+     - met (+4.15 in the stage's session)
+     - -1.51 ps on 6 north-lane ends, where no buffer fits within the setup margin
+   * - setup after padding, the stage's session
+     - +6.77
+     - +0.88
+
+A0 then meets 645 ps, but B0's tree over the same views put slices 0 and 1 35 ps later than A0's
+and B0 missed both the insertion and hold, where the partitions as they are give B0 637.7 ps and
+met hold. Since both revisions take the same partitions, the partitions stay as they are (flow
+comment in each level's settings), and A0's insertion stays open.
+
 Trunk wires at double width and spacing
 ---------------------------------------
 
