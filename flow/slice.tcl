@@ -67,7 +67,7 @@ set SCAN_TREE_BUFFER BUFx4f_ASAP7_75t_R
 # built over those views clocked the north lanes later against the mean arrival, and their hold
 # from m_axis_tready missed by up to 64 ps (runs record Clock tree). Tried again with hold read as the
 # sign-off reads it, A0 met 645 ps (633.1) but B0's tree over the same views missed it (650.9) and
-# hold by 1.51 ps, so the levels leave it out.
+# hold by 1.56 ps, so the levels leave it out.
 set CTS_ROOT_GATE u_root_gate.u_icg
 set CTS_ROOT_PORT clk
 set CTS_BUFFERS BUFx12_ASAP7_75t_SL

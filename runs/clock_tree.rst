@@ -501,15 +501,16 @@ MEASURE_STAGE=final`` and ``make hold-final-LEVEL`` on that build:
    * - skew across levels
      - 46.7
      - 74.1
-   * - hold after padding, sessions of one corner
-     - met (+4.15 in the stage's session)
-     - -1.51 ps on 6 north-lane ends, where no buffer fits within the setup margin
+   * - hold after padding, sessions of one corner on the final database
+     - -0.18 ps on one end in shift and capture, +4.26 ps in func
+     - -1.56 ps on 6 north-lane ends in shift and capture, -1.51 ps in func, where no buffer fits
+       within the setup margin
    * - setup after padding, the stage's session
      - +6.77
      - +0.88
 
-A0 then meets 645 ps, but B0's tree over the same views put slices 0 and 1 35 ps later than A0's
-and B0 missed both the insertion and hold, where the partitions as they are give B0 637.7 ps and
+A0 then meets 645 ps and misses hold by 0.18 ps, but B0's tree over the same views put slices 0 and
+1 35 ps later than A0's and B0 missed both the insertion and hold, where the partitions as they are give B0 637.7 ps and
 met hold. Since both revisions take the same partitions, the partitions stay as they are (flow
 comment in each level's settings), and A0's insertion stays open.
 
