@@ -509,7 +509,9 @@ MEASURE_STAGE=final`` and ``make hold-final-LEVEL`` on that build:
      - +6.77
      - +0.88
 
-A0 then meets 645 ps and misses hold by 0.18 ps, but B0's tree over the same views put slices 0 and
+The padding made one threshold-voltage swap, on B0's ``u_lane_0.skid_valid[0]``, which with two
+buffers gained 15.98 ps of the 22.33 ps that the end lacked. A0 then meets 645 ps and misses hold by
+0.18 ps, but B0's tree over the same views put slices 0 and
 1 35 ps later than A0's and B0 missed both the insertion and hold, where the partitions as they are give B0 637.7 ps and
 met hold. Since both revisions take the same partitions, the partitions stay as they are (flow
 comment in each level's settings), and A0's insertion stays open.
