@@ -320,10 +320,10 @@ master's inputs hold margin of their own.
 
 The engine's tree runs from the ``clk`` pin to the partitions' clock pins and the top's registers,
 and each partition's tree starts at its clock pin. The figures below were measured on the routed
-levels of the make signoff of b29e35d with ``make MEASURE_STAGE=final check-clocks``, on parasitics
+levels of the make signoff of 54afaa5 with ``make MEASURE_STAGE=final check-clocks``, on parasitics
 extracted as the sign-off run extracts them.
 
-.. list-table:: Clock tree of A0, make signoff of b29e35d
+.. list-table:: Clock tree of A0, make signoff of 54afaa5
    :header-rows: 1
 
    * - figure
@@ -332,28 +332,28 @@ extracted as the sign-off run extracts them.
      - fast corner (ps)
    * - insertion delay, ``clk`` pin to a register
      - 645
-     - 666.4 (open; B0 637.7)
-     - 471.2
+     - 669.4 (open; B0 638.3)
+     - 472.1
    * - insertion delay through the divider
      - 765
-     - 717.2
-     - 475.4
+     - 717.8
+     - 475.9
    * - engine's tree, ``clk`` pin to a partition's clock pin
      - 300
-     - 305.6 to 327.6 to the slices (open), 247.7 to the dispatch
-     - 219.6 to 245.4, and 182.2
+     - 305.9 to 330.1 to the slices (open), 248.3 to the dispatch
+     - 219.9 to 247.7, and 183.1
    * - inside a partition, clock pin to a register
      - 300
-     - up to 342.0 in a slice and 390.9 in the dispatch (open)
-     - up to 223.3 and 268.4
+     - up to 341.9 in a slice and 390.8 in the dispatch (open)
+     - up to 223.3 and 268.3
    * - skew within a partition
      - 60
      - 34.9
      - 29.6
    * - skew across levels
      - 120
-     - 53.8
-     - 57.9
+     - 56.6
+     - 58.6
 
 Resets
 ------
@@ -498,7 +498,7 @@ from the die's south-west corner, VDD at 25 um plus multiples of 50 um and VSS h
 each bump on a 16 um pad. If your bump grid sits elsewhere, regenerate the points with ``make
 bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the drop again.
 
-.. list-table:: Static drop, make signoff of b29e35d
+.. list-table:: Static drop, make signoff of 54afaa5
    :header-rows: 1
 
    * - level
@@ -519,7 +519,7 @@ bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the
 The same runs give each level's power in the testbench's workload at the typical corner, on
 extracted parasitics. The memories have typical models only, so these figures are estimates.
 
-.. list-table:: Power in the workload, make signoff of b29e35d
+.. list-table:: Power in the workload, make signoff of 54afaa5
    :header-rows: 1
 
    * - level
@@ -529,13 +529,13 @@ extracted parasitics. The memories have typical models only, so these figures ar
    * - dispatch
      - 100.2
    * - engine's own logic and the overflow table's memory
-     - 37.9
+     - 37.8
    * - whole engine
-     - 844.5 (B0 845.1), about 1.21 A at 0.7 V
+     - 844.5 (B0 845.7), about 1.21 A at 0.7 V
 
 At idle, with the clocks running and no traffic, the standard cells of the whole engine draw
-16.955 mW against 307.660 mW at full load (``make MEASURE_STAGE=final check-power``, make signoff
-of b29e35d, macros aside).
+16.965 mW against 307.517 mW at full load (``make MEASURE_STAGE=final check-power``, make signoff
+of 54afaa5, macros aside).
 
 Views
 -----
@@ -584,28 +584,26 @@ the project's own checks passing. The open items are these:
    * - item
      - figure
      - run
-   * - A0's hold from ``m_axis_tready`` into the north lanes, typical corner, shift and capture
-     - -11.26 ps on 69 registers in the engine's sign-off run (the fast corner and B0 meet hold)
-     - make signoff of b29e35d
    * - engines' drop in the sign-off model of a hardened block
      - A0 11.0% (VDD) and 7.7% (VSS) at the partitions' centres, B0 11.15% and 7.70%; on the mesh
        A0 0.98% and 1.86%, B0 1.52% and 1.89%
-     - make signoff of b29e35d
+     - make signoff of 54afaa5
    * - A0's insertion delay
-     - 666.4 ps against 645 ps (B0 637.7 ps)
-     - make signoff of b29e35d
+     - 669.4 ps against 645 ps (B0 638.3 ps)
+     - make signoff of 54afaa5
    * - engine's tree to the slices' clock pins
-     - up to 327.6 ps against 300 ps in A0 (B0 up to 298.3 ps)
-     - make signoff of b29e35d
+     - up to 330.1 ps against 300 ps in A0 (B0 up to 299.0 ps)
+     - make signoff of 54afaa5
    * - trees inside the partitions
-     - 390.9 ps in the dispatch and up to 342.0 ps in a slice, against 300 ps
-     - make signoff of b29e35d
+     - 390.8 ps in the dispatch and up to 341.9 ps in a slice, against 300 ps
+     - make signoff of 54afaa5
    * - flat hold across the levels at the fast corner
-     - A0 -12.44 ps, B0 -2.44 ps, on the north lanes' ``m_axis_tready`` paths
-     - make signoff of b29e35d
+     - A0 -14.33 ps, B0 -2.68 ps, on the north lanes' ``m_axis_tready`` paths (the engines' sign-off
+       timing meets hold)
+     - make signoff of 54afaa5
    * - engine's placed slack, ideal clocks
-     - A0 -159.31 ps, B0 -12.30 ps against -36 ps (routed +4.09 and +2.61 ps)
-     - make signoff of b29e35d
+     - A0 -159.31 ps, B0 -12.30 ps against -36 ps (routed +5.25 and +1.63 ps in the layout flow)
+     - make signoff of 54afaa5
    * - flat timing of the placed levels, ideal clocks
      - -105.34 ps setup at the slow corner and -3.43 ps hold at the fast corner
      - release build of 7961049

@@ -372,6 +372,55 @@ aside.
      - 0
      - 83,472
      - 12,063.7
+   * - make signoff of 54afaa5
+     - slice
+     - GDS
+     - +23.21
+     - 0.00
+     - +9.56
+     - 39
+     - 0
+     - 39,003
+     - 5,749.6
+   * - make signoff of 54afaa5
+     - dispatch
+     - GDS
+     - +2.16
+     - 0.00
+     - +16.87
+     - 1,236
+     - 0
+     - 143,734
+     - 21,148.7
+   * - make signoff of 54afaa5
+     - engine
+     - GDS
+     - +5.25
+     - 0.00
+     - +2.06
+     - 655
+     - 0
+     - 84,537
+     - 12,082.2
+   * - make signoff of 54afaa5
+     - engine_b0
+     - GDS
+     - +1.63
+     - 0.00
+     - +3.59
+     - 176
+     - 0
+     - 83,472
+     - 12,063.7
+
+The rows of the make signoff of 54afaa5 come from a clean clone on 8 threads. The partitions' layouts
+equal those of b29e35d. The engines' routed repair, hold padding and finishing stage read their
+parasitics before the constraints, and the hold sessions of one corner run as the sign-off timing
+times (record Layout timing against sign-off timing, sections The clock mux in the test modes and
+Reading order and gated clocks): the repair's session read A0 at +19.44 ps of setup and -15.75 ps of
+hold before it, and the padding put 12 buffers into A0 and none into B0. The engines' slack here is
+the flow's session of both corners; the sign-off timing of the same layouts is in the record Whole
+sign-off runs, seventh round.
 
 The rows of the make signoff of b29e35d come from a clean clone on 8 threads, with every routed
 layout extracted as the sign-off run extracts it and the engines' hold padded from sessions of one

@@ -17,35 +17,35 @@ dispatch,wire_length_um,1.3078e+06
 engine,bench_cycles,11736
 engine,bench_probe_start_ns,5083.68
 engine,bench_probe_tuples_per_cycle,7.301
-engine,cell_area_um2,12294
+engine,cell_area_um2,12279
 engine,core_area_um2,188798
 engine,die_area_um2,193206
 engine,excepted_endpoints,152
-engine,exceptions,5
-engine,hold_slack_ns,-0.011255
+engine,exceptions,6
+engine,hold_slack_ns,0.003135
 engine,max_delays_ns,7
 engine,period_ns,0.714
-engine,power_mw,844.512
-engine,setup_slack_ns,0.019854
+engine,power_mw,844.463
+engine,setup_slack_ns,0.004536
 engine,synth_cells,49887
 engine,timed_endpoints,101475
-engine,wire_length_um,1.1407e+06
+engine,wire_length_um,1.14009e+06
 engine_b0,bench_cycles,11736
 engine_b0,bench_probe_start_ns,5083.68
 engine_b0,bench_probe_tuples_per_cycle,7.301
-engine_b0,cell_area_um2,12448.8
+engine_b0,cell_area_um2,12583.1
 engine_b0,core_area_um2,169560
 engine_b0,die_area_um2,173860
 engine_b0,excepted_endpoints,152
-engine_b0,exceptions,5
-engine_b0,hold_slack_ns,0.003694
+engine_b0,exceptions,6
+engine_b0,hold_slack_ns,0.003778
 engine_b0,max_delays_ns,7
 engine_b0,period_ns,0.714
-engine_b0,power_mw,845.075
-engine_b0,setup_slack_ns,0.006409
+engine_b0,power_mw,845.749
+engine_b0,setup_slack_ns,0.00179
 engine_b0,synth_cells,49887
 engine_b0,timed_endpoints,101475
-engine_b0,wire_length_um,1.11391e+06
+engine_b0,wire_length_um,1.1143e+06
 slice,bench_cycles,11736
 slice,bench_probe_start_ns,5083.68
 slice,bench_probe_tuples_per_cycle,7.301

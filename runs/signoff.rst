@@ -6,6 +6,64 @@ shift and capture) at the slow, typical and fast corners. Its figures go to ``ru
 record gives the verdict lines of each run, the diagnosis and the fix that followed, newest round
 first.
 
+Seventh round: make signoff of 54afaa5
+--------------------------------------
+
+One ``make signoff`` in a clean clone of 54afaa5, on 15 cores with ``THREADS`` at 8 and ``make -j
+2``. Against the sixth round, the constraints stop clk at the divider's clock gate in the test modes,
+and the engines' routed repair, hold padding and finishing stage read their parasitics before the
+constraints, with the hold sessions of one corner timing the gated registers in shift mode and running
+in OpenROAD's timer (record Layout timing against sign-off timing, sections The clock mux in the test
+modes and Reading order and gated clocks). The partitions' layouts are the sixth round's.
+
+The slice and the dispatch passed every check again (``SIGNOFF PASS``, 28 and 27 checks), with the
+sixth round's figures: the slice +17.27 ps of setup, +9.56 ps of hold and a drop of 0.45%, the
+dispatch +5.00 ps, +17.29 ps and 0.34%. The engine:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed, 1425 s
+            fail drop/VDD: 10.995 % (at most 2), 77 mV at u_slice_0 (55.302, 639.36)
+            fail drop/VSS: 7.6947 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+    PASS  drc          3 of 3 items passed, 2185 s
+    PASS  slack        63 of 63 items passed, 819 s
+    PASS  clocks       18 of 18 items passed, 1872 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF OPEN engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt,
+    faults, record
+
+Setup is met by +4.54 ps and hold by +3.14 ps at the fast corner and +14.28 ps at the typical
+corner, in every mode; the typical-corner miss of the test modes (-11.26 ps) is gone with the clock
+mux's line. The flow's sessions had read +5.24 ps of setup after the routed repair and +3.13 ps of
+hold on the final database. The drop analysis read 11.00% with the command of version 1.6d, tried
+again, the same figure for the same model of a hardened block, so its rows stay ``tool:`` rows, and
+the engine's one open check is that one.
+
+Revision B0's run read its layout of the same build:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed, 1136 s
+            fail drop/VDD: 11.15 % (at most 2), 78.1 mV at u_slice_1 (163.302, 639.36)
+            fail drop/VSS: 7.6966 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+    PASS  drc          3 of 3 items passed, 1689 s
+    PASS  slack        63 of 63 items passed, 281 s
+    PASS  clocks       18 of 18 items passed, 1322 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN engine_b0 (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+B0 meets setup by +1.79 ps and hold by +3.78 ps at the fast corner and +13.16 ps at the typical
+corner, in every mode. The flow's sessions had read +1.63 ps and +3.78 ps. ``make mesh-drop`` read
+0.98% (VDD) and 1.86% (VSS) for A0 and 1.52% and 1.89% for B0 from these runs' power.
+
+The command took 2 h 18 min, rebuild included, and every step exited 0 (flow guide, section Whole
+sign-off). The project's measurements report as open, each under its pending row: A0's insertion
+(669.4 ps at a result packer flop against 645 ps; B0 638.3 ps), the split of the insertion (top tree
+up to 330.1 ps, partitions' trees up to 390.8 ps), and flat hold at the fast corner on the north lanes
+(A0 -14.33 ps, B0 -2.68 ps).
 Sixth round: make signoff of b29e35d
 ------------------------------------
 
