@@ -230,5 +230,8 @@ Not checked
 -----------
 
 The one-corner sessions time the database before fill; the final database's check shows what fill
-and the finishing stage's extraction changed. The slow corner's hold is not listed by the stage,
+and the finishing stage's extraction changed. The clock tree stage's hold repair of the test modes,
+on the paths from the reset ports, still reads the constraints before any parasitics and the stock
+sequential library, in the place-and-route program; it works on placement estimates, before any
+extraction, and the sign-off timing of 54afaa5 met hold on every path of the test modes. The slow corner's hold is not listed by the stage,
 since every run so far kept more than 20 ps there.
