@@ -413,7 +413,8 @@ aside.
      - 83,472
      - 12,063.7
 
-The rows of the make signoff of 54afaa5 come from a clean clone on 8 threads. The partitions' layouts
+The rows of the make signoff of 54afaa5 come from a clean clone on 8 threads; the make signoff of
+e9969aa, in another clean clone, repeated every one of them exactly. The partitions' layouts
 equal those of b29e35d. The engines' routed repair, hold padding and finishing stage read their
 parasitics before the constraints, and the hold sessions of one corner run as the sign-off timing
 times (record Layout timing against sign-off timing, sections The clock mux in the test modes and

@@ -6,6 +6,46 @@ shift and capture) at the slow, typical and fast corners. Its figures go to ``ru
 record gives the verdict lines of each run, the diagnosis and the fix that followed, newest round
 first.
 
+Eighth round: make signoff of e9969aa
+-------------------------------------
+
+One ``make signoff`` in a clean clone of e9969aa, on 15 cores with ``THREADS`` at 8 and ``make -j
+2``, after the sign-off command had been installed anew on the machine (it still reports version
+1.6d). Between 54afaa5 and e9969aa only records and the flow guide changed, so the run repeats the
+seventh round on the same layouts, to try the drop analysis's ``tool:`` rows again and to trace the
+flat hold miss.
+
+Every layout repeated exactly: the same cell counts, the same flow slack at every level (A0 +5.25
+and +2.06 ps, B0 +1.63 and +3.59 ps) and the same measurements (A0 insertion 669.4 ps, B0 638.3 ps,
+flat hold at the fast corner -14.33 and -2.68 ps, gated flops, SLVT share and idle power as in the
+seventh round). The slice and the dispatch passed every check again (``SIGNOFF PASS``, 28 and 27
+checks) with the same figures. The engine:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed, 2615 s
+            fail drop/VDD: 10.995 % (at most 2), 77 mV at u_slice_0 (55.302, 639.36)
+            fail drop/VSS: 7.6947 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+    SIGNOFF OPEN engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+Its slack figures are the seventh round's (+4.54 ps of setup, +3.14 ps of hold at the fast corner,
++14.28 ps at the typical, in every mode). The drop analysis gave the same figure at the same node as
+before, each slice's whole power (176.6 mW from its own run) drawn at its centre, so its rows stay
+``tool:`` rows.
+
+The flat hold miss, traced on this run's reports: on the worst end (north lane 3's
+``skid_read[0]``), the flat run counts ``m_axis_tready`` from a reference clock arrival of 386.20 ps
+at the fast corner, where the engine's sign-off timing counts it from 401.0 ps, at
+``u_result_packer.g_queue[4].u_queue.entries[7][40]``, the engine's own register nearest the mean
+of the engine's own registers. Both capture the end at 465.5 ps, and the flat data path reads 2.7 ps
+shorter (78.2 against 80.9 ps), so the flat run reads -14.33 ps where the sign-off reads +3.1 ps.
+The flat run takes the mean over the registers of every level, and the partitions' registers pull it
+14.8 ps earlier. Which of the two sets of registers the port budgets count from is not settled by
+this trace, and no layout change followed; the pending row says so.
+
+Revision B0's run of this round is recorded below once it ends.
+
 Seventh round: make signoff of 54afaa5
 --------------------------------------
 
