@@ -44,7 +44,21 @@ The flat run takes the mean over the registers of every level, and the partition
 14.8 ps earlier. Which of the two sets of registers the port budgets count from is not settled by
 this trace, and no layout change followed; the pending row says so.
 
-Revision B0's run of this round is recorded below once it ends.
+Revision B0's run read its layout of the same build:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 11.15 % (at most 2), 78.1 mV at u_slice_1 (163.302, 639.36)
+            fail drop/VSS: 7.6966 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+    SIGNOFF OPEN engine_b0 (not signed off): 28 passed; open: ir; not applicable: frozen, antenna,
+    rebuilt, faults, record
+
+B0 meets setup by +1.79 ps and hold by +3.78 ps at the fast corner, as in the seventh round.
+``make mesh-drop`` read 0.98% and 1.86% for A0 and 1.52% and 1.89% for B0 again. Every step exited
+0. The steps took longer on the machine than in the seventh round for the same work (build 1,468
+s, the slice's run 2,497 s, the dispatch's 5,753 s, the engine's 4,140 s, B0's 4,721 s), and the
+whole command took 4 h 28 min; the cause of the slower steps was not looked into.
 
 Seventh round: make signoff of 54afaa5
 --------------------------------------
