@@ -69,6 +69,26 @@ module hje_axil_regs
   logic gate_enable_next;
   logic gated_clk;
 
+  // The reset is asserted asynchronously, but these flops take it only at edges of axil_clk, which a
+  // reset of both domains stops. The reset itself holds every ready and valid output, irq and
+  // command_valid low, so none shows a value from before the reset while the clock is stopped or at
+  // the first edges after it restarts, before the flops have taken their reset.
+  logic awready_q;
+  logic wready_q;
+  logic bvalid_q;
+  logic arready_q;
+  logic rvalid_q;
+  logic irq_q;
+  logic command_valid_q;
+
+  assign s_axil_awready = awready_q && rst_n;
+  assign s_axil_wready = wready_q && rst_n;
+  assign s_axil_bvalid = bvalid_q && rst_n;
+  assign s_axil_arready = arready_q && rst_n;
+  assign s_axil_rvalid = rvalid_q && rst_n;
+  assign irq = irq_q && rst_n;
+  assign command_valid = command_valid_q && rst_n;
+
   // Accept write address and data apart
   logic        address_held;
   logic        data_held;
@@ -102,18 +122,18 @@ module hje_axil_regs
     if (!rst_n) begin
       address_held <= 1'b0;
       data_held <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      bvalid_q <= 1'b0;
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
-      s_axil_awready <= gate_enable_next && !address_held_next;
-      s_axil_wready <= gate_enable_next && !data_held_next;
+      awready_q <= gate_enable_next && !address_held_next;
+      wready_q <= gate_enable_next && !data_held_next;
       if (write_fire) begin
-        s_axil_bvalid <= 1'b1;
+        bvalid_q <= 1'b1;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
       end
     end
   end
@@ -170,9 +190,9 @@ module hje_axil_regs
   // Issue commands
   always_ff @(posedge axil_clk) begin
     if (!rst_n) begin
-      command_valid <= 1'b0;
+      command_valid_q <= 1'b0;
     end else begin
-      command_valid <= write_control;
+      command_valid_q <= write_control;
     end
   end
 
@@ -212,14 +232,14 @@ module hje_axil_regs
       core_reset_seen <= 1'b0;
       status_bits <= '0;
       error_bits <= '0;
-      irq <= 1'b0;
+      irq_q <= 1'b0;
     end else begin
       busy_previous <= phase_busy;
       busy_two_ago <= busy_previous;
       core_reset_seen <= core_in_reset;
       status_bits <= status_bits_next;
       error_bits <= error_bits_next;
-      irq <= ((status_bits_next & irq_enable_status_next) != '0)
+      irq_q <= ((status_bits_next & irq_enable_status_next) != '0)
              || ((error_bits_next & irq_enable_error_next) != '0);
     end
   end
@@ -261,11 +281,11 @@ module hje_axil_regs
 
   always_ff @(posedge axil_clk) begin
     if (!rst_n) begin
-      s_axil_rvalid <= 1'b0;
-      s_axil_arready <= 1'b0;
+      rvalid_q <= 1'b0;
+      arready_q <= 1'b0;
     end else begin
-      s_axil_rvalid <= read_pending_next;
-      s_axil_arready <= gate_enable_next && !read_pending_next;
+      rvalid_q <= read_pending_next;
+      arready_q <= gate_enable_next && !read_pending_next;
     end
   end
 

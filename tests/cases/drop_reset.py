@@ -7,9 +7,9 @@ from pathlib import Path
 folder = Path(sys.argv[1])
 files = sys.argv[2:]
 target = "rtl/hje_axil_regs.sv"
-line = "      s_axil_bvalid <= 1'b0;\n"
+line = "      bvalid_q <= 1'b0;\n"
 
-# Copy the register file without the reset of s_axil_bvalid, the first assignment of it
+# Copy the register file without the reset of the flop behind s_axil_bvalid, the first assignment of it
 text = Path(target).read_text()
 if line not in text:
     sys.exit(f"{target} has no line {line.strip()}")
