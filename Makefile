@@ -187,32 +187,35 @@ scan-shift-bad: $(GATE_NETLIST_slice) $(BUILD)/slice/reports/scan_chains.rpt tb/
 RESET_OPEN = $(shell sed -n 's/^engine_reset_x_\([a-z_]*\) .*/\1/p' signoff/pending | paste -sd, -)
 RESET_RTL = $(call design_files,engine) $(wildcard sim/*.sv)
 
-# $(call reset_x,FOLDER,RUN) leaves FOLDER/reset.log and fails on an unknown output that is not pending
+# $(call reset_x,FOLDER,RUN,ORDER) leaves FOLDER/ORDER.log and fails on an unknown output that is not
+# pending. ORDER is together (both resets released in one cycle) or axil_first (s_axil_aresetn first).
 reset_x = start=$$SECONDS && status=0 && \
-	{ $(2) +open=$(RESET_OPEN) > $(1)/reset.log 2>&1 || status=$$?; } && \
-	grep -E "^(holding|judging|[a-z_]+: (known|unknown|pending)|reset:|RESET X)" $(1)/reset.log; \
-	echo "reset simulation: exit $$status after $$((SECONDS - start)) s"; \
-	test $$status -eq 0 && grep -Eq "^RESET X (PASS|OPEN)$$" $(1)/reset.log
+	{ $(2) +open=$(RESET_OPEN) +release=$(3) > $(1)/$(3).log 2>&1 || status=$$?; } && \
+	grep -E "^(holding|releasing|judging|first rising|[a-z_]+: (known|unknown|pending)|reset:|RESET X)" $(1)/$(3).log; \
+	echo "reset simulation, release $(3): exit $$status after $$((SECONDS - start)) s"; \
+	test $$status -eq 0 && grep -Eq "^RESET X (PASS|OPEN)$$" $(1)/$(3).log
 
 .PHONY: sim-reset sim-reset-netlist sim-reset-bad
 sim-reset:
 	@mkdir -p $(BUILD)/engine/reset_rtl
 	@printf '%s\n' $(RESET_RTL) tb/reset_x_tb.sv > $(BUILD)/engine/reset_rtl/files.f
-	@$(call reset_x,$(BUILD)/engine/reset_rtl,$(call sim_run,$(BUILD)/engine/reset_rtl/cache,$(BUILD)/engine/reset_rtl/files.f,reset_x_tb))
+	@$(call reset_x,$(BUILD)/engine/reset_rtl,$(call sim_run,$(BUILD)/engine/reset_rtl/cache,$(BUILD)/engine/reset_rtl/files.f,reset_x_tb),together)
+	@$(call reset_x,$(BUILD)/engine/reset_rtl,$(call sim_run,$(BUILD)/engine/reset_rtl/cache,$(BUILD)/engine/reset_rtl/files.f,reset_x_tb),axil_first)
 
 # The netlist run takes the netlist of FLAT_LEVEL, the engine or engine_b0, with the partitions'
 sim-reset-netlist: $$(call gate_netlists,$$(FLAT_LEVEL)) tb/reset_x_tb.sv scripts/cell_models.py
 	@$(call gate_files,$(BUILD)/$(FLAT_LEVEL)/reset_netlist,$(call gate_netlists,$(FLAT_LEVEL)),tb/reset_x_tb.sv)
-	@$(call reset_x,$(BUILD)/$(FLAT_LEVEL)/reset_netlist,$(call gate_sim_run,$(BUILD)/$(FLAT_LEVEL)/reset_netlist/cache,$(BUILD)/$(FLAT_LEVEL)/reset_netlist/files.f,reset_x_tb))
+	@$(call reset_x,$(BUILD)/$(FLAT_LEVEL)/reset_netlist,$(call gate_sim_run,$(BUILD)/$(FLAT_LEVEL)/reset_netlist/cache,$(BUILD)/$(FLAT_LEVEL)/reset_netlist/files.f,reset_x_tb),together)
+	@$(call reset_x,$(BUILD)/$(FLAT_LEVEL)/reset_netlist,$(call gate_sim_run,$(BUILD)/$(FLAT_LEVEL)/reset_netlist/cache,$(BUILD)/$(FLAT_LEVEL)/reset_netlist/files.f,reset_x_tb),axil_first)
 
-# The bad case drops the reset of s_axil_bvalid, so that output alone must stay unknown
+# The bad case drops the reset of the flop behind s_axil_bvalid, so that output alone must stay unknown
 sim-reset-bad: tests/cases/drop_reset.py tb/reset_x_tb.sv
 	@mkdir -p $(BUILD)/engine/reset_bad
 	@python3 tests/cases/drop_reset.py $(BUILD)/engine/reset_bad $(RESET_RTL) tb/reset_x_tb.sv
-	@if $(call reset_x,$(BUILD)/engine/reset_bad,$(call sim_run,$(BUILD)/engine/reset_bad/cache,$(BUILD)/engine/reset_bad/files.f,reset_x_tb)); then \
+	@if $(call reset_x,$(BUILD)/engine/reset_bad,$(call sim_run,$(BUILD)/engine/reset_bad/cache,$(BUILD)/engine/reset_bad/files.f,reset_x_tb),together); then \
 		echo "sim-reset-bad: the bad case passed"; exit 1; \
 	fi
-	@grep -q "^s_axil_bvalid: unknown at cycle" $(BUILD)/engine/reset_bad/reset.log && grep -Eq "^reset: [0-9]+ passed, 1 failed$$" $(BUILD)/engine/reset_bad/reset.log \
+	@grep -q "^s_axil_bvalid: unknown at cycle" $(BUILD)/engine/reset_bad/together.log && grep -Eq "^reset: [0-9]+ passed, 1 failed$$" $(BUILD)/engine/reset_bad/together.log \
 		|| { echo "sim-reset-bad: the run did not end with s_axil_bvalid alone failing"; exit 1; }
 	@echo "sim-reset-bad: the bad case failed as it must"
 

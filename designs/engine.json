@@ -61,11 +61,11 @@
     "data": [],
     "plusargs": [
       "+test=workload",
+      "+test=uniform",
       "+test=r1",
-      "+test=r2",
       "+test=r3",
       "+test=r4",
-      "+test=cases",
+      "+test=r2_cases",
       "+test=overflow_full",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",

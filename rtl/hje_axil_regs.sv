@@ -4,6 +4,7 @@ module hje_axil_regs
 (
   input  logic        axil_clk,
   input  logic        rst_n,
+  input  logic        rst_synced_n,
   input  logic        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] s_axil_awaddr,
@@ -72,7 +73,9 @@ module hje_axil_regs
   // The reset is asserted asynchronously, but these flops take it only at edges of axil_clk, which a
   // reset of both domains stops. The reset itself holds every ready and valid output, irq and
   // command_valid low, so none shows a value from before the reset while the clock is stopped or at
-  // the first edges after it restarts, before the flops have taken their reset.
+  // the first edges after it restarts, before the flops have taken their reset. It is taken without
+  // the test-mode bypass (rst_synced_n, equal to rst_n in operation), so no output depends on the
+  // reset port through logic.
   logic awready_q;
   logic wready_q;
   logic bvalid_q;
@@ -81,13 +84,13 @@ module hje_axil_regs
   logic irq_q;
   logic command_valid_q;
 
-  assign s_axil_awready = awready_q && rst_n;
-  assign s_axil_wready = wready_q && rst_n;
-  assign s_axil_bvalid = bvalid_q && rst_n;
-  assign s_axil_arready = arready_q && rst_n;
-  assign s_axil_rvalid = rvalid_q && rst_n;
-  assign irq = irq_q && rst_n;
-  assign command_valid = command_valid_q && rst_n;
+  assign s_axil_awready = awready_q && rst_synced_n;
+  assign s_axil_wready = wready_q && rst_synced_n;
+  assign s_axil_bvalid = bvalid_q && rst_synced_n;
+  assign s_axil_arready = arready_q && rst_synced_n;
+  assign s_axil_rvalid = rvalid_q && rst_synced_n;
+  assign irq = irq_q && rst_synced_n;
+  assign command_valid = command_valid_q && rst_synced_n;
 
   // Accept write address and data apart
   logic        address_held;

@@ -56,7 +56,8 @@ module hje_engine (
     .clk(clk),
     .raw_rst_n(rst_n | s_axil_aresetn),
     .test_mode(test_mode),
-    .rst_n(divider_reset_n)
+    .rst_n(divider_reset_n),
+    .synced_n()
   );
 
   clock_divider u_clock_divider (
@@ -78,12 +79,14 @@ module hje_engine (
   logic core_sync_n;
   logic core_reset_n;
   logic axil_reset_n;
+  logic axil_synced_n;
 
   reset_sync u_core_reset (
     .clk(clk),
     .raw_rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n(core_sync_n)
+    .rst_n(core_sync_n),
+    .synced_n()
   );
 
   always_ff @(posedge clk) begin
@@ -118,7 +121,8 @@ module hje_engine (
     .clk(clk),
     .raw_rst_n(s_axil_aresetn),
     .test_mode(test_mode),
-    .rst_n(counter_sync_n)
+    .rst_n(counter_sync_n),
+    .synced_n()
   );
 
   always_ff @(posedge clk) begin
@@ -129,7 +133,8 @@ module hje_engine (
     .clk(axil_clk),
     .raw_rst_n(s_axil_aresetn),
     .test_mode(test_mode),
-    .rst_n(axil_reset_n)
+    .rst_n(axil_reset_n),
+    .synced_n(axil_synced_n)
   );
 
   // Register file
@@ -171,6 +176,7 @@ module hje_engine (
   hje_axil_regs u_axil_regs (
     .axil_clk(axil_clk),
     .rst_n(axil_reset_n),
+    .rst_synced_n(axil_synced_n),
     .scan_en(scan_en),
     .s_axil_awaddr(s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),

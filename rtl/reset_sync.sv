@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic raw_rst_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic synced_n
 );
 
   logic stage_1;
@@ -22,5 +23,8 @@ module reset_sync (
 
   // Test mode passes the raw reset so that scan controls it
   assign rst_n = test_mode ? raw_rst_n : stage_2;
+
+  // The synchronized reset in every mode, for logic that must not see the raw input through the bypass
+  assign synced_n = stage_2;
 
 endmodule

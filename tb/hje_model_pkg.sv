@@ -57,6 +57,49 @@ package hje_model_pkg;
     endfunction
   endclass
 
+  // The 64-bit Mersenne Twister (MT19937-64), so that a draw made with the C++ standard library's
+  // std::mt19937_64 can be repeated here
+  class hje_mt64;
+    bit [63:0] state [312];
+    int index;
+
+    function new(bit [63:0] seed);
+      state[0] = seed;
+      for (int i = 1; i < 312; i++) begin
+        state[i] = 64'd6364136223846793005 * (state[i - 1] ^ (state[i - 1] >> 62)) + 64'(i);
+      end
+      index = 312;
+    endfunction
+
+    function void twist();
+      bit [63:0] x;
+      bit [63:0] shifted;
+      for (int i = 0; i < 312; i++) begin
+        x = (state[i] & 64'hFFFF_FFFF_8000_0000) | (state[(i + 1) % 312] & 64'h0000_0000_7FFF_FFFF);
+        shifted = x >> 1;
+        if (x[0]) begin
+          shifted ^= 64'hB502_6F5A_A966_19E9;
+        end
+        state[i] = state[(i + 156) % 312] ^ shifted;
+      end
+      index = 0;
+    endfunction
+
+    function bit [63:0] next();
+      bit [63:0] x;
+      if (index >= 312) begin
+        twist();
+      end
+      x = state[index];
+      index++;
+      x ^= (x >> 29) & 64'h5555_5555_5555_5555;
+      x ^= (x << 17) & 64'h71D6_7FFF_EDA6_0000;
+      x ^= (x << 37) & 64'hFFF7_EEE0_0000_0000;
+      x ^= x >> 43;
+      return x;
+    endfunction
+  endclass
+
   // Multiset of results
   class hje_result_set;
     int unsigned count [bit [63:0]];

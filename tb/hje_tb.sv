@@ -892,8 +892,8 @@ module hje_tb;
     real rate;
     int home;
 
-    // Draw 2,048 keys for each sub-bank, since no salt keeps 16,384 random
-    // keys at or below 2,048 in all eight (the counts sum to exactly 8 x 2,048)
+    // The power workload: a full table of 2,048 keys in each sub-bank, so that no tuple spills and
+    // every dense slot is written, then 32,768 probes of which seven in eight hit
     salt = random.next() | 32'd1;
     for (int i = 0; i < 16384; i++) begin
       home = random.below(SLOTS);
@@ -910,13 +910,64 @@ module hje_tb;
     end
     run_job(salt, build, probes, 200000);
     rate = probe_tuples_taken / real'(last_probe_cycle - first_probe_cycle + 1);
-    $display("probe stream: %0d tuples from cycle %0d to %0d, %0d cycles with s_axis_tready low",
-             probe_tuples_taken, first_probe_cycle, last_probe_cycle, probe_stall_cycles);
-    $display("FIGURE probe_tuples_per_cycle %.3f", rate);
+    $display("probe stream: %0d tuples from cycle %0d to %0d, %0d cycles with s_axis_tready low, %.3f a cycle",
+             probe_tuples_taken, first_probe_cycle, last_probe_cycle, probe_stall_cycles, rate);
     $display("FIGURE probe_start_ns %.3f", first_probe_time);
-    if (rate < 7.0) begin
-      $display("note: the probe rate is below the bar of 7.0 tuples a cycle");
+  endtask
+
+  // Probe throughput on uniform keys: builds of 16,384 keys drawn uniformly at random, so that the
+  // sub-banks' counts vary and some keys spill, each probed with 32,768 tuples of which seven in
+  // eight hit, as the workload probes. The first draw is fixed: the low 32 bits of successive outputs
+  // of std::mt19937_64 seeded 8226133556241921389, the first giving the salt (80F12BB9) and the next
+  // 16,384 the keys, which put 2,154 keys in the fullest sub-bank and 226 past their sub-banks'
+  // capacity. The others come from the bench's seed. The figure is the lowest rate over the draws.
+  task automatic test_uniform();
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    hje_mt64 fixed;
+    bit [31:0] salt;
+    bit [31:0] key;
+    real rate;
+    real lowest;
+    int draws;
+
+    if (!$value$plusargs("draws=%d", draws)) begin
+      draws = 12;
     end
+    lowest = 8.0;
+    for (int draw = 0; draw < draws; draw++) begin
+      build.delete();
+      probes.delete();
+      if (draw == 0) begin
+        fixed = new(64'd8226133556241921389);
+        salt = 32'(fixed.next());
+        for (int i = 0; i < 16384; i++) begin
+          key = 32'(fixed.next());
+          used_keys[key] = 1;
+          build.push_back(tuple(key, fresh_row()));
+        end
+      end else begin
+        salt = random.next() | 32'd1;
+        for (int i = 0; i < 16384; i++) begin
+          build.push_back(random_tuple());
+        end
+      end
+      for (int i = 0; i < 32768; i++) begin
+        if (random.below(8) == 0) begin
+          key = random.next();
+          probes.push_back(tuple(key, fresh_row()));
+        end else begin
+          probes.push_back(probe_of(build));
+        end
+      end
+      run_job(salt, build, probes, 200000);
+      rate = probe_tuples_taken / real'(last_probe_cycle - first_probe_cycle + 1);
+      $display("uniform draw %0d: salt %08h, fullest sub-bank %0d, spilled %0d, dropped %0d, %0d cycles with s_axis_tready low, %.3f probe tuples a cycle",
+               draw, salt, model.fullest_sub_bank(), model.spilled, model.dropped, probe_stall_cycles, rate);
+      lowest = rate < lowest ? rate : lowest;
+    end
+    $display("uniform: lowest probe rate %.3f tuples a cycle over %0d draws", lowest, draws);
+    $display("FIGURE probe_tuples_per_cycle %.3f", lowest);
   endtask
 
   task automatic test_r1();
@@ -1915,6 +1966,174 @@ module hje_tb;
     end
   endtask
 
+  // Check the AXI4-Lite ready and valid outputs and irq, a quarter clk period after each clk edge, until
+  // the first rising edge of s_axil_aclk after the register reset's release. The sample before that
+  // edge is the value that the master takes at it.
+  task automatic expect_axil_quiet(input string when, input bit released);
+    longint unsigned edges_before;
+    edges_before = axil_cycle;
+    do begin
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0
+          || s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0 || irq !== 1'b0) begin
+        `CHECK_FAIL(("%s, cycle %0d: awready %b wready %b bvalid %b arready %b rvalid %b irq %b", when, cycle,
+                     s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid, irq))
+      end
+      @(clk);
+      #(period_ns / 4.0);
+    end while (!released || axil_cycle == edges_before);
+  endtask
+
+  // A reset of both domains while a write response and a read response wait, asserted in either
+  // clk cycle of s_axil_aclk and released in one of three orders (0 together, 1 s_axil_aresetn
+  // first, 2 rst_n first)
+  task automatic both_resets_case(int phase, int order);
+    bit [31:0] value;
+    bit [31:0] written;
+    bit address_done;
+    bit data_done;
+    bit request_done;
+    bit address_now;
+    bit data_now;
+    bit request_now;
+    int waited;
+    string name;
+
+    case (order)
+      0: name = "together";
+      1: name = "s_axil_aresetn first";
+      default: name = "rst_n first";
+    endcase
+    name = $sformatf("both resets asserted in clk cycle %0d of s_axil_aclk, released %s", phase, name);
+    $display("both_resets: %s at cycle %0d", name, cycle);
+
+    // Raise irq with a command that the idle phase refuses
+    axil_write(ADDRESS_IRQ_ENABLE, 32'h0004_0000);
+    axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
+    wait_cycles(RESET_CYCLES);
+    expect_irq();
+    if (irq !== 1'b1) begin
+      `CHECK_FAIL(("%s: irq not raised before the reset", name))
+    end
+
+    // Leave a write response and a read response waiting
+    written = random.next();
+    address_done = 0;
+    data_done = 0;
+    request_done = 0;
+    waited = 0;
+    @(negedge s_axil_aclk);
+    s_axil_awaddr = ADDRESS_SALT;
+    s_axil_wdata = written;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = ADDRESS_ID;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    while (!(s_axil_bvalid === 1'b1 && s_axil_rvalid === 1'b1) && waited < 50) begin
+      s_axil_awvalid = !address_done;
+      s_axil_wvalid = !data_done;
+      s_axil_arvalid = !request_done;
+      #(period_ns / 4.0);
+      address_now = s_axil_awvalid && s_axil_awready === 1'b1;
+      data_now = s_axil_wvalid && s_axil_wready === 1'b1;
+      request_now = s_axil_arvalid && s_axil_arready === 1'b1;
+      @(negedge s_axil_aclk);
+      address_done |= address_now;
+      data_done |= data_now;
+      request_done |= request_now;
+      waited++;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    if (!(s_axil_bvalid === 1'b1 && s_axil_rvalid === 1'b1)) begin
+      `CHECK_FAIL(("%s: no write and read response waiting", name))
+    end
+
+    // Assert both resets in the chosen clk cycle, with a master that would take any response
+    repeat (phase) @(negedge clk);
+    rst_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    model.core_reset();
+    model.clear_counters();
+    model.errors = 0;
+    model.done = 0;
+    model.aborted = 0;
+    salt_register = SALT_RESET;
+    irq_enable_register = 0;
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    #(period_ns / 4.0);
+    fork
+      expect_axil_quiet({name, ": during the reset"}, 0);
+    join_none
+    repeat (RESET_CYCLES) @(negedge clk);
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (order == 2) begin
+      rst_n = 1'b1;
+      repeat (3) @(negedge clk);
+    end
+    disable fork;
+
+    // Release the register reset, with rst_n too unless it went first, and offer a write for the
+    // first rising edge of s_axil_aclk after the release. When s_axil_aresetn goes first, rst_n
+    // follows three clk cycles later.
+    s_axil_aresetn = 1'b1;
+    if (order == 0) begin
+      rst_n = 1'b1;
+    end
+    written = random.next();
+    fork
+      begin
+        #(period_ns / 4.0);
+        expect_axil_quiet({name, ": up to the first rising edge of s_axil_aclk after the release"}, 1);
+      end
+      axil_write_now(ADDRESS_SALT, written);
+      begin
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    wait_cycles(RESET_CYCLES);
+    core_reset_recent = 0;
+    expect_register(ADDRESS_SALT, written, 32'hFFFF_FFFF, {name, ": SALT written at the release"});
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, {name, ": IRQ_ENABLE"});
+    expect_status();
+    expect_counters();
+  endtask
+
+  // Offer a write from the current falling edge of s_axil_aclk's low phase on
+  task automatic axil_write_now(input bit [11:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    longint unsigned write_edge;
+    longint unsigned read_edge;
+    axil_access(1, address, data, 4'hF, 0, 0, 12'h000, unused, write_edge, read_edge, 1);
+  endtask
+
+  task automatic test_both_resets();
+    tuple_entry build [$];
+    tuple_entry probes [$];
+    // Reset the core alone first, so that the idle phase refuses the PROBE that raises irq
+    rst_n = 1'b0;
+    model.core_reset();
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+    wait_cycles(RESET_CYCLES);
+    core_reset_recent = 0;
+    for (int order = 0; order < 3; order++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        both_resets_case(phase, order);
+      end
+    end
+
+    // Run a small job after the resets
+    for (int i = 0; i < 200; i++) begin
+      build.push_back(random_tuple());
+    end
+    probe_each(build, probes);
+    run_job(salt_register, build, probes, 10000);
+  endtask
+
   // Select and run the test
   initial begin
     watchdog_cycles = 0;
@@ -2005,8 +2224,18 @@ module hje_tb;
         test_axil();
       end
       "resets": begin
-        watchdog_cycles = 80000;
+        watchdog_cycles = 100000;
         test_resets();
+        test_both_resets();
+      end
+      "uniform": begin
+        watchdog_cycles = 400000;
+        test_uniform();
+      end
+      "r2_cases": begin
+        watchdog_cycles = 100000;
+        test_r2();
+        test_cases();
       end
       default: begin
         `CHECK_FAIL(("unknown test %s", test_name))

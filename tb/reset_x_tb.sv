@@ -6,11 +6,14 @@ module reset_x_tb;
   localparam int RESET_CYCLES = 16;
   localparam int IDLE_CYCLES = 64;
 
-  // In a reset of both domains s_axil_aclk stops, so the register file takes its reset only at the
-  // first edges of s_axil_aclk after the divider restarts. Outputs are judged from 8 cycles of clk
-  // after the release on.
-  localparam int JUDGED_FROM = RESET_CYCLES + 8;
+  // The stream and scan outputs are judged from 8 cycles of clk after the core reset's release on.
+  // The AXI4-Lite ready and valid outputs and irq are judged from the first rising edge of s_axil_aclk
+  // after the register reset's release on, by the values that they hold into each edge. +release=
+  // together releases both resets after cycle RESET_CYCLES; +release=axil_first releases
+  // s_axil_aresetn there and rst_n two cycles later.
+  localparam int JUDGED_AFTER_RELEASE = 8;
   localparam int CONTROLS = 10;
+  localparam logic [CONTROLS-1:0] AXIL_CONTROLS = 10'b01_1111_1000;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -107,8 +110,15 @@ module reset_x_tb;
     int passed;
     int open;
     int failed;
+    int core_release;
+    int judged_from;
     string pending;
+    string order;
     logic [CONTROLS-1:0] flags;
+    logic [CONTROLS-1:0] held;
+    logic [CONTROLS-1:0] judged;
+    bit axil_released;
+    bit axil_judged;
 
     foreach (first_unknown[index]) begin
       first_unknown[index] = -1;
@@ -119,6 +129,17 @@ module reset_x_tb;
       pending = "";
     end
     pending = {",", pending, ","};
+    if (!$value$plusargs("release=%s", order)) begin
+      order = "together";
+    end
+    if (order == "together") begin
+      core_release = RESET_CYCLES;
+    end else if (order == "axil_first") begin
+      core_release = RESET_CYCLES + 2;
+    end else begin
+      $fatal(1, "unknown release order %s", order);
+    end
+    judged_from = core_release + JUDGED_AFTER_RELEASE;
 
     // Judge the design's assertions only once the reset has acted, since their disable is unknown
     // until the reset has passed the synchronizers
@@ -127,24 +148,49 @@ module reset_x_tb;
     // Clock from time 0 with both resets asserted
     $display("holding both resets for %0d cycles of clk from an unknown state, then %0d idle cycles",
       RESET_CYCLES, IDLE_CYCLES);
-    $display("judging the outputs from cycle %0d on", JUDGED_FROM);
+    $display("releasing %s: s_axil_aresetn after cycle %0d, rst_n after cycle %0d", order, RESET_CYCLES,
+      core_release);
+    $display("judging the stream and scan outputs from cycle %0d on, the AXI4-Lite outputs and irq from the first rising edge of s_axil_aclk after the release of s_axil_aresetn",
+      judged_from);
+    axil_released = 0;
+    axil_judged = 0;
+    held = unknown();
     for (int cycle = 1; cycle <= RESET_CYCLES + IDLE_CYCLES; cycle++) begin
+      // held is what the outputs hold into this rising edge
       #0.5 clk = 1'b1;
-      #0.5 clk = 1'b0;
+      #0.1;
+      if (axil_released && !axil_judged && s_axil_aclk === 1'b1) begin
+        axil_judged = 1;
+        $display("first rising edge of s_axil_aclk after the release at cycle %0d", cycle);
+      end
+      judged = axil_judged ? AXIL_CONTROLS : '0;
+      foreach (names[index]) begin
+        if (held[index] && judged[index] && first_unknown[index] < 0) begin
+          first_unknown[index] = cycle;
+        end
+      end
+      #0.4 clk = 1'b0;
       flags = unknown();
+      held = flags;
       foreach (names[index]) begin
         if (flags[index]) begin
           last_unknown[index] = cycle;
-          if (cycle >= JUDGED_FROM && first_unknown[index] < 0) begin
+          if (cycle >= judged_from && !AXIL_CONTROLS[index] && first_unknown[index] < 0) begin
             first_unknown[index] = cycle;
           end
         end
       end
       if (cycle == RESET_CYCLES) begin
-        rst_n = 1'b1;
         s_axil_aresetn = 1'b1;
+        axil_released = 1;
+      end
+      if (cycle == core_release) begin
+        rst_n = 1'b1;
         $asserton;
       end
+    end
+    if (!axil_judged) begin
+      $error("s_axil_aclk did not rise after the release");
     end
 
     // Report each output
