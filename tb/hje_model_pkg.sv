@@ -201,6 +201,11 @@ package hje_model_pkg;
     bit [31:0] refused;
     bit [31:0] spilled;
     bit [31:0] dropped;
+    // Probes of stored and of absent keys since START, and how many of each read the overflow table
+    int unsigned stored_probes;
+    int unsigned stored_overflow_reads;
+    int unsigned absent_probes;
+    int unsigned absent_overflow_reads;
     bit [31:0] probe_tuples;
     bit [31:0] results;
     bit [2:0] errors;
@@ -281,6 +286,10 @@ package hje_model_pkg;
       dropped = 0;
       probe_tuples = 0;
       results = 0;
+      stored_probes = 0;
+      stored_overflow_reads = 0;
+      absent_probes = 0;
+      absent_overflow_reads = 0;
     endfunction
 
     static function bit [31:0] saturating_add(bit [31:0] value, int unsigned amount);
@@ -490,6 +499,8 @@ package hje_model_pkg;
       int home;
       int unsigned rank;
       bit lookup;
+      int unsigned results_before;
+      results_before = found.total;
       b = sub_bank_of(key);
       home = home_of(key);
       probe_tuples = saturating_add(probe_tuples, 1);
@@ -504,6 +515,13 @@ package hje_model_pkg;
       lookup = without_spill_flags ? window_full(b, home) : spill_flag(b, home);
       if (lookup) begin
         overflow_lookup(key, row, home, found);
+      end
+      if (found.total != results_before) begin
+        stored_probes++;
+        stored_overflow_reads += lookup;
+      end else begin
+        absent_probes++;
+        absent_overflow_reads += lookup;
       end
     endfunction
 

@@ -964,6 +964,9 @@ module hje_tb;
       rate = probe_tuples_taken / real'(last_probe_cycle - first_probe_cycle + 1);
       $display("uniform draw %0d: salt %08h, fullest sub-bank %0d, spilled %0d, dropped %0d, %0d cycles with s_axis_tready low, %.3f probe tuples a cycle",
                draw, salt, model.fullest_sub_bank(), model.spilled, model.dropped, probe_stall_cycles, rate);
+      $display("uniform draw %0d: overflow table read by %.2f%% of %0d probes of stored keys and %.2f%% of %0d of absent keys",
+               draw, 100.0 * model.stored_overflow_reads / model.stored_probes, model.stored_probes,
+               100.0 * model.absent_overflow_reads / model.absent_probes, model.absent_probes);
       lowest = rate < lowest ? rate : lowest;
     end
     $display("uniform: lowest probe rate %.3f tuples a cycle over %0d draws", lowest, draws);
