@@ -2,7 +2,10 @@ Coriander-HJE interface
 =======================
 
 This guide gives every port and register of Coriander-HJE, and what you see at them. The engine
-(``hje_engine``) joins a build relation of at most 16,384 tuples with a probe relation of any length.
+(``hje_engine``) joins a build relation of at most 16,384 tuples with a probe relation of any length;
+refused tuples and dropped lanes do not count against that limit. A build of 16,384 uniform keys
+overflows the table in about 0.26% of builds; ``ERROR.OVERFLOW_FULL`` then marks that tuples were
+dropped, and you rebuild with another ``SALT``.
 Tuples come in on the east stream, results leave on the north stream, and software drives the job
 through AXI4-Lite registers. The join procedure, hashing and table format are described in the
 specification (Coriander-HJE specification). Numbers that verification needs are given here once.
@@ -207,7 +210,8 @@ Counters are 32 bits wide, clear when a ``START`` command is taken, and saturate
      - ``SALT``
      - RW
      - 0x9E37_79B1
-     - hash salt; bit 0 is used as 1 whatever is written; latched by the core at ``START``
+     - hash salt; bit 0 is used as 1 whatever is written. The job takes ``SALT`` as it stood when the
+       ``START`` write was accepted; a later write acts at the next ``START``
    * - 0x018
      - ``IRQ_ENABLE``
      - RW
@@ -227,7 +231,8 @@ Counters are 32 bits wide, clear when a ``START`` command is taken, and saturate
      - ``BUILD_TUPLES``
      - RO
      - 0
-     - tuples taken in mark passes
+     - tuples taken in mark passes, spilled and dropped ones included; neither refused tuples nor lanes
+       dropped for unequal ``s_axis_tkeep``
    * - 0x034
      - ``REFUSED``
      - RO
@@ -247,7 +252,8 @@ Counters are 32 bits wide, clear when a ``START`` command is taken, and saturate
      - ``PROBE_TUPLES``
      - RO
      - 0
-     - probe tuples taken, over every probe stream since ``START``
+     - probe tuples taken, over every probe stream since ``START``; lanes dropped for unequal
+       ``s_axis_tkeep`` are not counted
    * - 0x044
      - ``RESULTS``
      - RO
@@ -257,6 +263,10 @@ Counters are 32 bits wide, clear when a ``START`` command is taken, and saturate
 ``PHASE`` codes: 0 idle, 1 clear, 2 mark, 3 sweep, 4 place, 5 probe, 6 ready, 7 discard. ``BUSY`` is
 high in phases 1 to 5 and 7. ``TABLE_VALID`` is high from the end of a job's place pass until the next
 ``START`` or core reset.
+
+``STATUS``, ``ERROR`` and the counters show an event at most 8 cycles of ``clk`` after the edge at which
+it happens at the ports, and ``irq`` changes at the same rising edge of ``s_axil_aclk`` as the bit that
+it reflects.
 
 ``DONE`` is set when the ``m_axis_tlast`` beat of a probe stream is accepted. ``ABORTED`` is set when the
 core reset is asserted while ``BUSY`` is high. ``OVERFLOW_FULL`` is set when a mark-pass tuple is
@@ -281,12 +291,16 @@ Commands
    * - ``DISCARD``
      - idle, ready
      - accepts and drops east beats up to and including the next beat with ``s_axis_tlast``, then returns
-       to the phase it was given in
+       to the phase it was given in; beats are dropped whole, and a lane with unequal ``s_axis_tkeep``
+       sets no ``ERROR.KEEP``
 
 A command written in any other phase is ignored and sets ``ERROR.COMMAND``. After a probe stream ends
 the engine enters the ready phase and holds ``s_axis_tready`` low until a ``START``, ``PROBE`` or
 ``DISCARD`` command, so beats of the next job are never taken as probes. A command takes effect in the
-core at most eight ``clk`` cycles after the write response.
+core at most eight ``clk`` cycles after the write response. A command is judged in the phase that the
+core is in when it takes effect. A core reset in the eight cycles after a command's response may or
+may not set ``ABORTED``. A command whose write is accepted while ``rst_n`` is asserted, or at the first
+rising edge of ``s_axil_aclk`` after its release, can be dropped without ``ERROR.COMMAND``.
 
 Where requests meet
 -------------------
@@ -335,21 +349,29 @@ gates, which are held open during reset (2 cycles), and 2 cycles of margin, with
      - what it does
    * - ``rst_n`` alone
      - Aborts the job. Every pipeline and queue of the core and the in-flight count are emptied, the
-       phase returns to idle and the table is no longer valid. ``s_axis_tready`` is low from the third
-       rising edge of ``clk`` after ``rst_n`` falls and ``m_axis_tvalid`` from the fourth, since the
-       reset reaches each through the synchronizer, the top's reset copy and the unit's own copies,
-       and both stay low until the reset has ended.
+       phase returns to idle and the table is no longer valid. ``s_axis_tready`` falls at the third
+       rising edge of ``clk`` after ``rst_n`` falls, so a beat can still be taken at that edge and none
+       after it, and ``m_axis_tvalid`` falls at the fourth, so a beat can still be sent at that edge
+       and none after it, since the reset reaches each through the synchronizer, the top's reset copy
+       and the unit's own copies. Both stay low until the reset has ended.
        Every register value is kept, counters included, while ``BUSY``, ``PHASE`` and ``TABLE_VALID``
        read zero. ``STATUS.ABORTED`` is set if a job was running. The registers can be read and
        written throughout, and ``s_axil_aclk`` keeps running.
    * - ``s_axil_aresetn`` alone
      - Returns every register to its reset value, counters included, and drops an AXI4-Lite access in
-       progress. Every ready and valid output of the interface is low from the first rising edge of
-       ``s_axil_aclk`` after ``s_axil_aresetn`` falls until the reset has ended. A running job goes on
-       with the salt it latched at ``START``, and its counters count again from zero.
+       progress. Every ready and valid output of the interface and ``irq`` fall as soon as
+       ``s_axil_aresetn`` falls, asynchronously through the clear of its synchronizer, so no handshake
+       completes at an edge after the fall. They stay low through the third rising edge of
+       ``s_axil_aclk`` after the release, and no response to a dropped access follows. A running job
+       goes on with the salt it latched at ``START``, and its counters count again from zero.
        ``s_axil_aclk`` keeps running.
    * - both
-     - Everything above, and the clock divider restarts.
+     - Everything above, and the clock divider restarts: ``s_axil_aclk`` is low from the fourth rising
+       edge of ``clk`` after both resets are asserted until the divider restarts after a release. Every
+       register then holds its reset value, so ``ABORTED`` is clear after the reset. The AXI4-Lite
+       ready and valid outputs and ``irq`` are low from the fall of ``s_axil_aresetn`` while
+       ``s_axil_aclk`` is stopped too, and through the third rising edge of ``s_axil_aclk`` after the
+       release of ``s_axil_aresetn``, whatever the order of the two releases.
 
 After ``rst_n`` alone the stream source may still hold beats of the aborted pass. Write ``DISCARD`` to
 drop them up to their ``tlast`` before the next ``START``, unless the source was reset too.
@@ -358,7 +380,9 @@ The release of either reset is asynchronous to the clocks. The synchronizer take
 the second rising edge after the release, depending on where the release falls, so every count of
 edges after a release in this guide can be one larger.
 
-The first rising edge of ``s_axil_aclk`` after ``s_axil_aresetn`` is released can carry a handshake.
+A master may raise a valid at the first rising edge of ``s_axil_aclk`` after ``s_axil_aresetn`` is
+released. The engine raises a ready one edge after it sees the valid and no earlier than the third
+edge, so an access offered at the first edge completes its first handshake at the fourth.
 The first rising edge of ``clk`` after the core reset is released can carry an east or north handshake
 only once the engine raises the ready or valid signal, which it does no earlier than that edge.
 

@@ -1,13 +1,14 @@
 Coriander-HJE specification
 ===========================
 
-Coriander-HJE joins a build relation of at most 16,384 tuples with a probe relation of any length. A
-tuple is a 32-bit key and a 32-bit row ID. The build relation is held in a concise hash table: an
-occupancy bitmap with prefix counts, a dense array of tuples indexed by rank, and a small chained
-overflow table. Tuples arrive from the east as 512-bit AXI4-Stream beats of eight tuples, and every
-match leaves to the north as one 64-bit result in 512-bit beats. The engine runs at 1.4 GHz in ASAP7 and
-is built as two hardened partition types, the dispatch and the slice, under the top level, the engine.
-Ports and registers are given in the interface guide (Coriander-HJE interface).
+Coriander-HJE joins a build relation of at most 16,384 tuples (refused tuples and dropped lanes do not
+count against it) with a probe relation of any length. A tuple is a 32-bit key and a 32-bit row ID. The
+build relation is held in a concise hash table: an occupancy bitmap with prefix counts, a dense array
+of tuples indexed by rank, and a small chained overflow table. Tuples arrive from the east as 512-bit
+AXI4-Stream beats of eight tuples, and every match leaves to the north as one 64-bit result in 512-bit
+beats. The engine runs at 1.4 GHz in ASAP7 and is built as two hardened partition types, the dispatch
+and the slice, under the top level, the engine. Ports and registers are given in the interface guide
+(Coriander-HJE interface).
 
 Join procedure
 --------------
@@ -106,7 +107,9 @@ The rank of a set slot is its word's prefix count plus the set bits below it in 
 stored in dense macro r mod 8 at address r / 8, as {row ID, key} with the key in the low half. A
 window's candidates therefore lie in eight different macros and are read in one cycle. A capacity
 spill leaves no trace in the occupancy bits, so the spill flag is what sends such a key's probes to
-the overflow table. With 16,384 uniform keys about 0.4% of probes read the overflow table.
+the overflow table. With 16,384 uniform keys about 1.5% of probes of stored keys and about 0.5% of
+probes of absent keys read the overflow table (1.09% to 2.12% and 0.22% to 0.84% over the twelve
+builds of the testbench's uniform run of a71b77f).
 
 Units and levels
 ----------------
