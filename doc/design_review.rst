@@ -24,19 +24,19 @@ Findings of the first review
      - serious
      - Bitmap words carry 16 spill flags, one for each home slot pair. A spill sets its flag and a
        probe whose flag is set also looks up the overflow table.
-     - model check with the fix taken out; bench run ``r1``
+     - model check with the fix taken out; bench runs ``r1`` and ``uniform``
    * - R2
      - Two place tuples for one sub-bank with ranks r and r + 1 arrive back to back. The second reads
        before the first one's write lands, sees rank r empty and overwrites it.
      - serious
      - The previous tuple's chosen rank is forwarded into the empty test.
-     - model check with the fix taken out; bench run ``r2``; assertion ``place_lands_on_empty``
+     - model check with the fix taken out; bench run ``r2_cases``; assertion ``place_lands_on_empty``
    * - R3
      - With a queue at each input lane, head-of-line blocking holds the crossbar near five tuples a
        cycle.
      - serious
      - One queue for each sub-bank, written up to eight times a cycle in lane order, 16 deep.
-     - bench run ``workload`` (``probe_tuples_per_cycle``); bench run ``r3``
+     - bench run ``uniform`` (``probe_tuples_per_cycle``); bench run ``r3``
    * - R4
      - The sweep starts at the mark stream's ``tlast`` while mark tuples are still in flight, and a
        second probe stream's results overtake the first stream's ``tlast``.
@@ -97,7 +97,7 @@ Cases from a second review
      - serious
      - A probe sent to the overflow table is counted again when the slice sends it, before its slice
        branch can retire, and each branch retires only once its last result is in the packer.
-     - bench run ``cases``
+     - bench run ``r2_cases``
    * - C2
      - ``rst_n`` alone reset the clock divider, which stopped ``s_axil_aclk`` for the register file and
        the master, whose domain was not in reset, and could cut a clock pulse short.
@@ -116,7 +116,7 @@ Cases from a second review
      - serious
      - The engine enters the ready phase with ``s_axis_tready`` low until ``START``, ``PROBE`` or
        ``DISCARD``.
-     - bench run ``cases``
+     - bench run ``r2_cases``
    * - C5
      - The engine's drop analysis loads its mesh only with its own cells and one 256x128 macro, so the
        mesh over the partitions is checked almost unloaded.
