@@ -44,7 +44,7 @@ compared one by one with A0's in the generated table Pins of revision B0 against
 Outline and pins
 ----------------
 
-The figures in this section are read from the routed DEF of the release build of 6893d9d. The die
+The figures in this section are read from the routed DEF of the make signoff of c979d5d. The die
 is 249.156 x 775.44 um (193,205.5 um2), and the core lies 2.16 um inside it on every side
 (244.836 x 771.12 um). Each signal pin is a 24 x 84 nm shape at the die edge, placed on a 96 nm
 grid. No pin is on the west edge.
@@ -59,7 +59,7 @@ grid. No pin is on the west edge.
    * - east
      - M4
      - 579
-     - 261.420 to 432.108 from the south edge
+     - 261.708 to 431.340 from the south edge
    * - north
      - M5
      - 579
@@ -90,26 +90,26 @@ result and its eight keep bits (lane k holds ``m_axis_tdata[64k+63:64k]`` and
    * - ``s_axis_tdata``
      - east
      - M4
-     - 264.204
-     - 432.108
+     - 263.724
+     - 431.340
      - 512
    * - ``s_axis_tkeep``
      - east
      - M4
-     - 308.652
-     - 332.940
+     - 297.324
+     - 315.852
      - 64
    * - ``s_axis_tlast``, ``tvalid``, ``tready``
      - east
      - M4
-     - 261.420
-     - 264.012
+     - 261.708
+     - 262.188
      - 3
    * - ``m_axis`` lane 0
      - north
      - M5
      - 5.004
-     - 29.868
+     - 11.820
      - 72
    * - ``m_axis`` lane 1
      - north
@@ -133,7 +133,7 @@ result and its eight keep bits (lane k holds ``m_axis_tdata[64k+63:64k]`` and
      - north
      - M5
      - 104.652
-     - 104.844
+     - 110.124
      - 3
    * - ``m_axis`` lane 4
      - north
@@ -145,12 +145,12 @@ result and its eight keep bits (lane k holds ``m_axis_tdata[64k+63:64k]`` and
      - north
      - M5
      - 137.100
-     - 161.004
+     - 145.548
      - 72
    * - ``m_axis`` lane 6
      - north
      - M5
-     - 168.684
+     - 161.964
      - 186.828
      - 72
    * - ``m_axis`` lane 7
@@ -168,38 +168,38 @@ result and its eight keep bits (lane k holds ``m_axis_tdata[64k+63:64k]`` and
    * - ``s_axil_aclk``
      - south
      - M5
-     - 98.700
-     - 98.700
+     - 106.284
+     - 106.284
      - 1
    * - ``clk``
      - south
      - M5
-     - 80.364
-     - 80.364
+     - 79.596
+     - 79.596
      - 1
    * - ``rst_n``
      - south
      - M5
-     - 109.740
-     - 109.740
+     - 112.812
+     - 112.812
      - 1
    * - ``s_axil_aresetn``
      - south
      - M5
-     - 109.644
-     - 109.644
+     - 112.620
+     - 112.620
      - 1
    * - ``test_mode``
      - south
      - M5
-     - 92.556
-     - 92.556
+     - 88.524
+     - 88.524
      - 1
    * - ``scan_en``
      - south
      - M5
-     - 86.412
-     - 86.412
+     - 86.604
+     - 86.604
      - 1
    * - ``scan_in``
      - south
@@ -211,10 +211,13 @@ result and its eight keep bits (lane k holds ``m_axis_tdata[64k+63:64k]`` and
      - south
      - M5
      - 5.388
-     - 214.284
+     - 214.956
      - 52
 
-To get every pin with its coordinates, run the pin table script on a routed DEF:
+The pin placer orders the bits within each group's span from the netlist, so a layout of another
+netlist can reorder them (the layout of c979d5d moved 414 east pins by more than 1 um against that of
+e9969aa). Take the pins from the DEF of the layout you integrate. To get every pin with its
+coordinates, run the pin table script on a routed DEF:
 
 .. code-block:: sh
 
@@ -320,10 +323,10 @@ master's inputs hold margin of their own.
 
 The engine's tree runs from the ``clk`` pin to the partitions' clock pins and the top's registers,
 and each partition's tree starts at its clock pin. The figures below were measured on the routed
-levels of the make signoff of 54afaa5 with ``make MEASURE_STAGE=final check-clocks``, on parasitics
+levels of the make signoff of c979d5d with ``make MEASURE_STAGE=final check-clocks``, on parasitics
 extracted as the sign-off run extracts them.
 
-.. list-table:: Clock tree of A0, make signoff of 54afaa5
+.. list-table:: Clock tree of A0, make signoff of c979d5d
    :header-rows: 1
 
    * - figure
@@ -332,28 +335,28 @@ extracted as the sign-off run extracts them.
      - fast corner (ps)
    * - insertion delay, ``clk`` pin to a register
      - 645
-     - 669.4 (open; B0 638.3)
-     - 472.1
+     - 654.3 (open; B0 657.2, open)
+     - 467.9
    * - insertion delay through the divider
      - 765
-     - 717.8
-     - 475.9
+     - 675.6
+     - 446.5
    * - engine's tree, ``clk`` pin to a partition's clock pin
      - 300
-     - 305.9 to 330.1 to the slices (open), 248.3 to the dispatch
-     - 219.9 to 247.7, and 183.1
+     - 283.9 to 311.1 to the slices (open), 230.4 to the dispatch
+     - 206.6 to 235.3, and 172.6
    * - inside a partition, clock pin to a register
      - 300
-     - up to 341.9 in a slice and 390.8 in the dispatch (open)
-     - up to 223.3 and 268.3
+     - up to 343.1 in a slice and 390.8 in the dispatch (open)
+     - up to 224.1 and 268.0
    * - skew within a partition
      - 60
      - 34.9
      - 29.6
    * - skew across levels
      - 120
-     - 56.6
-     - 58.6
+     - 65.6
+     - 69.2
 
 Resets
 ------
@@ -368,10 +371,12 @@ Assert each reset for at least 16 cycles of ``clk`` (8 of ``s_axil_aclk``), as t
 requires (Coriander-HJE interface, section Resets). At power-up, assert both together for at least
 that long with ``clk`` running. The guide sets no order for their release, and the reset simulation
 releases both in the same cycle. The clock divider is reset only while both resets are asserted.
-``s_axil_aclk`` therefore stops low under a reset of both domains, and the register file takes its
-reset at the first edges after the divider restarts. In the reset simulation of the routed netlists
-(``make sim-reset-netlist``, build of fcf110d) every control output was known from 8 cycles of
-``clk`` after the release on.
+``s_axil_aclk`` therefore stops low under a reset of both domains. The register file's ready and
+valid outputs and ``irq`` are held low by its reset synchronizer from the fall of ``s_axil_aresetn``,
+also while the clock is stopped, as the interface guide gives (Coriander-HJE interface, section
+Resets). In the reset simulation of the routed netlists of the make signoff of c979d5d (``make
+sim-reset-netlist``, both resets released together and ``s_axil_aresetn`` first) every control
+output was known from cycle 4 of ``clk`` on, and the AXI4-Lite outputs and ``irq`` from cycle 1.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +384,8 @@ reset at the first edges after the divider restarts. In the reset simulation of 
    * - reset
      - effect
    * - ``rst_n`` alone
-     - Aborts the job and empties the core. ``s_axis_tready`` falls from the third rising edge of
-       ``clk`` after ``rst_n`` falls, and ``m_axis_tvalid`` from the fourth. The registers keep
+     - Aborts the job and empties the core. ``s_axis_tready`` falls at the third rising edge of
+       ``clk`` after ``rst_n`` falls, and ``m_axis_tvalid`` at the fourth. The registers keep
        their values and stay accessible, ``STATUS.ABORTED`` is set if a job was running, and
        ``s_axil_aclk`` keeps running.
    * - ``s_axil_aresetn`` alone
@@ -391,8 +396,8 @@ reset at the first edges after the divider restarts. In the reset simulation of 
 
 After ``rst_n`` alone the east source may still hold beats of the aborted pass. Write ``DISCARD``
 to drop them up to their ``tlast`` before the next ``START``, unless you reset the source too. A
-reset of both domains in mid-traffic has not been simulated. The bench applies them together only
-while the engine is idle or ready.
+reset of both domains in a stream phase has not been simulated: the bench applies both resets with
+AXI4-Lite responses waiting, but only while the core is idle or ready.
 
 Test mode and scan
 ------------------

@@ -412,6 +412,26 @@ aside.
      - 0
      - 83,472
      - 12,063.7
+   * - make signoff of c979d5d
+     - engine
+     - GDS
+     - +6.56
+     - 0.00
+     - -0.28
+     - 721
+     - 0
+     - 84,972
+     - 12,139.6
+   * - make signoff of c979d5d
+     - engine_b0
+     - GDS
+     - +2.09
+     - 0.00
+     - +3.40
+     - 208
+     - 0
+     - 82,976
+     - 11,991.9
 
 The rows of the make signoff of 54afaa5 come from a clean clone on 8 threads; the make signoff of
 e9969aa, in another clean clone, repeated every one of them exactly. The partitions' layouts
@@ -489,6 +509,12 @@ whole sign-off runs gives the changes that led to them. Its synthesis gave 32,21
 slice, 119,709 for the dispatch and 49,982 for the engine's own logic, 298,547 in all, and its
 placement 384,272 cells, four slices included. Its routed slack is positive at every level and
 corner, and no level has a router violation.
+
+The rows of the make signoff of c979d5d are the engines laid out again after the register file's
+reset mask (697f75a, 630ea96) changed the engine's netlist; the partitions' layouts there are those
+of 54afaa5, built again with the same figures. The engine's hold figure is the flow's finishing
+session, which holds both corners; the sign-off timing reads +3.12 ps on the same end (record Whole
+sign-off runs, ninth round).
 
 The rows of the CI run of ed7046d count cells and area at placement, before the clock tree, with the
 52 stitched scan chains and the RTL frozen at 62ef350 (the commits between change only simulation

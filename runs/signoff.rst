@@ -6,6 +6,77 @@ shift and capture) at the slow, typical and fast corners. Its figures go to ``ru
 record gives the verdict lines of each run, the diagnosis and the fix that followed, newest round
 first.
 
+Ninth round: make signoff of c979d5d
+------------------------------------
+
+One ``make signoff`` of c979d5d in the working checkout, with an empty build folder, on 15 cores with
+``THREADS`` at 8. Against e9969aa the register file holds its ready and valid outputs, ``irq`` and
+``command_valid`` low with its reset synchronizer's output (697f75a, 630ea96), so the engine was
+synthesized and laid out again, A0 and B0; the partitions' RTL and flow are unchanged, and their
+layouts came out with the same figures as before. The bench has the ``uniform`` run, whose lowest
+probe rate is now the throughput figure, and a reset of both domains with AXI4-Lite responses
+waiting at the end of ``resets``.
+
+Before this run, the first placement of the new netlist timed a path from ``s_axil_aresetn`` to five
+AXI4-Lite outputs (-8.97 ps at placement): the mask was taken after the reset synchronizer's test-mode
+bypass, and synthesis had mapped that mux with a consensus term. The mask now takes the
+synchronizer's flop alone (630ea96), and the placed layout times no such path.
+
+The slice and the dispatch passed every check (``SIGNOFF PASS``, 28 and 27 checks) with the figures
+of the eighth round: the slice +17.27 ps of setup and +9.56 ps of hold, the dispatch +5.00 and
++17.29 ps, mutants 27 of 30 at each, and drops of 0.45% and 0.34%. The engine:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 10.995 % (at most 2), 77 mV at u_slice_0 (55.302, 639.36)
+            fail drop/VSS: 7.695 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+    OPEN  goals        6 of 7 items passed
+            fail bench_probe_tuples_per_cycle: 6.281 (at least 7)
+    SIGNOFF OPEN engine (not signed off): 27 passed; open: ir, goals; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+It meets setup by +1.43 ps (func, SS, ``s_axis_tvalid`` into the east stage's ``last_taken``) and
+hold by +3.12 ps at the fast corner (``m_axis_tready`` into north lane 5's ``skid_read[0]``) and
++15.08 ps at the typical corner, in every mode. The mutant check caught 28 of 30 (and 20 of 20 in
+control logic), coverage is 99.84% of lines and 99.79% of branches (the counter's saturation alone
+unreached), and the gate-level runs passed all twelve runs, ``uniform`` included, from every start
+(697 s). The flow's finishing session, which holds both corners, had read +6.56 ps of setup and
+-0.28 ps of hold on the same end; the one-corner hold sessions before it had padded every end they
+found under 3 ps.
+
+Revision B0's run read its layout of the same build:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 11.151 % (at most 2), 78.1 mV at u_slice_1 (163.302, 639.36)
+            fail drop/VSS: 7.6979 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+    OPEN  goals
+            fail bench_probe_tuples_per_cycle: 6.281 (at least 7)
+    SIGNOFF OPEN engine_b0 (not signed off): 27 passed; open: ir, goals; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+B0 meets setup by +2.00 ps (``m_axis_tready`` into north lane 5's ``skid_write[0]``) and hold by
++3.10 ps at the fast corner (+16.00 ps at the typical), in every mode; the flow's sessions had read
++2.09 and +3.40 ps. Its mutant check caught 28 of 30 and 20 of 20. ``make mesh-drop`` read 0.98%
+and 1.86% for A0 and 1.52% and 1.89% for B0, as before, since the partitions' power is unchanged.
+
+The project's measurements report as open, each under its pending row: the insertion delay (A0 654.3
+ps, B0 657.2 ps, both at slice 1's bitmap macro clock pin, against 645 ps), the split of the
+insertion (the engines' trees up to 311.1 and 315.4 ps to a slice's pin, the partitions' trees up to
+390.8 ps), flat hold at the fast corner on the north lanes (A0 -13.33 ps, B0 -3.33 ps), A0's routed
+hold in the flow's session of both corners (-0.28 ps) and the placed figures (A0 placed slack -46.87
+ps, placed flat setup -54.46 ps and hold -3.43 ps). B0's insertion met 645 ps in the earlier rounds
+(638.3 ps) and misses it on this netlist's tree. ``check-route`` and B0's ``check-clocks`` failed in
+the run, before their rows (``engine_routed_hold_fast``, ``engine_b0_insertion``,
+``engine_b0_top_tree``) were written, and passed as open when run again on the same databases.
+
+The steps (``build/signoff/steps.log``): the build found every level built (5 s); A0's measurements
+with the two gate-level power runs, then B0's; the slice's run 1,740 s and the dispatch's 3,693 s
+beside them; the engine's run 2,435 s and B0's 1,954 s, one after the other; 2 h 34 min in all, with
+the machine's memory at most 41.5 GB. The command exited 2 for the two measurements named above.
+
 Eighth round: make signoff of e9969aa
 -------------------------------------
 
