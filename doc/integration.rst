@@ -503,7 +503,7 @@ from the die's south-west corner, VDD at 25 um plus multiples of 50 um and VSS h
 each bump on a 16 um pad. If your bump grid sits elsewhere, regenerate the points with ``make
 bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the drop again.
 
-.. list-table:: Static drop, make signoff of 54afaa5
+.. list-table:: Static drop, make signoff of c979d5d
    :header-rows: 1
 
    * - level
@@ -524,7 +524,7 @@ bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the
 The same runs give each level's power in the testbench's workload at the typical corner, on
 extracted parasitics. The memories have typical models only, so these figures are estimates.
 
-.. list-table:: Power in the workload, make signoff of 54afaa5
+.. list-table:: Power in the workload, make signoff of c979d5d
    :header-rows: 1
 
    * - level
@@ -534,13 +534,13 @@ extracted parasitics. The memories have typical models only, so these figures ar
    * - dispatch
      - 100.2
    * - engine's own logic and the overflow table's memory
-     - 37.8
+     - 37.7
    * - whole engine
-     - 844.5 (B0 845.7), about 1.21 A at 0.7 V
+     - 844.4 (B0 844.8), about 1.21 A at 0.7 V
 
 At idle, with the clocks running and no traffic, the standard cells of the whole engine draw
-16.965 mW against 307.517 mW at full load (``make MEASURE_STAGE=final check-power``, make signoff
-of 54afaa5, macros aside).
+16.548 mW against 307.998 mW at full load (``make MEASURE_STAGE=final check-power``, make signoff
+of c979d5d, macros aside; B0 17.140 against 308.006 mW).
 
 Views
 -----
@@ -592,26 +592,33 @@ the project's own checks passing. The open items are these:
    * - engines' drop in the sign-off model of a hardened block
      - A0 11.0% (VDD) and 7.7% (VSS) at the partitions' centres, B0 11.15% and 7.70%; on the mesh
        A0 0.98% and 1.86%, B0 1.52% and 1.89%
-     - make signoff of 54afaa5
-   * - A0's insertion delay
-     - 669.4 ps against 645 ps (B0 638.3 ps)
-     - make signoff of 54afaa5
+     - make signoff of c979d5d
+   * - probe rate on uniform keys
+     - 6.281 tuples a cycle against 7.0, the lowest of twelve builds of 16,384 uniform keys; the
+       overflow table serves one probe at a time
+     - make signoff of c979d5d (bench run ``uniform``)
+   * - insertion delay
+     - A0 654.3 ps and B0 657.2 ps against 645 ps
+     - make signoff of c979d5d
    * - engine's tree to the slices' clock pins
-     - up to 330.1 ps against 300 ps in A0 (B0 up to 299.0 ps)
-     - make signoff of 54afaa5
+     - up to 311.1 ps in A0 and 315.4 ps in B0, against 300 ps
+     - make signoff of c979d5d
    * - trees inside the partitions
-     - 390.8 ps in the dispatch and up to 341.9 ps in a slice, against 300 ps
-     - make signoff of 54afaa5
+     - 390.8 ps in the dispatch and up to 343.1 ps in a slice, against 300 ps
+     - make signoff of c979d5d
    * - flat hold across the levels at the fast corner
-     - A0 -14.33 ps, B0 -2.68 ps, on the north lanes' ``m_axis_tready`` paths (the engines' sign-off
+     - A0 -13.33 ps, B0 -3.33 ps, on the north lanes' ``m_axis_tready`` paths (the engines' sign-off
        timing meets hold)
-     - make signoff of 54afaa5
+     - make signoff of c979d5d
+   * - A0's routed hold in the layout flow's session of both corners
+     - -0.28 ps (+3.12 ps in the sign-off timing)
+     - make signoff of c979d5d
    * - engine's placed slack, ideal clocks
-     - A0 -159.31 ps, B0 -12.30 ps against -36 ps (routed +5.25 and +1.63 ps in the layout flow)
-     - make signoff of 54afaa5
+     - A0 -46.87 ps against -36 ps (B0 -24.77 ps); routed +6.56 and +2.09 ps in the layout flow
+     - make signoff of c979d5d
    * - flat timing of the placed levels, ideal clocks
-     - -105.34 ps setup at the slow corner and -3.43 ps hold at the fast corner
-     - release build of 7961049
-   * - both resets together in mid-traffic
-     - not simulated
+     - -54.46 ps setup at the slow corner and -3.43 ps hold at the fast corner
+     - make signoff of c979d5d
+   * - both resets together in a stream phase
+     - not simulated (simulated with AXI4-Lite responses waiting and the core idle)
      -
