@@ -369,14 +369,14 @@ rising edge after it, depending on where it falls. Inside, the core reset is syn
 
 Assert each reset for at least 16 cycles of ``clk`` (8 of ``s_axil_aclk``), as the interface guide
 requires (Coriander-HJE interface, section Resets). At power-up, assert both together for at least
-that long with ``clk`` running. The guide sets no order for their release, and the reset simulation
-releases both in the same cycle. The clock divider is reset only while both resets are asserted.
-``s_axil_aclk`` therefore stops low under a reset of both domains. The register file's ready and
-valid outputs and ``irq`` are held low by its reset synchronizer from the fall of ``s_axil_aresetn``,
-also while the clock is stopped, as the interface guide gives (Coriander-HJE interface, section
-Resets). In the reset simulation of the routed netlists of the make signoff of c979d5d (``make
-sim-reset-netlist``, both resets released together and ``s_axil_aresetn`` first) every control
-output was known from cycle 4 of ``clk`` on, and the AXI4-Lite outputs and ``irq`` from cycle 1.
+that long with ``clk`` running. The guide sets no order for their release. The clock divider is
+reset only while both resets are asserted. ``s_axil_aclk`` therefore stops low under a reset of both
+domains. The register file's ready and valid outputs and ``irq`` are held low by its reset
+synchronizer from the fall of ``s_axil_aresetn``, also while the clock is stopped, as the interface
+guide gives (Coriander-HJE interface, section Resets). In the reset simulation of the routed
+netlists of the make signoff of c979d5d (``make sim-reset-netlist``, both resets released together
+and ``s_axil_aresetn`` first) every control output was known from cycle 4 of ``clk`` on, and the
+AXI4-Lite outputs and ``irq`` from cycle 1.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +392,8 @@ output was known from cycle 4 of ``clk`` on, and the AXI4-Lite outputs and ``irq
      - Returns every register to its reset value and drops an AXI4-Lite access in progress. A
        running job goes on with the salt it latched. ``s_axil_aclk`` keeps running.
    * - both
-     - Both of the above, and the clock divider restarts.
+     - Every register returns to its reset value (``ABORTED`` clear), and the clock divider
+       restarts.
 
 After ``rst_n`` alone the east source may still hold beats of the aborted pass. Write ``DISCARD``
 to drop them up to their ``tlast`` before the next ``START``, unless you reset the source too. A
