@@ -264,12 +264,11 @@ cell-surplus:
 # wire on every layer from its own level's database
 .PHONY: clock-stages
 clock-stages:
-	@for level in $(FLAT_PARTS_$(FLAT_LEVEL)); do \
-		echo "clock wires of $$level in $(call measure_db,$$level)"; \
-		$(call measure_run,$$level,clock_wires,$(call measure_db,$$level),$(MEASURE_STAGE),clock_wires_$(MEASURE_STAGE)) \
-			|| { tail -n 20 build/$$level/logs/clock_wires_$(MEASURE_STAGE).log; exit 1; }; \
-		grep -E "^(  |Report)" build/$$level/logs/clock_wires_$(MEASURE_STAGE).log; \
-	done
+	@$(foreach level,$(FLAT_PARTS_$(FLAT_LEVEL)),\
+		echo "clock wires of $(level) in $(call measure_db,$(level))"; \
+		$(call measure_run,$(level),clock_wires,$(call measure_db,$(level)),$(MEASURE_STAGE),clock_wires_$(MEASURE_STAGE)) \
+			|| { tail -n 20 build/$(level)/logs/clock_wires_$(MEASURE_STAGE).log; exit 1; }; \
+		grep -E "^(  |Report)" build/$(level)/logs/clock_wires_$(MEASURE_STAGE).log;)
 	@echo "clock stages of $(FLAT_LEVEL) at the slow corner, $(MEASURE_STAGE) inputs"
 	@$(call measure_run,$(FLAT_LEVEL),clock_stages,-,$(MEASURE_STAGE),clock_stages_slow_$(MEASURE_STAGE),$(flat_env) FLAT_CORNER=slow) \
 		|| { tail -n 20 build/$(FLAT_LEVEL)/logs/clock_stages_slow_$(MEASURE_STAGE).log; exit 1; }
