@@ -151,10 +151,12 @@ set ROUTED_SETUP_MARGIN 5
 set HOLD_BUFFER_DELAY 20
 
 # Hold padding after the routed repair, at the ends that a session of one corner and one mode finds
-# under this margin (flow/hold_ends.tcl). Those sessions count the port delays from the register
-# nearest each corner's own mean arrival, as the sign-off timing does; the routed repair's session
-# holds both corners and read the north lanes' m_axis_tready ends up to 10 ps better.
-set CORNER_HOLD_MARGIN 3
+# under this margin (flow/hold_ends.tcl), and then at those that the padding's own session of both
+# corners still reads under it. The sessions of one corner count the port delays from the register
+# nearest each corner's own mean arrival, as the sign-off timing does. Flat timing across the levels
+# counts them from a register that the partitions' registers pull up to 6.4 ps earlier in B0, so the
+# north lanes' m_axis_tready ends read that much worse there, and the margin covers it.
+set CORNER_HOLD_MARGIN 6
 # Buffers to pad with, from least to most delay
 set HOLD_PAD_BUFFERS {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set HOLD_PAD_MAX 6

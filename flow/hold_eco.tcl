@@ -1,4 +1,5 @@
-# Hold padding at the ends that the sessions of one corner found short (flow/hold_ends.tcl)
+# Hold padding at the ends that the sessions of one corner found short (flow/hold_ends.tcl), then at
+# those that this session still reads short
 #
 # Each listed end gets buffers on its shortest path, in front of the input pin of that path with most
 # setup slack that a buffer fits, until its hold slack in this session has risen by the largest shortfall that any corner
@@ -104,8 +105,9 @@ proc higher_vt {master} {
   return ""
 }
 
-set swapped 0
-dict for {name need} $short {
+# Pad one end until its hold slack in this session has risen by the shortfall given
+proc pad_end {name need} {
+  global added swapped open_ends pad_setup_margin HOLD_PAD_MAX HOLD_PAD_BUFFERS
   set end [get_pins -quiet $name]
   if {$end eq ""} {
     set end [get_ports $name]
@@ -180,6 +182,22 @@ dict for {name need} $short {
   }
   puts [format "Hold padding: %s short by %.2f ps, %d buffers, %d swaps, %.2f ps gained, setup %.2f ps" $name \
     $need $count $swaps $gain [get_property $end slack_max]]
+}
+
+set swapped 0
+dict for {name need} $short {
+  pad_end $name $need
+}
+
+# Pad the ends that this session, which holds both corners, still reads under the margin. It counts
+# the port delays from another reference register than the sessions of one corner, and read the
+# north lanes' m_axis_tready ends 3 ps worse than they did after the last padding.
+set session_ends [find_timing_paths -path_delay min -slack_max $CORNER_HOLD_MARGIN -group_path_count 1000 \
+  -endpoint_path_count 1]
+puts "Hold padding: [llength $session_ends] ends under $CORNER_HOLD_MARGIN ps in this session"
+foreach path $session_ends {
+  set end [get_property $path endpoint]
+  pad_end [get_full_name $end] [expr {$CORNER_HOLD_MARGIN - [get_property $path slack]}]
 }
 puts "Hold padding: $added buffers, $swapped cells swapped to a higher threshold voltage, [llength $open_ends] ends still short"
 detailed_placement
