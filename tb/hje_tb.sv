@@ -148,6 +148,20 @@ module hje_tb;
   realtime first_probe_time;
   longint unsigned probe_stall_cycles;
 
+  // Probe streams since START
+  typedef struct {
+    hje_result_set expected;
+    longint unsigned tuples;
+    longint unsigned first_cycle;
+    longint unsigned last_cycle;
+    longint unsigned stall_cycles;
+    int unsigned stored_probes;
+    int unsigned stored_overflow_reads;
+    int unsigned absent_probes;
+    int unsigned absent_overflow_reads;
+  } stream_record;
+  stream_record stream_records [$];
+
   // North sink state
   int north_ready_percent;
   bit north_valid;
@@ -235,6 +249,9 @@ module hje_tb;
       if (east_valid && !taken && model.phase == PHASE_PROBE && probe_tuples_taken != 0) begin
         probe_stall_cycles++;
       end
+      if (east_valid && !taken && model.phase == PHASE_PROBE && model.input_open && stream_open()) begin
+        stream_records[$].stall_cycles++;
+      end
 
       // Sample ready for the coming edge
       east_ready = s_axis_tready === 1'b1;
@@ -275,6 +292,38 @@ module hje_tb;
     return lanes;
   endfunction
 
+  // A record is open once its stream's first beat is taken. An aborted
+  // stream keeps its record, and the stream after it gets a new one.
+  function automatic bit stream_open();
+    return stream_records.size() != 0 && model.streams.size() != 0
+           && stream_records[$].expected == model.streams[$];
+  endfunction
+
+  function automatic void count_stream_beat(stream_beat beat);
+    stream_record record;
+    int unsigned stored_before;
+    int unsigned stored_reads_before;
+    int unsigned absent_before;
+    int unsigned absent_reads_before;
+
+    if (!stream_open()) begin
+      record.expected = model.streams[$];
+      record.first_cycle = cycle;
+      stream_records.push_back(record);
+    end
+    stored_before = model.stored_probes;
+    stored_reads_before = model.stored_overflow_reads;
+    absent_before = model.absent_probes;
+    absent_reads_before = model.absent_overflow_reads;
+    model.beat(beat.data, beat.keep, beat.last);
+    stream_records[$].tuples += full_lanes(beat.keep);
+    stream_records[$].last_cycle = cycle;
+    stream_records[$].stored_probes += model.stored_probes - stored_before;
+    stream_records[$].stored_overflow_reads += model.stored_overflow_reads - stored_reads_before;
+    stream_records[$].absent_probes += model.absent_probes - absent_before;
+    stream_records[$].absent_overflow_reads += model.absent_overflow_reads - absent_reads_before;
+  endfunction
+
   function automatic void east_accept(stream_beat beat);
     east_beats++;
     if (rst_n !== 1'b1) begin
@@ -293,8 +342,10 @@ module hje_tb;
       end
       probe_tuples_taken += full_lanes(beat.keep);
       last_probe_cycle = cycle;
+      count_stream_beat(beat);
+    end else begin
+      model.beat(beat.data, beat.keep, beat.last);
     end
-    model.beat(beat.data, beat.keep, beat.last);
     if (beat.last) begin
       east_after_last = 1;
     end
@@ -633,6 +684,7 @@ module hje_tb;
           if (taken && data[1:0] == 2'(COMMAND_START)) begin
             probe_tuples_taken = 0;
             probe_stall_cycles = 0;
+            stream_records.delete();
           end
         end
       end
@@ -915,29 +967,48 @@ module hje_tb;
     $display("FIGURE probe_start_ns %.3f", first_probe_time);
   endtask
 
-  // Probe throughput on uniform keys: builds of 16,384 keys drawn uniformly at random, so that the
-  // sub-banks' counts vary and some keys spill, each probed with 32,768 tuples of which seven in
-  // eight hit, as the workload probes. The first draw is fixed: the low 32 bits of successive outputs
-  // of std::mt19937_64 seeded 8226133556241921389, the first giving the salt (80F12BB9) and the next
-  // 16,384 the keys, which put 2,154 keys in the fullest sub-bank and 226 past their sub-banks'
-  // capacity. The others come from the bench's seed. The figure is the lowest rate over the draws.
+  function automatic real percent(int unsigned part, int unsigned whole);
+    return whole == 0 ? 0.0 : 100.0 * part / whole;
+  endfunction
+
+  // Probe throughput on uniform keys. Each draw builds 16,384 keys drawn uniformly at random, so that
+  // the sub-banks' counts vary and some keys spill, and probes the table with two streams in one job.
+  // The first has 32,768 tuples of which seven in eight hit, as the workload probes, and the second
+  // holds every build key once in random order. The first draw is fixed, the low 32 bits of successive
+  // outputs of std::mt19937_64 seeded 8226133556241921389, the first giving the salt (80F12BB9) and
+  // the next 16,384 the keys, which put 2,154 keys in the fullest sub-bank and 226 past their
+  // sub-banks' capacity. The others come from the bench's seed. The figure is the lowest rate of
+  // either stream over the draws.
   task automatic test_uniform();
     tuple_entry build [$];
     tuple_entry probes [$];
+    tuple_entry each_key [$];
+    stream_record record;
     hje_mt64 fixed;
+    hje_random order;
+    hje_random shared;
     bit [31:0] salt;
     bit [31:0] key;
+    string mixes [2];
     real rate;
-    real lowest;
+    real lowest [2];
+    int lowest_draw [2];
+    int slowest;
     int draws;
 
     if (!$value$plusargs("draws=%d", draws)) begin
       draws = 12;
     end
-    lowest = 8.0;
+    mixes = '{"workload mix", "one-to-one mix"};
+    lowest = '{8.0, 8.0};
+    lowest_draw = '{0, 0};
+    order = new(seed + 19);
     for (int draw = 0; draw < draws; draw++) begin
       build.delete();
       probes.delete();
+      each_key.delete();
+
+      // Build
       if (draw == 0) begin
         fixed = new(64'd8226133556241921389);
         salt = 32'(fixed.next());
@@ -952,6 +1023,8 @@ module hje_tb;
           build.push_back(random_tuple());
         end
       end
+
+      // Workload mix
       for (int i = 0; i < 32768; i++) begin
         if (random.below(8) == 0) begin
           key = random.next();
@@ -960,17 +1033,47 @@ module hje_tb;
           probes.push_back(probe_of(build));
         end
       end
-      run_job(salt, build, probes, 200000);
-      rate = probe_tuples_taken / real'(last_probe_cycle - first_probe_cycle + 1);
-      $display("uniform draw %0d: salt %08h, fullest sub-bank %0d, spilled %0d, dropped %0d, %0d cycles with s_axis_tready low, %.3f probe tuples a cycle",
-               draw, salt, model.fullest_sub_bank(), model.spilled, model.dropped, probe_stall_cycles, rate);
-      $display("uniform draw %0d: overflow table read by %.2f%% of %0d probes of stored keys and %.2f%% of %0d of absent keys",
-               draw, 100.0 * model.stored_overflow_reads / model.stored_probes, model.stored_probes,
-               100.0 * model.absent_overflow_reads / model.absent_probes, model.absent_probes);
-      lowest = rate < lowest ? rate : lowest;
+
+      // One-to-one stream. It is drawn from a generator of its own, so that each draw's build and
+      // workload mix depend on the seed alone.
+      shared = random;
+      random = order;
+      probe_each(build, each_key);
+      shuffle(each_key);
+      random = shared;
+
+      two_streams(salt, build, probes, each_key);
+      $display("uniform draw %0d: salt %08h, fullest sub-bank %0d, spilled %0d, dropped %0d", draw, salt,
+               model.fullest_sub_bank(), model.spilled, model.dropped);
+      if (stream_records.size() != 2) begin
+        `CHECK_FAIL(("uniform draw %0d: %0d probe streams counted, 2 expected", draw, stream_records.size()))
+        continue;
+      end
+
+      // Rate of each stream
+      for (int mix = 0; mix < 2; mix++) begin
+        record = stream_records[mix];
+        rate = record.tuples / real'(record.last_cycle - record.first_cycle + 1);
+        $display("uniform draw %0d, %s: %0d tuples from cycle %0d to %0d, %0d cycles with s_axis_tready low, %.3f probe tuples a cycle",
+                 draw, mixes[mix], record.tuples, record.first_cycle, record.last_cycle, record.stall_cycles, rate);
+        $display("uniform draw %0d, %s: overflow table read by %.2f%% of %0d probes of stored keys and %.2f%% of %0d of absent keys",
+                 draw, mixes[mix], percent(record.stored_overflow_reads, record.stored_probes), record.stored_probes,
+                 percent(record.absent_overflow_reads, record.absent_probes), record.absent_probes);
+        if (rate < lowest[mix]) begin
+          lowest[mix] = rate;
+          lowest_draw[mix] = draw;
+        end
+      end
     end
-    $display("uniform: lowest probe rate %.3f tuples a cycle over %0d draws", lowest, draws);
-    $display("FIGURE probe_tuples_per_cycle %.3f", lowest);
+
+    // Lowest rates
+    for (int mix = 0; mix < 2; mix++) begin
+      $display("uniform: lowest %s rate %.3f tuples a cycle, draw %0d", mixes[mix], lowest[mix], lowest_draw[mix]);
+    end
+    slowest = lowest[1] < lowest[0] ? 1 : 0;
+    $display("uniform: lowest probe rate %.3f tuples a cycle over %0d draws, from the %s of draw %0d", lowest[slowest],
+             draws, mixes[slowest], lowest_draw[slowest]);
+    $display("FIGURE probe_tuples_per_cycle %.3f", lowest[slowest]);
   endtask
 
   task automatic test_r1();
