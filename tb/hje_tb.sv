@@ -117,6 +117,8 @@ module hje_tb;
     bit [7:0] keep;
   } tuple_entry;
 
+  typedef tuple_entry tuple_list [$];
+
   string test_name;
   int unsigned seed;
   int unsigned idle_cycles;
@@ -972,36 +974,43 @@ module hje_tb;
   endfunction
 
   // Probe throughput on uniform keys. Each draw builds 16,384 keys drawn uniformly at random, so that
-  // the sub-banks' counts vary and some keys spill, and probes the table with two streams in one job.
-  // The first has 32,768 tuples of which seven in eight hit, as the workload probes, and the second
-  // holds every build key once in random order. The first draw is fixed, the low 32 bits of successive
-  // outputs of std::mt19937_64 seeded 8226133556241921389, the first giving the salt (80F12BB9) and
-  // the next 16,384 the keys, which put 2,154 keys in the fullest sub-bank and 226 past their
-  // sub-banks' capacity. The others come from the bench's seed. The figure is the lowest rate of
-  // either stream over the draws.
+  // the sub-banks' counts vary and some keys spill, and probes the table in one job. The first stream
+  // has 32,768 tuples of which seven in eight hit, as the workload probes, and the second holds every
+  // build key once in random order. The first draw is fixed, the low 32 bits of successive outputs of
+  // std::mt19937_64 seeded 8226133556241921389, the first giving the salt (80F12BB9) and the next
+  // 16,384 the keys, which put 2,154 keys in the fullest sub-bank and 226 past their sub-banks'
+  // capacity. The others come from the bench's seed. The figure is the lowest rate of any stream over
+  // the draws.
+  //
+  // Only the first draw gets a third stream, every build key once in the order of the build passes.
+  // The keys that spilled come late in that order and bunch together, so it is the slowest stream.
+  // It stays off the other draws, where it would add a fifth to the run's simulation time and bring
+  // the bench too close to its time limit.
   task automatic test_uniform();
     tuple_entry build [$];
     tuple_entry probes [$];
     tuple_entry each_key [$];
+    tuple_entry in_order [$];
+    tuple_list streams [$];
     stream_record record;
     hje_mt64 fixed;
     hje_random order;
     hje_random shared;
     bit [31:0] salt;
     bit [31:0] key;
-    string mixes [2];
+    string mixes [3];
     real rate;
-    real lowest [2];
-    int lowest_draw [2];
+    real lowest [3];
+    int lowest_draw [3];
     int slowest;
     int draws;
 
     if (!$value$plusargs("draws=%d", draws)) begin
       draws = 12;
     end
-    mixes = '{"workload mix", "one-to-one mix"};
-    lowest = '{8.0, 8.0};
-    lowest_draw = '{0, 0};
+    mixes = '{"workload mix", "random-order one-to-one mix", "build-order one-to-one mix"};
+    lowest = '{8.0, 8.0, 8.0};
+    lowest_draw = '{0, 0, 0};
     order = new(seed + 19);
     for (int draw = 0; draw < draws; draw++) begin
       build.delete();
@@ -1034,24 +1043,31 @@ module hje_tb;
         end
       end
 
-      // One-to-one stream. It is drawn from a generator of its own, so that each draw's build and
-      // workload mix depend on the seed alone.
+      // One-to-one streams. They are drawn from a generator of their own, so that each draw's build
+      // and workload mix depend on the seed alone. The build-order stream takes the same tuples
+      // before the shuffle and draws nothing.
       shared = random;
       random = order;
       probe_each(build, each_key);
+      in_order = each_key;
       shuffle(each_key);
       random = shared;
 
-      two_streams(salt, build, probes, each_key);
+      streams = '{probes, each_key};
+      if (draw == 0) begin
+        streams.push_back(in_order);
+      end
+      probe_streams(salt, build, streams);
       $display("uniform draw %0d: salt %08h, fullest sub-bank %0d, spilled %0d, dropped %0d", draw, salt,
                model.fullest_sub_bank(), model.spilled, model.dropped);
-      if (stream_records.size() != 2) begin
-        `CHECK_FAIL(("uniform draw %0d: %0d probe streams counted, 2 expected", draw, stream_records.size()))
+      if (stream_records.size() != streams.size()) begin
+        `CHECK_FAIL(("uniform draw %0d: %0d probe streams counted, %0d expected", draw, stream_records.size(),
+                     streams.size()))
         continue;
       end
 
       // Rate of each stream
-      for (int mix = 0; mix < 2; mix++) begin
+      for (int mix = 0; mix < streams.size(); mix++) begin
         record = stream_records[mix];
         rate = record.tuples / real'(record.last_cycle - record.first_cycle + 1);
         $display("uniform draw %0d, %s: %0d tuples from cycle %0d to %0d, %0d cycles with s_axis_tready low, %.3f probe tuples a cycle",
@@ -1067,10 +1083,13 @@ module hje_tb;
     end
 
     // Lowest rates
-    for (int mix = 0; mix < 2; mix++) begin
+    slowest = 0;
+    for (int mix = 0; mix < 3; mix++) begin
       $display("uniform: lowest %s rate %.3f tuples a cycle, draw %0d", mixes[mix], lowest[mix], lowest_draw[mix]);
+      if (lowest[mix] < lowest[slowest]) begin
+        slowest = mix;
+      end
     end
-    slowest = lowest[1] < lowest[0] ? 1 : 0;
     $display("uniform: lowest probe rate %.3f tuples a cycle over %0d draws, from the %s of draw %0d", lowest[slowest],
              draws, mixes[slowest], lowest_draw[slowest]);
     $display("FIGURE probe_tuples_per_cycle %.3f", lowest[slowest]);
@@ -1234,22 +1253,27 @@ module hje_tb;
     run_job(salt, build, grouped, 60000);
   endtask
 
-  // Build, then two probe streams with the second offered right behind the
-  // first and its PROBE written as soon as the first stream's tlast is taken
-  task automatic two_streams(bit [31:0] salt, tuple_entry build [$], tuple_entry first [$],
-                             tuple_entry second [$]);
+  // Build, then probe streams back to back. Each stream is offered right behind the one before it,
+  // and its PROBE is written as soon as the results of the stream before it end.
+  task automatic probe_streams(bit [31:0] salt, tuple_entry build [$], tuple_list streams [$]);
     int unsigned target;
+    string sizes;
+
     target = streams_done + 1;
     start_job(salt);
     queue_stream(build);
     queue_stream(build);
-    queue_stream(first);
-    queue_stream(second);
-    $display("cycle %0d: job with %0d build tuples, probe streams of %0d and %0d", cycle, build.size(),
-             first.size(), second.size());
+    foreach (streams[i]) begin
+      queue_stream(streams[i]);
+      sizes = {sizes, i == 0 ? "" : ", ", $sformatf("%0d", streams[i].size())};
+    end
+    $display("cycle %0d: job with %0d build tuples, probe streams of %s", cycle, build.size(), sizes);
+
     wait_streams(target, 100000);
-    axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
-    wait_streams(target + 1, 40000);
+    for (int i = 1; i < streams.size(); i++) begin
+      axil_write(ADDRESS_CONTROL, 32'(COMMAND_PROBE));
+      wait_streams(target + i, 40000);
+    end
     wait_cycles(20);
     expect_status();
     expect_counters();
@@ -1285,7 +1309,7 @@ module hje_tb;
     for (int i = 0; i < 3000; i++) begin
       second.push_back(probe_of(build));
     end
-    two_streams(salt, build, first, second);
+    probe_streams(salt, build, '{first, second});
   endtask
 
   // Spill-flagged probes at the end of a stream, and a next job offered in the ready phase
@@ -1325,7 +1349,7 @@ module hje_tb;
       second.push_back(probe_of(build));
     end
     second = {second, flagged};
-    two_streams(salt, build, first, second);
+    probe_streams(salt, build, '{first, second});
 
     // Offer the next job before START
     salt = random.next() | 32'd1;
