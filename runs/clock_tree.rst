@@ -557,6 +557,73 @@ and the slices with them, within its skew bound of 50 ps, so the latest sink lan
 later. Only a shorter tree inside the dispatch, or a tighter bound, lowers that floor, and both were
 tried (above, and the engine's bound of 30 ps in the record Layout timing against sign-off timing).
 
+Trials on the build of c979d5d
+------------------------------
+
+The register file's reset mask (630ea96) changed the engine's netlist, and the layouts of the make
+signoff of c979d5d came out worse on the tree than those of 54afaa5: B0's insertion 657.2 ps at slice
+1's bitmap memory (638.3 ps before) and its tree 315.4 ps to slice 0's pin (299.0 ps before). A0 gave
+654.3 and 311.1 ps. ``make clock-stages FLAT_LEVEL=engine_b0 MEASURE_STAGE=final`` traced B0's
+latest path. The trunk runs from the ``clk`` pin (79.6 um) up the channel between the lower slices,
+west along the channel above them into the spine, up the spine to its top edge and east to the upper
+slices' pins, 647 um of wire through seven buffers that arrive at slice 1's pin at 315.0 ps. That is
+the shortest way around the lower slices and the dispatch for a wire that needs a buffer every 100
+to 130 um. The stages take 0.44 ps a micron on average, and the tree stage's own estimate of them,
+289.7 ps without the 5% late derate, is 10 ps under the routed figure. The engine's own registers
+are balanced to the partitions' latency and end at 601.4 to 652.5 ps. Both the slices' sinks and the
+engine's latest registers therefore lie past 645 ps.
+
+Each trial below laid out both engines again from the tree stage or from the floorplan, on the
+partitions of c979d5d, and was measured with ``make MEASURE_STAGE=final flat-inputs check-clocks``
+(slow corner, with the derate). The tree-stage figures are the builder's estimates without the
+derate.
+
+.. list-table:: Trials on the build of c979d5d (slow corner, ps)
+   :header-rows: 1
+
+   * - trial
+     - B0 insertion
+     - B0 tree to the slices' pins
+     - A0 insertion
+   * - layout of c979d5d
+     - 657.2
+     - 294.8 to 315.4
+     - 654.3
+   * - ``clk`` pin at the foot of the channel between the lower slices (105.9 um), which takes 26 um
+       of jog off every branch north
+     - 660.5
+     - 286.0 to 315.1
+     - 672.2
+   * - the same, and a buffer of its own beside each partition's clock pin, fed from the net that
+       fed the pin's leaf
+     - 676.4
+     - 285.1 to 321.1
+     - not measured
+   * - a hand-placed feed of twelve buffers from the ``clk`` pin along the same channels to the
+       partitions' pins, laid before the tree
+     - 386.5 at slice 1's pin (tree stage)
+     - 363.6 to 386.5 (tree stage)
+     - 399.0 at slice 1's pin (tree stage)
+   * - the moved pin, and leaf clusters of at most 40 or 25 um across
+       (``-sink_clustering_max_diameter``)
+     - not routed
+     - 280.5 to 298.0 and 275.6 to 283.6 (tree stage)
+     - not routed
+
+Moving the pin took 11 ps off the trunk to the spine's top edge at the tree stage, but the builder
+then hung slice 1's pin on a leaf 37 um above the pin level among registers of the channel, and the
+routed tree reached the upper slices no earlier. The buffers beside the pins took that leaf out, but
+slice 0's pin kept an extra stage, and the engine's registers, which the builder had balanced to the
+earlier tree, ended 15 to 24 ps later than before. The hand-placed feed took 0.46 ps a micron, no
+faster than the builder's trunk, and the builder hung its first buffer on a leaf 92 um away, so the
+partitions' pins came about 95 ps later. The smaller clusters brought the slices' pins forward at the tree
+stage but clocked the north lanes so that setup from ``m_axis_tready`` and from the packer's
+``transit_data`` into the lanes missed by up to 192 ps at the same stage, so they were not routed.
+None of the trials was kept. The engines keep the tree of c979d5d, and B0's insertion and its tree
+to the upper slices stay open (``engine_b0_insertion``, ``engine_b0_top_tree``). With the slices'
+own trees at 342 ps and the trunk at its length, the upper slices' sinks reach 645 ps only where the
+builder's leaves happen to fall near their pins, as in the layout of 54afaa5.
+
 Not checked
 -----------
 
