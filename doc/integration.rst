@@ -44,7 +44,7 @@ compared one by one with A0's in the generated table Pins of revision B0 against
 Outline and pins
 ----------------
 
-The figures in this section are read from the routed DEF of the make signoff of c979d5d. The die
+The figures in this section are read from the routed DEF of the make signoff of 3c5b4f4. The die
 is 249.156 x 775.44 um (193,205.5 um2), and the core lies 2.16 um inside it on every side
 (244.836 x 771.12 um). Each signal pin is a 24 x 84 nm shape at the die edge, placed on a 96 nm
 grid. No pin is on the west edge.
@@ -323,10 +323,10 @@ master's inputs hold margin of their own.
 
 The engine's tree runs from the ``clk`` pin to the partitions' clock pins and the top's registers,
 and each partition's tree starts at its clock pin. The figures below were measured on the routed
-levels of the make signoff of c979d5d with ``make MEASURE_STAGE=final check-clocks``, on parasitics
+levels of the make signoff of 3c5b4f4 with ``make MEASURE_STAGE=final check-clocks``, on parasitics
 extracted as the sign-off run extracts them.
 
-.. list-table:: Clock tree of A0, make signoff of c979d5d
+.. list-table:: Clock tree of A0, make signoff of 3c5b4f4
    :header-rows: 1
 
    * - figure
@@ -374,7 +374,7 @@ reset only while both resets are asserted. ``s_axil_aclk`` therefore stops low u
 domains. The register file's ready and valid outputs and ``irq`` are held low by its reset
 synchronizer from the fall of ``s_axil_aresetn``, also while the clock is stopped, as the interface
 guide gives (Coriander-HJE interface, section Resets). In the reset simulation of the routed
-netlists of the make signoff of c979d5d (``make sim-reset-netlist``, both resets released together
+netlists of the make signoff of 3c5b4f4 (``make sim-reset-netlist``, both resets released together
 and ``s_axil_aresetn`` first) every control output was known from cycle 4 of ``clk`` on, and the
 AXI4-Lite outputs and ``irq`` from cycle 1.
 
@@ -540,8 +540,8 @@ extracted parasitics. The memories have typical models only, so these figures ar
      - 844.4 (B0 844.8), about 1.21 A at 0.7 V
 
 At idle, with the clocks running and no traffic, the standard cells of the whole engine draw
-16.548 mW against 307.998 mW at full load (``make MEASURE_STAGE=final check-power``, make signoff
-of c979d5d, macros aside; B0 17.140 against 308.006 mW).
+16.548 mW against 308.000 mW at full load (``make MEASURE_STAGE=final check-power``, make signoff
+of 3c5b4f4, macros aside; B0 17.140 against 308.007 mW).
 
 Views
 -----
@@ -595,28 +595,26 @@ the project's own checks passing. The open items are these:
        A0 0.98% and 1.86%, B0 1.52% and 1.89%
      - make signoff of c979d5d
    * - probe rate on uniform keys
-     - 6.281 tuples a cycle against 7.0, the lowest of twelve builds of 16,384 uniform keys; the
-       overflow table serves one probe at a time
-     - make signoff of c979d5d (bench run ``uniform``)
+     - 4.863 tuples a cycle against 7.0, with every key of a build of 16,384 uniform keys probed
+       once in build order; 5.900 in random order and 6.281 with the workload's mix (seven in eight
+       probes hit) on the same build; the overflow table serves one probe at a time
+     - make signoff of 3c5b4f4 (bench run ``uniform``)
    * - insertion delay
      - A0 654.3 ps and B0 657.2 ps against 645 ps
-     - make signoff of c979d5d
+     - make signoff of 3c5b4f4
    * - engine's tree to the slices' clock pins
      - up to 311.1 ps in A0 and 315.4 ps in B0, against 300 ps
-     - make signoff of c979d5d
+     - make signoff of 3c5b4f4
    * - trees inside the partitions
      - 390.8 ps in the dispatch and up to 343.1 ps in a slice, against 300 ps
-     - make signoff of c979d5d
+     - make signoff of 3c5b4f4
    * - flat hold across the levels at the fast corner
-     - A0 -13.33 ps, B0 -3.33 ps, on the north lanes' ``m_axis_tready`` paths (the engines' sign-off
+     - A0 -6.93 ps, B0 -1.56 ps, on the north lanes' ``m_axis_tready`` paths (the engines' sign-off
        timing meets hold)
-     - make signoff of c979d5d
-   * - A0's routed hold in the layout flow's session of both corners
-     - -0.28 ps (+3.12 ps in the sign-off timing)
-     - make signoff of c979d5d
+     - make signoff of 3c5b4f4
    * - engine's placed slack, ideal clocks
-     - A0 -46.87 ps against -36 ps (B0 -24.77 ps); routed +6.56 and +2.09 ps in the layout flow
-     - make signoff of c979d5d
+     - A0 -46.87 ps against -36 ps (B0 -24.77 ps); routed +6.56 and +2.28 ps in the layout flow
+     - make signoff of 3c5b4f4
    * - flat timing of the placed levels, ideal clocks
      - -54.46 ps setup at the slow corner and -3.43 ps hold at the fast corner
      - make signoff of c979d5d

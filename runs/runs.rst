@@ -432,6 +432,26 @@ aside.
      - 0
      - 82,976
      - 11,991.9
+   * - make signoff of 3c5b4f4
+     - engine
+     - GDS
+     - +6.56
+     - 0.00
+     - +6.12
+     - 721
+     - 0
+     - 84,972
+     - 12,139.6
+   * - make signoff of 3c5b4f4
+     - engine_b0
+     - GDS
+     - +2.28
+     - 0.00
+     - +5.17
+     - 208
+     - 0
+     - 82,976
+     - 11,991.9
 
 The rows of the make signoff of 54afaa5 come from a clean clone on 8 threads; the make signoff of
 e9969aa, in another clean clone, repeated every one of them exactly. The partitions' layouts
@@ -509,6 +529,12 @@ whole sign-off runs gives the changes that led to them. Its synthesis gave 32,21
 slice, 119,709 for the dispatch and 49,982 for the engine's own logic, 298,547 in all, and its
 placement 384,272 cells, four slices included. Its routed slack is positive at every level and
 corner, and no level has a router violation.
+
+The rows of the make signoff of 3c5b4f4 are the engines of c979d5d laid out again with the hold
+padding at 6 ps and at the ends that its own session of both corners reads short (b89cbf3); the
+layouts up to the routed repair, the placed figures and the trees are those of c979d5d. Their hold
+figures are the flow's finishing session, which A0 now meets (record Whole sign-off runs, tenth
+round).
 
 The rows of the make signoff of c979d5d are the engines laid out again after the register file's
 reset mask (697f75a, 630ea96) changed the engine's netlist; the partitions' layouts there are those

@@ -6,6 +6,96 @@ shift and capture) at the slow, typical and fast corners. Its figures go to ``ru
 record gives the verdict lines of each run, the diagnosis and the fix that followed, newest round
 first.
 
+Tenth round: make signoff of 3c5b4f4
+------------------------------------
+
+One ``make signoff`` of 3c5b4f4 in the working checkout, on 15 cores with ``THREADS`` at 8. Against
+c979d5d the engine's hold padding also pads the ends that its own session of both corners reads
+short, at a margin of 6 ps where it was 3 ps (b89cbf3), and the bench's ``uniform`` run probes each
+build with every key once in random order besides the workload's mix, and the fixed first build
+also in build order (ef22804, 8eccf89). The build step laid out both engines again from the
+floorplan; it found the partitions' layouts of the ninth round, whose inputs no commit since has
+changed, up to date and took them. The engines' layouts up to the routed repair repeat those of
+c979d5d, so their placement, trees, pins and routing figures are the same.
+
+The four figures that the layout of c979d5d had lost against that of 54afaa5:
+
+.. list-table:: Against the make signoff of c979d5d (ps)
+   :header-rows: 1
+
+   * - figure
+     - c979d5d
+     - 3c5b4f4
+   * - A0 hold in the layout flow's finishing session, fast corner
+     - -0.28
+     - +6.12
+   * - B0 flat hold across the levels, fast corner
+     - -3.33
+     - -1.56
+   * - B0 insertion delay, slow corner
+     - 657.2
+     - 657.2
+   * - B0 tree to the slices' pins, slow corner
+     - 294.8 to 315.4
+     - 294.8 to 315.4
+
+A0's flat hold at the fast corner rose from -13.33 to -6.93 ps, and B0's flow session reads +5.17 ps
+of hold and +2.28 ps of setup (+3.40 and +2.09 ps before). The hold padding put in 72 buffers at
+A0 (40 before) and 37 buffers and 10 swaps to a higher threshold voltage at B0, where 9 ends stayed
+up to 0.99 ps under the 6 ps margin because no buffer fitted their setup. B0's insertion and tree
+are unchanged; the trials of the record Clock tree, section Trials on the build of c979d5d, did not
+improve them, and their rows stay pending.
+
+The slice and the dispatch passed every check again (``SIGNOFF PASS``, 28 and 27 checks). The
+engine:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 10.995 % (at most 2), 77 mV at u_slice_0 (55.302, 639.36)
+            fail drop/VSS: 7.695 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+    OPEN  goals        6 of 7 items passed
+            fail bench_probe_tuples_per_cycle: 4.863 (at least 7)
+    SIGNOFF OPEN engine (not signed off): 27 passed; open: ir, goals; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+It meets setup by +1.43 ps at the slow corner, as in the ninth round, and hold by +6.31 ps at the
+fast corner (+3.12 ps before; ``s_axil_aresetn`` into ``counter_reset_n`` in the test modes, +7.37
+ps in func mode) and +15.96 ps at the typical corner, in every mode. The goal's figure is the
+``uniform`` run's build-order stream of the fixed build (4.863 tuples a cycle; 5.900 in random order
+and 6.281 with the workload's mix on that build). The mutant check caught 28 of 30 (20 of 20 in
+control logic), coverage is 99.84% of lines and 99.79% of branches, and the gate-level runs passed
+from every start (877 s). The bench took 36.9 s of simulation (``rtl_simulation_s``) with the
+dispatch's run beside it, and 26.0 s in B0's run, which had the machine to itself.
+
+Revision B0's run:
+
+.. code-block:: text
+
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 11.151 % (at most 2), 78.1 mV at u_slice_1 (163.302, 639.36)
+            fail drop/VSS: 7.6979 % (at most 2), 53.9 mV at u_slice_2 (55.11, 133.925)
+    OPEN  goals
+            fail bench_probe_tuples_per_cycle: 4.863 (at least 7)
+    SIGNOFF OPEN engine_b0 (not signed off): 27 passed; open: ir, goals; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+B0 meets setup by +2.19 ps and hold by +4.65 ps at the fast corner (``m_axis_tready`` into north lane
+6's ``skid_valid[0]``; +3.10 ps before) and +17.16 ps at the typical corner, in every mode. Its
+mutant check caught 28 of 30 and 20 of 20, and its gate-level runs passed (734 s). ``make
+mesh-drop`` read 0.98% and 1.86% for A0 and 1.52% and 1.89% for B0, as before.
+
+The project's measurements report as open, each under its pending row: the insertion delay (A0 654.3
+ps, B0 657.2 ps), the split of the insertion (the engines' trees up to 311.1 and 315.4 ps to a
+slice's pin, the partitions' trees up to 390.8 ps), flat hold at the fast corner on the north lanes
+(A0 -6.93 ps, B0 -1.56 ps) and A0's placed slack (-46.87 ps). ``check-route`` passed A0's routed
+hold and noted that ``engine_routed_hold_fast`` had nothing left to list, and the row is gone.
+
+The steps (``build/signoff/steps.log``): the build laid out both engines (1,387 s); A0's
+measurements with the two gate-level power runs, then B0's; the slice's run 2,051 s and the
+dispatch's 4,360 s beside them; the engine's run 2,370 s and B0's 1,583 s, one after the other; 2 h
+41 min in all, with the machine's memory at most 43.0 GB. Every step exited 0.
+
 Ninth round: make signoff of c979d5d
 ------------------------------------
 
