@@ -104,10 +104,11 @@ set SCAN_OUT_GATE_PATTERN {*.u_gate.u_and}
 
 # Clock tree: from the south clock pin through the channels to the partitions' clock pins, whose
 # insertion the timing views give
-# The trunk runs 80 to 230 um between buffers, where a BUFx12 left the next stage 36 to 72 ps of
-# slew and took 33 to 37 ps a stage, so the builder may take the larger buffers too.
-set CTS_BUFFERS {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set CTS_ROOT_BUFFER BUFx24_ASAP7_75t_SL
+# The trunk runs 80 to 230 um between buffers on M6 and M7. Built from BUFx12 and BUFx12f, it
+# reached the upper slices' pins 15 to 29 ps sooner than with the BUFx16f and BUFx24 that the
+# builder took before, which load their driver with the same input capacitance.
+set CTS_BUFFERS {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_SL
 set CTS_MACRO_LEAF_BUFFER BUFx24_ASAP7_75t_SL
 # The overflow table's clock pin took a leaf of 32 registers over 91 um, 30 ps of wire and 74 ps of
 # slew, so it gets a buffer of its own.

@@ -8,3 +8,7 @@ set DESIGN_LEVEL engine
 set A0_DIE_WIDTH 249.156
 set DIE_WIDTH_LIMIT [expr {0.9 * $A0_DIE_WIDTH}]
 set EAST_SHARE 0.0
+
+# Hold padding: flat timing across the levels reads the north lanes' m_axis_tready ends up to 15 ps
+# worse than the engine's own sessions in this outline, so B0 pads to a wider margin.
+set CORNER_HOLD_MARGIN 13

@@ -624,6 +624,76 @@ to the upper slices stay open (``engine_b0_insertion``, ``engine_b0_top_tree``).
 own trees at 342 ps and the trunk at its length, the upper slices' sinks reach 645 ps only where the
 builder's leaves happen to fall near their pins, as in the layout of 54afaa5.
 
+Trunk buffers
+-------------
+
+On B0's routed layout of the make signoff of 3c5b4f4 the trunk stages to the upper slices took 38
+to 59 ps each on nets of 108 to 251 um, mostly on M7, and two ``BUFx16f`` left 90 and 97 ps of slew
+at the next buffer. A flat session of that build's netlists and extracted parasitics (slow corner,
+with the derate) changed the cells of the engine's tree one at a time and
+kept each change that lowered the latest sink. ``BUFx12f`` was the fastest cell at every stage on the
+path to slice 1's pin: with it on seven of the path's eight cells (the eighth took ``BUFx10``) the
+pin came 18 ps earlier (297.2 ps) and the latest sink 18 ps earlier (639.0 ps). The three cells
+have the same input capacitance (2.34 fF). Sizing every trunk cell up to ``BUFx24`` instead made the latest sink 39 ps later.
+
+Both engines were then laid out again from their placed databases of that build (placement
+unchanged), stage by stage as the make rules run them on 8 threads, and measured with
+``flat-inputs``, ``check-clocks`` and ``flat-timing`` at ``MEASURE_STAGE=final``:
+
+.. list-table:: Trunk buffer trials (slow corner for the tree, fast corner for flat hold; ps)
+   :header-rows: 1
+
+   * - trial
+     - A0 insertion, tree to the slices' pins, skew across levels
+     - B0 insertion, tree to the slices' pins, skew across levels
+     - flat hold A0, B0
+   * - layout of 3c5b4f4 (``BUFx12``, ``BUFx16f``, ``BUFx24``)
+     - 654.3, 283.9 to 311.1, 65.6
+     - 657.2, 294.8 to 315.4, 56.6
+     - -6.93, -1.56
+   * - every tree buffer that clocks no register swapped to ``BUFx12f`` after the tree was built
+     - 636.3, 253.3 to 292.5, 129.1 (missed)
+     - 635.5, 265.3 to 293.0, 121.5 (missed)
+     - not run
+   * - the same for nets of 20 um and more, so that the builder's delay chains keep their cells
+     - setup -168.12 at the tree stage, stopped
+     - setup -40.54 at the tree stage, stopped
+     - not run
+   * - the builder takes ``BUFx12``, ``BUFx12f`` and ``BUFx24``, ``BUFx24`` root
+     - not run
+     - setup -4.26 after the routed repair, stopped
+     - not run
+   * - the builder takes ``BUFx12`` and ``BUFx12f``, ``BUFx12f`` root (kept)
+     - 643.4, 273.3 to 296.7, 70.5
+     - 650.2, 273.9 to 289.5, 72.1
+     - -5.42, -8.89
+   * - the same, hold padding at 13 ps
+     - 643.4, the same tree; routed setup +4.43 against +7.67
+     - 650.2, the same tree
+     - -2.80, -3.65
+   * - the same, B0's hold padding at 17 ps
+     - not run
+     - 650.2, the same tree; 32 ends out of setup slack to pad
+     - B0 -3.14
+
+The swap after the tree sped the trunk up after the builder had balanced it, and the builder's delay
+chains on the engine's own branches were swapped too, so the engine's earliest registers came 87 ps
+earlier and skew across levels went past 120 ps; keeping the delay chains' cells broke setup instead. With
+the cells in the builder's list the tree is balanced with them. A0 then meets the insertion (643.4
+ps, at ``core_reset_n``) and its tree's share (296.7 ps), and B0 its tree's share (289.5 ps). B0's
+latest sink is now an engine register (``u_result_packer.g_port[2].data[39]``, 650.2 ps), since the
+builder balances the engine's registers, 601.6 to 650.2 ps, to the latency that the partitions'
+timing views give, while the slices' sinks end near 630 ps. The routed setup and hold of the layout
+flow stay met: A0 +7.67 and +5.98 ps with the padding at 6 ps, B0 +3.00 and +11.28 ps at 13 ps.
+
+With this tree, flat hold on the north lanes' ``m_axis_tready`` ends fell to -8.89 ps in B0. A padding margin of 13 ps in B0 brought it to -3.65
+ps, 17 ps to -3.14 ps, where the ends ran out of setup slack. A0 keeps 6 ps, which gives -5.42 ps and
+keeps its routed setup slack (+7.67 ps, +4.43 ps at 13 ps). The flow takes the builder's list of
+``BUFx12`` and ``BUFx12f`` with a ``BUFx12f`` root at the engine, and B0's padding at 13 ps. B0's
+insertion (650.2 ps) and both flat hold figures stay open (``engine_b0_insertion``,
+``engine_b0_flat_hold_fast``, ``engine_flat_hold_fast``). The sign-off command was not run on these
+layouts.
+
 Not checked
 -----------
 

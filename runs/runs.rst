@@ -452,6 +452,26 @@ aside.
      - 0
      - 82,976
      - 11,991.9
+   * - trunk buffer trial (tree of BUFx12 and BUFx12f)
+     - engine
+     - routed, final database
+     - +7.67
+     - 0.00
+     - +5.98
+     - 905
+     - 0
+     - 84,972
+     - 12,139.6
+   * - trunk buffer trial (tree of BUFx12 and BUFx12f, padding at 13 ps)
+     - engine_b0
+     - routed, final database
+     - +3.00
+     - 0.00
+     - +11.28
+     - 236
+     - 0
+     - 82,976
+     - 11,991.9
 
 The rows of the make signoff of 54afaa5 come from a clean clone on 8 threads; the make signoff of
 e9969aa, in another clean clone, repeated every one of them exactly. The partitions' layouts
@@ -529,6 +549,12 @@ whole sign-off runs gives the changes that led to them. Its synthesis gave 32,21
 slice, 119,709 for the dispatch and 49,982 for the engine's own logic, 298,547 in all, and its
 placement 384,272 cells, four slices included. Its routed slack is positive at every level and
 corner, and no level has a router violation.
+
+The rows of the trunk buffer trials are the engines of the make signoff of 3c5b4f4 laid out again
+from its placed databases with the tree built of ``BUFx12`` and ``BUFx12f`` and, in B0, the hold
+padding at 13 ps, stage by stage as the make rules run them on 8 threads; placement, cells and area
+are those of 3c5b4f4 (record Clock tree, section Trunk buffers). No GDS was written and the sign-off
+command was not run on them.
 
 The rows of the make signoff of 3c5b4f4 are the engines of c979d5d laid out again with the hold
 padding at 6 ps and at the ends that its own session of both corners reads short (b89cbf3); the
