@@ -323,10 +323,11 @@ master's inputs hold margin of their own.
 
 The engine's tree runs from the ``clk`` pin to the partitions' clock pins and the top's registers,
 and each partition's tree starts at its clock pin. The figures below were measured on the routed
-levels of the make signoff of 3c5b4f4 with ``make MEASURE_STAGE=final check-clocks``, on parasitics
+engines laid out with the tree of ``BUFx12`` and ``BUFx12f`` on the placement of the make signoff of
+3c5b4f4 (runs record Clock tree, section Trunk buffers) with ``make MEASURE_STAGE=final check-clocks``, on parasitics
 extracted as the sign-off run extracts them.
 
-.. list-table:: Clock tree of A0, make signoff of 3c5b4f4
+.. list-table:: Clock tree of A0, tree of ``BUFx12`` and ``BUFx12f``
    :header-rows: 1
 
    * - figure
@@ -335,28 +336,28 @@ extracted as the sign-off run extracts them.
      - fast corner (ps)
    * - insertion delay, ``clk`` pin to a register
      - 645
-     - 654.3 (open; B0 657.2, open)
-     - 467.9
+     - 643.4 (B0 650.2, open)
+     - 451.1
    * - insertion delay through the divider
      - 765
-     - 675.6
-     - 446.5
+     - 680.5
+     - 450.8
    * - engine's tree, ``clk`` pin to a partition's clock pin
      - 300
-     - 283.9 to 311.1 to the slices (open), 230.4 to the dispatch
-     - 206.6 to 235.3, and 172.6
+     - 273.3 to 296.7 to the slices, 203.7 to the dispatch
+     - 194.9 to 221.4, and 148.0
    * - inside a partition, clock pin to a register
      - 300
-     - up to 343.1 in a slice and 390.8 in the dispatch (open)
-     - up to 224.1 and 268.0
+     - up to 339.0 in a slice and 391.2 in the dispatch (open)
+     - up to 221.3 and 268.2
    * - skew within a partition
      - 60
      - 34.9
      - 29.6
    * - skew across levels
      - 120
-     - 65.6
-     - 69.2
+     - 70.5
+     - 64.6
 
 Resets
 ------
@@ -600,21 +601,19 @@ the project's own checks passing. The open items are these:
        probes hit) on the same build; the overflow table serves one probe at a time
      - make signoff of 3c5b4f4 (bench run ``uniform``)
    * - insertion delay
-     - A0 654.3 ps and B0 657.2 ps against 645 ps
-     - make signoff of 3c5b4f4
-   * - engine's tree to the slices' clock pins
-     - up to 311.1 ps in A0 and 315.4 ps in B0, against 300 ps
-     - make signoff of 3c5b4f4
+     - B0 650.2 ps against 645 ps, at a result packer register (A0 643.4 ps)
+     - trunk buffer trials (runs record Clock tree)
    * - trees inside the partitions
-     - 390.8 ps in the dispatch and up to 343.1 ps in a slice, against 300 ps
-     - make signoff of 3c5b4f4
+     - 391.2 ps in the dispatch and up to 342.0 ps in a slice, against 300 ps
+     - trunk buffer trials
    * - flat hold across the levels at the fast corner
-     - A0 -6.93 ps, B0 -1.56 ps, on the north lanes' ``m_axis_tready`` paths (the engines' sign-off
-       timing meets hold)
-     - make signoff of 3c5b4f4
+     - A0 -5.42 ps, B0 -3.65 ps, on the north lanes' ``m_axis_tready`` paths (the engines' sign-off
+       timing met hold in the make signoff of 3c5b4f4)
+     - trunk buffer trials
    * - engine's placed slack, ideal clocks
-     - A0 -46.87 ps against -36 ps (B0 -24.77 ps); routed +6.56 and +2.28 ps in the layout flow
-     - make signoff of 3c5b4f4
+     - A0 -46.87 ps against -36 ps (B0 -24.77 ps); routed +7.67 and +3.00 ps in the layout flow
+       with the tree of ``BUFx12`` and ``BUFx12f``
+     - make signoff of 3c5b4f4, and the trunk buffer trials
    * - flat timing of the placed levels, ideal clocks
      - -54.46 ps setup at the slow corner and -3.43 ps hold at the fast corner
      - make signoff of c979d5d
