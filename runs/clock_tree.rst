@@ -619,10 +619,10 @@ faster than the builder's trunk, and the builder hung its first buffer on a leaf
 partitions' pins came about 95 ps later. The smaller clusters brought the slices' pins forward at the tree
 stage but clocked the north lanes so that setup from ``m_axis_tready`` and from the packer's
 ``transit_data`` into the lanes missed by up to 192 ps at the same stage, so they were not routed.
-None of the trials was kept. The engines keep the tree of c979d5d, and B0's insertion and its tree
-to the upper slices stay open (``engine_b0_insertion``, ``engine_b0_top_tree``). With the slices'
-own trees at 342 ps and the trunk at its length, the upper slices' sinks reach 645 ps only where the
-builder's leaves happen to fall near their pins, as in the layout of 54afaa5.
+None of the trials was kept, and B0's insertion and its tree to the upper slices stayed open. With
+the slices' own trees at 342 ps and the trunk at its length and buffers, the upper slices' sinks
+reached 645 ps only where the builder's leaves happened to fall near their pins, as in the layout of
+54afaa5. The next section changes the trunk's buffers.
 
 Trunk buffers
 -------------
