@@ -3,8 +3,8 @@
 Pins of revision B0 against A0
 ==============================
 
-This record compares the routed layouts build/engine/final.def (A0, written 2026-12-24 05:40 UTC)
-and build/engine_b0/final.def (B0, written 2026-12-24 05:53 UTC), as read at commit 160e002. The A0
+This record compares the routed layouts build/engine/final.def (A0, written 2026-12-24 16:44 UTC)
+and build/engine_b0/final.def (B0, written 2026-12-24 17:25 UTC), as read at commit a8d13a5. The A0
 die is 249.156 x 775.440 um and the B0 die 224.208 x 775.440 um.
 
 Coordinates are the centres of the pin shapes in um, x from the west edge and y from the south edge.
