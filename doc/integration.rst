@@ -44,7 +44,7 @@ compared one by one with A0's in the generated table Pins of revision B0 against
 Outline and pins
 ----------------
 
-The figures in this section are read from the routed DEF of the make signoff of 3c5b4f4. The die
+The figures in this section are read from the routed DEF of the make signoff of ad364ff. The die
 is 249.156 x 775.44 um (193,205.5 um2), and the core lies 2.16 um inside it on every side
 (244.836 x 771.12 um). Each signal pin is a 24 x 84 nm shape at the die edge, placed on a 96 nm
 grid. No pin is on the west edge.
@@ -323,11 +323,12 @@ master's inputs hold margin of their own.
 
 The engine's tree runs from the ``clk`` pin to the partitions' clock pins and the top's registers,
 and each partition's tree starts at its clock pin. The figures below were measured on the routed
-engines laid out with the tree of ``BUFx12`` and ``BUFx12f`` on the placement of the make signoff of
-3c5b4f4 (runs record Clock tree, section Trunk buffers) with ``make MEASURE_STAGE=final check-clocks``, on parasitics
-extracted as the sign-off run extracts them.
+engines of the make signoff of ad364ff with ``make MEASURE_STAGE=final check-clocks``, on parasitics
+extracted as the sign-off run extracts them. Both engines' trees are built of ``BUFx12`` and
+``BUFx12f``; B0's under a clock slew limit of 70 ps (runs record Clock tree, sections Trunk buffers
+and Slew limit in B0).
 
-.. list-table:: Clock tree of A0, tree of ``BUFx12`` and ``BUFx12f``
+.. list-table:: Clock tree of A0, and of B0 in brackets
    :header-rows: 1
 
    * - figure
@@ -336,28 +337,28 @@ extracted as the sign-off run extracts them.
      - fast corner (ps)
    * - insertion delay, ``clk`` pin to a register
      - 645
-     - 643.4 (B0 650.2, open)
-     - 451.1
+     - 643.4 (633.4)
+     - 451.1 (433.4)
    * - insertion delay through the divider
      - 765
-     - 680.5
-     - 450.8
+     - 680.5 (637.9)
+     - 450.8 (429.9)
    * - engine's tree, ``clk`` pin to a partition's clock pin
      - 300
-     - 273.3 to 296.7 to the slices, 203.7 to the dispatch
-     - 194.9 to 221.4, and 148.0
+     - 273.3 to 296.7 to the slices, 203.7 to the dispatch (274.2 to 284.2, and 230.9)
+     - 194.9 to 221.4, and 148.0 (194.7 to 206.3, and 165.7)
    * - inside a partition, clock pin to a register
      - 300
-     - up to 339.0 in a slice and 391.2 in the dispatch (open)
-     - up to 221.3 and 268.2
+     - up to 339.0 in a slice and 391.2 in the dispatch (343.3 and 388.5); open
+     - up to 221.3 and 268.2 (224.2 and 266.7)
    * - skew within a partition
      - 60
-     - 34.9
-     - 29.6
+     - 34.9 (34.9)
+     - 29.6 (29.6)
    * - skew across levels
      - 120
-     - 70.5
-     - 64.6
+     - 70.5 (55.2)
+     - 64.6 (47.0)
 
 Resets
 ------
@@ -375,7 +376,7 @@ reset only while both resets are asserted. ``s_axil_aclk`` therefore stops low u
 domains. The register file's ready and valid outputs and ``irq`` are held low by its reset
 synchronizer from the fall of ``s_axil_aresetn``, also while the clock is stopped, as the interface
 guide gives (Coriander-HJE interface, section Resets). In the reset simulation of the routed
-netlists of the make signoff of 3c5b4f4 (``make sim-reset-netlist``, both resets released together
+netlists of the make signoff of ad364ff (``make sim-reset-netlist``, both resets released together
 and ``s_axil_aresetn`` first) every control output was known from cycle 4 of ``clk`` on, and the
 AXI4-Lite outputs and ``irq`` from cycle 1.
 
@@ -505,7 +506,7 @@ from the die's south-west corner, VDD at 25 um plus multiples of 50 um and VSS h
 each bump on a 16 um pad. If your bump grid sits elsewhere, regenerate the points with ``make
 bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the drop again.
 
-.. list-table:: Static drop, make signoff of c979d5d
+.. list-table:: Static drop, make signoff of ad364ff
    :header-rows: 1
 
    * - level
@@ -513,7 +514,7 @@ bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the
      - measured
    * - engine's mesh
      - 2% (14 mV)
-     - A0 0.98% (VDD) and 1.86% (VSS), B0 1.52% and 1.89%, on the M8 and M9 mesh (``make
+     - A0 0.99% (VDD) and 1.86% (VSS), B0 1.52% and 1.88%, on the M8 and M9 mesh (``make
        mesh-drop``, without the via stacks and rails below M8); the sign-off analysis reads 11.0%
        (B0 11.15%), because it draws each partition's current at one node (open)
    * - slice
@@ -526,7 +527,7 @@ bump-sources`` after moving the grid in ``scripts/bump_sources.py``, and run the
 The same runs give each level's power in the testbench's workload at the typical corner, on
 extracted parasitics. The memories have typical models only, so these figures are estimates.
 
-.. list-table:: Power in the workload, make signoff of c979d5d
+.. list-table:: Power in the workload, make signoff of ad364ff
    :header-rows: 1
 
    * - level
@@ -536,13 +537,13 @@ extracted parasitics. The memories have typical models only, so these figures ar
    * - dispatch
      - 100.2
    * - engine's own logic and the overflow table's memory
-     - 37.7
+     - 38.5
    * - whole engine
-     - 844.4 (B0 844.8), about 1.21 A at 0.7 V
+     - 845.2 (B0 844.4), about 1.21 A at 0.7 V
 
 At idle, with the clocks running and no traffic, the standard cells of the whole engine draw
-16.548 mW against 308.000 mW at full load (``make MEASURE_STAGE=final check-power``, make signoff
-of 3c5b4f4, macros aside; B0 17.140 against 308.007 mW).
+17.141 mW against 308.666 mW at full load (``make MEASURE_STAGE=final check-power``, make signoff
+of ad364ff, macros aside; B0 16.464 against 307.745 mW).
 
 Views
 -----
@@ -593,27 +594,24 @@ the project's own checks passing. The open items are these:
      - run
    * - engines' drop in the sign-off model of a hardened block
      - A0 11.0% (VDD) and 7.7% (VSS) at the partitions' centres, B0 11.15% and 7.70%; on the mesh
-       A0 0.98% and 1.86%, B0 1.52% and 1.89%
-     - make signoff of c979d5d
+       A0 0.99% and 1.86%, B0 1.52% and 1.88%
+     - make signoff of ad364ff
    * - probe rate on uniform keys
      - 4.863 tuples a cycle against 7.0, with every key of a build of 16,384 uniform keys probed
        once in build order; 5.900 in random order and 6.281 with the workload's mix (seven in eight
        probes hit) on the same build; the overflow table serves one probe at a time
-     - make signoff of 3c5b4f4 (bench run ``uniform``)
-   * - insertion delay
-     - B0 650.2 ps against 645 ps, at a result packer register (A0 643.4 ps)
-     - trunk buffer trials (runs record Clock tree)
+     - make signoff of ad364ff (bench run ``uniform``)
    * - trees inside the partitions
-     - 391.2 ps in the dispatch and up to 342.0 ps in a slice, against 300 ps
-     - trunk buffer trials
+     - 391.2 ps in the dispatch and up to 339.0 ps in a slice under A0's tree (388.5 and 343.3 ps
+       under B0's), against 300 ps
+     - make signoff of ad364ff
    * - flat hold across the levels at the fast corner
-     - A0 -5.42 ps, B0 -3.65 ps, on the north lanes' ``m_axis_tready`` paths (the engines' sign-off
-       timing met hold in the make signoff of 3c5b4f4)
-     - trunk buffer trials
+     - A0 -5.42 ps on the north lanes' ``m_axis_tready`` paths (A0's sign-off timing meets hold,
+       +5.22 ps); B0 meets it (+5.50 ps)
+     - make signoff of ad364ff
    * - engine's placed slack, ideal clocks
-     - A0 -46.87 ps against -36 ps (B0 -24.77 ps); routed +7.67 and +3.00 ps in the layout flow
-       with the tree of ``BUFx12`` and ``BUFx12f``
-     - make signoff of 3c5b4f4, and the trunk buffer trials
+     - A0 -46.87 ps against -36 ps (B0 -24.77 ps); routed +7.67 and +5.04 ps in the layout flow
+     - make signoff of ad364ff
    * - flat timing of the placed levels, ideal clocks
      - -54.46 ps setup at the slow corner and -3.43 ps hold at the fast corner
      - make signoff of c979d5d

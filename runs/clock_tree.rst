@@ -422,7 +422,7 @@ Trials of the partitions' trees
 
 The tree stage of each partition was run alone on the placed database of a build of 0c55dfd with the
 flow of bb5b698, one setting changed at a time (4 threads, one placement each). The figures are the
-builder's own estimates at the slow corner (``CTS-0901``), and the slack is the stage's repair
+builder's own estimates at the slow corner (its summary line of latency and skew), and the slack is the stage's repair
 result at placement parasitics.
 
 .. list-table:: Tree stage trials
@@ -690,9 +690,76 @@ With this tree, flat hold on the north lanes' ``m_axis_tready`` ends fell to -8.
 ps, 17 ps to -3.14 ps, where the ends ran out of setup slack. A0 keeps 6 ps, which gives -5.42 ps and
 keeps its routed setup slack (+7.67 ps, +4.43 ps at 13 ps). The flow takes the builder's list of
 ``BUFx12`` and ``BUFx12f`` with a ``BUFx12f`` root at the engine, and B0's padding at 13 ps. B0's
-insertion (650.2 ps) and both flat hold figures stay open (``engine_b0_insertion``,
+insertion (650.2 ps) and both flat hold figures stayed open there (``engine_b0_insertion``,
 ``engine_b0_flat_hold_fast``, ``engine_flat_hold_fast``). The sign-off command was not run on these
-layouts.
+layouts. The next section closes B0's two.
+
+Slew limit in B0
+----------------
+
+B0 laid out with the tree of ``BUFx12`` and ``BUFx12f`` (the build of 7754a43 in the main checkout,
+which gave the trunk buffer trial's figures again) ended 64 registers past 645 ps, all behind the
+result packer's port 2 gate (``u_result_packer.g_port[2].u_port_gate``), at up to 650.2 ps; the next
+register ended at 640.5 ps. A session of the engine's routed database at the slow corner (final
+extraction, with the derates) and one of its tree stage (placement estimates) timed the same clock
+path cell by cell. The trunk came 6 ps later than the estimate by ``clkbuf_6_0__f_clk``. Further on,
+the net ``clknet_16_1__f_clk``, one ``BUFx12f`` at (35.9, 401.6) that drives two leaf buffers 100 um
+to the south and to the north over 211 um of wire, 199 um of it on M7, took 26.1 ps of wire delay to
+the northern one, where the estimate gave 15.2 ps, and left 88.1 ps of slew there. That leaf buffer
+drives the gates of ports 0 to 2. Behind it the registers came 22.5 ps later than the estimate
+(627.7 to 650.2 ps), while the latest registers elsewhere, up to 637.3 ps in the estimate, ended
+within 640.5 ps.
+
+The tree builder aims its leaves at 37.5 ps at the registers, from the libraries' pace, unless the
+constraints set a clock slew limit (``set_max_transition -clock_path``, the flow's ``CTS_MAX_SLEW``).
+Each trial below laid B0 out again from the same placed database, stage by stage as the make rules
+run them on 8 threads; the engine session gives the latest engine register and the slices' pins, and
+the last trial was also measured with ``flat-inputs``, ``check-clocks`` and ``flat-timing`` at
+``MEASURE_STAGE=final``:
+
+.. list-table:: Slew limit trials in B0 (slow corner for the tree, ps)
+   :header-rows: 1
+
+   * - trial
+     - leaves' aim, builder's buffers and levels
+     - latest engine register, slices' pins (engine session)
+     - routed setup and hold in the flow's session
+   * - no limit (the layout above)
+     - 37.5; 776 in 22 levels
+     - 650.2, 272.9 to 288.5
+     - +3.00, +11.28
+   * - the router's own repair of a standing clock tree on that routed database, with a skew bound
+       of 50 ps and judged by skew
+     - the same tree, 1,209 cells and connections changed
+     - 659.6, 289.4 to 304.2
+     - not run; not kept
+   * - ``CTS_MAX_SLEW`` 60
+     - 46.2; 782 in 22 levels
+     - 637.6, 284.2 to 297.3
+     - +4.62, +12.98
+   * - ``CTS_MAX_SLEW`` 70 (kept)
+     - 53.9; 752 in 21 levels
+     - 632.3, 273.2 to 283.3
+     - +5.04, +13.06
+
+The routed repair of the tree made the sinks later: the latest register by 9.4 ps and the slices'
+pins by 15.6 to 16.6 ps. A limit of 60 ps brought the latest register to 637.6 ps but the slices'
+pins to 297.3 ps, 2.7 ps inside their share. Under 70 ps the builder took 24 buffers and one level
+fewer than without a limit. The flat run of that layout gave 633.4 ps of insertion (at the overflow
+table's memory), 55.2 ps of skew across levels, 274.2 to 284.2 ps to the slices' pins and 230.9 ps
+to the dispatch's, 637.9 ps through the divider, and in flat timing +11.92 ps of setup at the slow
+corner and +5.50 ps of hold at the fast one; the layout without a limit read 650.2, 72.1, 273.9 to
+289.5 and 217.7 ps, and +20.05 and -3.65 ps. Registers' clock slew at the typical corner is at most
+32.3 ps in the engine's own session (the sign-off limit is 60 ps); the clock pin of the result
+packer's port 3 gate sees 75.5 ps there, which no limit covers, since the sign-off check counts the
+registers' clock pins. In the same session the engine's registers on port paths, the register file's
+aside, keep within 22.5 ps of their mean at the slow corner (the sign-off limit is 5% of the period,
+35.7 ps).
+
+A0 on the same limit (757 buffers, latency 228.4 to 614.0 ps by the builder) left the tree stage at
+-151.93 ps of setup and global route at -63.67 ps, and was stopped; A0 keeps the libraries' aim. The
+flow sets ``CTS_MAX_SLEW`` to 70 ps in B0 alone, and the make signoff of ad364ff gives the result
+(record Whole sign-off runs, eleventh round).
 
 Not checked
 -----------
@@ -701,4 +768,5 @@ The paths were traced at the slow corner only. The clock check meets every limit
 corner. The power figures are estimates at the typical corner, from activity that the simulator
 recorded without the cells' timing, with memories that have typical models only. The changes above
 have not been tried on a layout, and the trial of the root gate ran the tree stage alone, so its
-figures are the builder's estimates and not extracted timing.
+figures are the builder's estimates and not extracted timing. Of the slew limit trials in B0, those
+of 60 ps and of the routed tree repair were read in the engine's own session only, not flat.

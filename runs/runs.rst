@@ -472,6 +472,36 @@ aside.
      - 0
      - 82,976
      - 11,991.9
+   * - slew limit trial (B0's tree under a clock slew limit of 70 ps)
+     - engine_b0
+     - routed, final database
+     - +5.04
+     - 0.00
+     - +13.06
+     - 236
+     - 0
+     - 82,976
+     - 11,991.9
+   * - make signoff of ad364ff
+     - engine
+     - GDS
+     - +7.67
+     - 0.00
+     - +5.98
+     - 905
+     - 0
+     - 84,972
+     - 12,139.6
+   * - make signoff of ad364ff
+     - engine_b0
+     - GDS
+     - +5.04
+     - 0.00
+     - +13.06
+     - 236
+     - 0
+     - 82,976
+     - 11,991.9
 
 The rows of the make signoff of 54afaa5 come from a clean clone on 8 threads; the make signoff of
 e9969aa, in another clean clone, repeated every one of them exactly. The partitions' layouts
@@ -549,6 +579,14 @@ whole sign-off runs gives the changes that led to them. Its synthesis gave 32,21
 slice, 119,709 for the dispatch and 49,982 for the engine's own logic, 298,547 in all, and its
 placement 384,272 cells, four slices included. Its routed slack is positive at every level and
 corner, and no level has a router violation.
+
+The rows of the make signoff of ad364ff are the engines with the tree of ``BUFx12`` and ``BUFx12f``,
+and B0's under a clock slew limit of 70 ps. A0's layout was built from its placed database of
+c979d5d in the same build folder, and the run placed B0 again from its floorplan, with the same cells
+and area as before; they repeat the trunk buffer trial's A0 and the slew limit trial's B0 exactly
+(record Whole sign-off runs, eleventh round). The
+slew limit trial laid B0 out again from its placed database with ``CTS_MAX_SLEW`` at 70 ps, stage by
+stage as the make rules run them on 8 threads (record Clock tree, section Slew limit in B0).
 
 The rows of the trunk buffer trials are the engines of the make signoff of 3c5b4f4 laid out again
 from its placed databases with the tree built of ``BUFx12`` and ``BUFx12f`` and, in B0, the hold
